@@ -1,0 +1,493 @@
+Seafarer-VRF Specification
+==========================
+
+Seafarer-VRF is the dual-issue stage, vector register file and operand crossbar of one GPU SIMD. It is built
+in ASAP7 for an 850 MHz core clock and repeats in each of the GPU's 192 SIMDs. The sequencer sends it decoded
+pairs of wave32 vector operations for 16 waves. The block queues the pairs per wave, issues the oldest ready
+pair each cycle, reads its sources from the register banks and drives them onto six 256-bit operand slots
+under each of four lane partitions. Results come back from the FMA pipes below each partition and from load
+return, and are written into the banks with per-lane masking. The block sustains one legal pair per cycle.
+
+The block is a top (``seafarer_vrf``) that holds four identical hardened partitions (``vrf_part``, instances
+``u_part0`` to ``u_part3``). Partition k holds lanes 8k to 8k+7 of every wave. The block contains 66 SRAM
+macros, 64 in the register banks and 2 in the pair buffer, and about 111,000 standard cells (planned
+estimate). Its ports, registers and the behaviour seen at them are given in the Seafarer-VRF Interface.
+
+Register file
+-------------
+
+A wave has 32 lanes of 32 bits and owns 32 vector registers (v0 to v31). Each partition has four banks,
+and each bank is built from four ``sram_1r1w_128x64`` macros, one per lane pair, so that one macro row holds
+two lanes of one register. Register r of wave w lies in bank r[1:0] at row {w[3:0], r[4:2]}, at the same
+bank and row in every partition. A bank has one read port and one write port per cycle. The write mask of a
+macro is the exec mask of its two lanes with each bit repeated 32 times, which gives execute masking without
+a read-modify-write.
+
+Pairs
+-----
+
+A pair is one 128-bit word that holds an X and a Y operation. Each operation has an op code, a destination
+register and up to three sources, and op code 0 means that there is no operation. A source names a vector
+register, the scalar word of the pair, or nothing. The sequencer resolves scalar and constant operands into
+the single scalar word before it sends the pair, so a pair never needs two such values. One exec mask
+applies to both operations. The bit layout is given in the Seafarer-VRF Interface, section Pair format.
+
+Issue
+-----
+
+Each cycle the block reads at most one register from each bank. A register named by two sources is read
+once, and scalar sources read no bank. A pair whose vector sources name at most one register in each bank is
+legal and issues whole. An illegal pair is split. X issues first, and Y follows in the next crossbar cycles, ahead of every other wave. An
+operation whose own sources need two or three registers of one bank reads them over as many crossbar cycles.
+The slots already read hold their values, and the operation leaves the south edge once, with its last read.
+
+Legality is decided from the source fields alone, in stage D. Whether a source will be forwarded is
+known only for the crossbar cycle in which it is read, and that cycle moves when the pair stalls. A forwarded
+source therefore still counts toward its bank, and a pair whose only conflict involves a forwarded source is
+split and costs one extra cycle. Destinations play no part in legality.
+
+Both operations of a pair read the register state from before the pair. Y never waits for the destination of
+its own X, and the sequencer never pairs two operations that write the same register.
+
+A source is ready when its producer's result is a forward input in the operation's crossbar cycle, or when
+the producer's bank write closed on an earlier edge than the operation's bank read. A read and a write of one
+row on the same edge return the old data, so every other cycle is not ready. A result forwards only to an
+operation whose exec mask lies within the producer's, because the FMA pipes return nothing meaningful in
+masked lanes. The exact readiness rule and the issue timing that follows from it are given in the
+Seafarer-VRF Interface, section Issue and readiness.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 20 64
+
+   * - Stage
+     - Cycle
+     - Place
+     - Work
+   * - S
+     - 0
+     - top
+     - Oldest-ready select over the 16 wave heads, with an age matrix
+   * - D
+     - 1
+     - top
+     - Read groups and split, bank rows, crossbar and forward selects, write slots
+   * - F
+     - 2
+     - top to partition
+     - Registered fan-out, one register copy per partition
+   * - R
+     - 3
+     - partition
+     - Row address at the macros, read on the closing edge
+   * - E
+     - 4
+     - partition
+     - Macro data, four forward inputs and the scalar through the 9:1 crossbar into the slot registers
+   * - O
+     - 5
+     - partition
+     - Slot registers drive the south edge
+
+Selection to operands at the south edge takes six cycles, the most that the requirements allow. The FMA pipes
+return a result FMA_LATENCY cycles after O, in cycle W, in which it is held in the partition's input
+register. Each result is kept for one more cycle in a delayed register, so the X and Y results of an
+operation are forward inputs in W and W+1, and the crossbar has nine inputs. A dependent in stage E during W
+leaves the block in W+1, having been selected FMA_LATENCY+1 cycles after its producer. This is why the
+oldest-ready select and the forward path must each fit in one cycle.
+
+Stage S judges both operations of a candidate for the crossbar cycle S+4. Stage D judges each operation again
+for its actual crossbar cycle and stalls while one is not ready. While stage D holds a pair over several
+crossbar cycles, for a split pair or a multi-cycle read, stage S selects nothing.
+
+Each wave keeps two heads in flops, and a pair that arrives for a wave with an empty queue goes straight to a
+head. The refill read of the pair buffer for the selected wave is addressed from stage S, so that the wave's
+next pair is a head two cycles later and one wave alone sustains one pair per cycle. If stage S cannot carry
+that path after synthesis, each wave gets a third head instead.
+
+Bank writes
+-----------
+
+The top knows every in-flight destination and schedules every bank write, so the result ports carry data
+only. When a result finds its bank taken in W, because X and Y write one bank or an older result is still
+waiting, it is written later from the delayed register in W+1 or from the partition's two-entry write buffer
+after that. Writes to one bank go oldest first, and a load-return entry takes a bank only in a cycle without
+a result write to it. Results arrive in the order of their crossbar cycles, so the schedule for a crossbar
+cycle is final once its pair is in stage D. The top computes it there and sends each write command to the
+partitions one cycle before the write.
+
+The select holds back a pair only when its results would find the write buffer full. The count behind that
+check includes the pair in stage D, selected one cycle earlier, whose arrivals are already fixed. The rule
+and a worked case are given in the Seafarer-VRF Interface, section Write buffer hold.
+
+Load returns and credits
+------------------------
+
+A load return carries its own wave, register, lane mask and 1,024 bits of data. The top registers it at the
+north edge, in a slice above each partition, and the partition then holds it in its two-entry load-return
+buffer until its bank has a free write slot. A load return is written only when no result for the same
+register of that wave is still in flight. A load return that has waited too long makes the select hold back
+the pairs that would write its bank, so it cannot starve.
+
+Flow control uses credits. The block grants pair credits per wave and load-return credits. A pair's credit
+returns after its last bank read and a load return's credit after its write. The senders order their work by
+these credits, so a load return never overtakes an older pair on its register and a younger pair never
+touches a register before its load return has been accepted. A register is pending from that acceptance
+until its write is readable, and the select checks destinations as well as sources against pending
+registers. The credit counts, the ordering rules that the senders keep and the grants after reset are given
+in the Seafarer-VRF Interface, section Credits.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Unit
+     - Level
+     - Function
+   * - ``pair_buffer``
+     - top
+     - Input capture, 16 queues of 8 entries in two ``sram_1r1w_128x64`` side by side, two heads per wave
+   * - ``wave_select``
+     - top
+     - Oldest-ready select with an age matrix
+   * - ``scoreboard``
+     - top
+     - Pending bits per wave, in-flight destinations with their masks, forward slots
+   * - ``issue_ctrl``
+     - top
+     - Read groups, split, crossbar and forward selects, write slots, load-return scheduling, credits
+   * - ``part_fanout``
+     - top
+     - Stage F registers, one copy per partition
+   * - ``ahb_regs``
+     - top
+     - AHB-Lite slave, mode register and its handshake, counter snapshot
+   * - ``perf_counters``
+     - top
+     - Seven 32-bit event counters
+   * - ``test_clocking``
+     - top
+     - Shift rotation, scan group clock gates, clock mux selects
+   * - ``bank_array``
+     - partition
+     - Sixteen macros, write data and masks, two-entry write buffer
+   * - ``operand_xbar``
+     - partition
+     - 9:1 crossbar onto the six slots
+
+Each partition also contains its boundary registers, slot registers, result registers with their delayed
+copies and the load-return buffer. Macros, clock gates, clock multiplexers and synchronizers are used only
+through the wrappers ``sram_1r1w_128x64``, ``clock_gate``, ``clock_mux``, ``sync_2ff`` and ``reset_sync``.
+
+The sizing parameter is LANES, the lanes per partition, planned at 8 and accepted from 4 to 8. At L lanes a
+pair issues every 8/L cycles, and the throughput figure counts pairs per issue slot of 8/L cycles. LANES is
+set after the first synthesis to come nearest the size estimates, and 8 is expected.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 28 48
+
+   * - Clock
+     - Edge
+     - Period
+     - Domain
+   * - ``clk``
+     - north
+     - 1.1765 ns (850 MHz)
+     - Issue, banks, crossbar, counters
+   * - ``hclk``
+     - west
+     - 2.0 ns, asynchronous to ``clk``
+     - AHB-Lite slave and mode register
+   * - ``test_clk``
+     - west
+     - 5.0 ns (200 MHz)
+     - Scan shift and capture
+
+Setup uncertainty is 3% of each clock's own period and hold uncertainty is 10 ps. Timing is signed off at SS
+(0.63 V, 100 C) and at FF in every mode, with 5% OCV and 10% on the macros, whose view is typical only. SLVT
+cells are at most 32% of all cells, and hold buffers stay under 8% of the cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocking
+   * - func
+     - 0
+     - 0
+     - ``clk`` and ``hclk``
+   * - shift
+     - 1
+     - 1
+     - Each group clock pulses on every fifth ``test_clk`` edge
+   * - capture
+     - 1
+     - 0
+     - Every group clock follows ``test_clk``
+
+``rst_n`` resets the core domain, which is the top's ``clk`` logic and all four partitions. ``hresetn``
+resets the fabric domain. Each reset is asserted asynchronously and released through ``reset_sync``, two
+flops on its own clock, and every other flop uses a synchronous reset from that output because ASAP7 scan
+flops have no reset pin. Each partition has its own ``reset_sync`` and reports when it has left reset. In
+test mode ``reset_sync`` passes its raw input through, so that the scan patterns control the resets.
+
+The senders hold no credits after a core reset. The block grants them only once the synchronized reset has
+ended in the top and in all four partitions and the core has taken the mode, so no pair or load return
+arrives while the logic behind it is in reset. The fabric side inserts wait states on a transfer that arrives
+before its own synchronized reset has ended.
+
+The mode register lives in the fabric domain. The core pulls it by a toggle handshake through ``sync_2ff``
+after every core reset and after every mode write, and a mode write completes only when the core has taken
+it. Until then the new value is held apart from the mode in force. The counters live in the core domain, and
+a counter read requests a snapshot and waits for it. The snapshot register has no reset. While the core
+domain is in reset, a transfer to a core-domain register gets an ERROR response. A fabric reset returns the
+mode register to its default, which the core then pulls.
+
+The five scan groups are the top and each partition. In test mode ``clock_mux`` gives every flop and macro
+its group clock, ``scan_clk_top`` or ``scan_clk_p0`` to ``scan_clk_p3``, each a ``clock_gate`` on
+``test_clk``. In shift, a one-hot rotation on ``test_clk`` opens one group's gate per cycle in the order top,
+p3, p2, p1, p0, so that every group shifts before the group that feeds it. Each group then shifts on every
+fifth edge, a 25 ns period with 2.5 ns pulses, and groups launch on successive rising edges, a full
+``test_clk`` period apart less their skew, at both corners. The rotation restarts at the top group whenever
+``scan_en`` is low, so no bit is lost across a capture. In capture every gate is open and all groups take
+each edge together. The rotation flops run on ungated ``test_clk`` and are not scan flops. In both test modes
+the top's ``clk`` and ``hclk`` flops share ``scan_clk_top``, so the paths between them are timed and
+hold-fixed there. Partition k's ``clk`` port is driven from its own multiplexer in the top, and the partition
+sees one clock in every mode.
+
+Scan
+----
+
+There are 16 chains. Chain n runs from ``scan_in[n]`` on the west edge through segment n of p0, p1, p2, p3
+and the top to ``scan_out[n]`` on the west edge. Each level splits its scan flops into 16 segments that
+differ by one flop at most, so the chains match within a few flops and well within the 5% balance limit.
+Each segment ends in a lockup latch (DLLx1_ASAP7_75t_R) on its own group clock, transparent while that clock
+is low, so a segment's output changes on the falling edge. The partitions' scan port budgets follow from that
+latch timing, and the top's last latches are placed next to the west edge. Scan flops replace the plain flops
+after the floorplan and are stitched by location after global placement. The ASAP7 scan flop (SDFH) has only
+an inverted output, so the chains invert. The RTL declares the scan ports and ties ``scan_out`` to 0.
+
+Interfaces and budgets
+----------------------
+
+Port budgets count from the mean clock arrival at the port registers. Every block port has a buffer in the
+top, including the south ports of the partitions, whose buffers sit in a strip of top rows along the south
+edge. A partition's south ports take the block's budgets less that buffer and its wire. The partition's ports
+to the top get half the clock period each way, except the load-return data, which the top registers at the
+north edge and which therefore gets nearly the whole cycle. The requirements leave the budget of the credit
+outputs open. They take the same external share as the pair inputs they pace, because both cross the same
+link to the sequencer. The budgets of every port are listed in the Seafarer-VRF Integration Notes, section
+Port budgets.
+
+Floorplan and clocking
+----------------------
+
+The die is a 3:1 rectangle sized for 48% utilization, counted as all standard cells of every level plus all
+66 macros over the core. The first outline is about 476 x 159 µm (planned estimate). The four partitions,
+each about 114 x 117 µm, sit in a row about 4 µm above the south edge with channels of 6 µm between them.
+Below them a strip of top rows holds the buffers of the south ports. The top takes a strip about 38 µm tall
+along the north edge. Its logic and both pair-buffer macros sit at the centre, next to the pair pins, and the
+load-return pins and registers for partition k lie above partition k. The AHB and test pins are on the west
+edge. The die is resized from the first synthesis.
+
+Inside a partition data flows from north to south. Each lane pair is a column about 27 µm wide that holds its
+four macros, one per bank, as two facing pairs with their pin edges toward a logic channel. Below the macros
+are the column's part of the crossbar, its slot registers and its south pins. Control from the top enters at
+the middle of the partition's north edge and is registered once per column, because each select drives 256
+bits. The slot and result registers sit at the south edge.
+
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only. The south pins of a
+partition, 2,074 of them on about 114 µm, use M3 and M5.
+
+The core clock enters at the north edge. The macro clock pins take an early branch of the tree, about 60 ps
+ahead of their neighbouring flops at FF and about 120 ps at SS, so that every macro input meets its 50 ps
+hold requirement without hold buffers. Stage F crosses up to about 230 µm, from the top's centre to the far
+column of p0 or p3, and has a whole cycle for it. Shift hold between neighbouring scan flops is fixed inside
+each group.
+
+Power grid
+----------
+
+The partitions have M1 and M2 rails and sparse M5 and M6 straps, which leave most of those tracks to the
+crossbar, with their supply pins on M6. The top joins them from M7 straps under a dense M8 and M9 mesh. The
+mesh is fed from bumps at a 50 µm pitch over the whole block, VDD and VSS alternating. Static IR drop is
+checked in two workloads, the full-rate functional run and the shift run. For analysis each SRAM draws 1.5 mW
+at full activity and 0.1 mW idle. The macro's own Liberty charges internal energy on every clock edge, so
+sign-off reads a run-time copy of it with the internal power removed and adds the figure above, 1.5 mW in the
+functional configuration and 0.1 mW in the shift one. IR figures that rest on these macro figures are
+estimates.
+
+Sizes and margins
+-----------------
+
+Nothing has been synthesized or placed yet. The cell areas and counts below are planned estimates, and the
+outline, strips and columns are resized from the first synthesis.
+
+Die outline
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Content
+     - Area (µm²)
+     - Basis
+   * - 66 macros of 8.36 x 33.6 µm
+     - 18,540
+     - macro LEF
+   * - Partition cells, 4 x 3,300
+     - 13,200
+     - planned estimate
+   * - Top cells
+     - 3,900
+     - planned estimate
+   * - South port buffers, 8,296 x 0.073
+     - 600
+     - one BUFx2 per port
+   * - Total
+     - 36,240
+     -
+
+At 48% this needs 75,500 µm² of core. A 3:1 rectangle of that area is 158.6 µm tall and 475.9 µm wide, which
+gives the outline of 476 x 159 µm at 47.9%. Across the width, four partitions of 114 µm and three channels of
+6 µm take 474 µm. Up the height, the south strip of about 4 µm, the partitions of 117 µm and the north strip
+of 38 µm take 159 µm.
+
+The density is not even. A partition holds 4,494 µm² of macros and 3,300 µm² of cells in 13,338 µm², which
+is 58%. The north strip holds 4,462 µm² in 18,088 µm², which is 25%, and the south strip is about a third
+full.
+The channels are left empty.
+
+North strip
+~~~~~~~~~~~
+
+The pair-buffer macro is 8.36 µm wide and 33.6 µm tall, with its pins on M4 along its west edge. M4 runs
+horizontally, so the macro must stand upright with that edge vertical. Turned by 90 degrees it would fit a
+strip 30 µm tall, but its M4 pins would then lie along a horizontal edge, parallel to their own tracks, and
+could not be reached. Upright it needs 33.6 µm, and the strip of 38 µm leaves about 2 µm above and below for
+the halo and the rows at its ends.
+
+South strip
+~~~~~~~~~~~
+
+The four partitions have 8,296 south ports, and each needs a buffer in the top. At 0.073 µm² per buffer that
+is about 600 µm², or about 150 µm² under each partition. A strip of 14 rows of 0.27 µm, about 3.8 µm, gives
+1,800 µm² over the whole width and keeps the buffers under the lanes that they serve.
+
+Columns and channels
+~~~~~~~~~~~~~~~~~~~~
+
+Four macros side by side would need 33.4 µm, more than a column, so each column stacks two facing pairs. A
+facing pair takes 16.7 µm plus a logic channel of about 10 µm, which gives the column width of 27 µm. The two
+pairs take 67.2 µm of the 117 µm height and leave about 50 µm for the crossbar, slot and result registers.
+Four columns take 108 µm of the partition's 114 µm. The channels between partitions are 6 µm, within the
+8 µm limit. The partitions do not connect to each other and every connection from the top enters a partition
+from the north, so the channels carry little but power.
+
+South pins and layers
+~~~~~~~~~~~~~~~~~~~~~
+
+A partition has 2,074 south ports: 1,562 operand outputs (two valids, two 6-bit op codes, a 4-bit wave, an
+8-bit mask and six 256-bit slots) and 512 result inputs. Pins on a horizontal edge need vertical layers, and
+the partition's are M3, at a 36 nm pitch, and M5, at 48 nm. Under the four lane columns, 108 µm wide, M5 has
+2,250 tracks, and the pins alone would take 92% of them. Split about evenly, the pins take 35% of the 3,000 M3
+tracks and 46% of the M5 tracks there.
+
+Stage E slack
+~~~~~~~~~~~~~
+
+At SS a macro read gives data 240 ps after the macro clock, that is 218 ps from its typical-only view derated
+by 10%. The period of 1,176.5 ps less 35 ps of setup uncertainty and the access time leaves about 900 ps for
+the 9:1 crossbar and the slot register's setup. Those are estimated at about 300 ps, which leaves about
+600 ps of slack in stage E. The early macro clock adds about 120 ps to this at SS.
+
+Early macro clock
+~~~~~~~~~~~~~~~~~
+
+Every macro input needs 50 ps of hold at every corner. Fixing that with buffers would take two hold buffers
+on each of about 9,500 macro inputs, about 1,110 µm² of HB1xp67. The allowance is 8% of about 17,700 µm² of
+cells, about 1,420 µm², so the buffers alone would use 78% of it. The macro clock pins therefore take an
+early branch of the tree instead. It is set to 60 ps at FF, where hold is hardest, which gives about 120 ps at
+SS because clock insertion delay roughly doubles between the corners. The early clock takes the same 120 ps
+from stage R and from the write path at SS, and both keep over 700 ps of slack.
+
+Stagger separation
+~~~~~~~~~~~~~~~~~~
+
+Launch edges of different scan groups must be at least 0.5 ns apart at the flops, at both corners. A
+stagger made of delay cells alone cannot do this. A delay cell is about 2.0 times slower at SS than at FF
+(HB4xp67, 67 ps against 34 ps at light load), and OCV makes that 2.2. Gaps of 0.5 ns at FF therefore grow to
+1.1 ns at SS, and five such gaps need 5.5 ns within one 5 ns period. The rotation launches the groups on
+successive rising edges of ``test_clk`` instead, 5 ns apart at every corner less the skew between the group
+trees, which may therefore be as large as 4.5 ns.
+
+Scan output in capture
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scan_out`` changes when the top's last lockup latch opens, on the falling edge of ``scan_clk_top``
+2.5 ns after its rising edge. In capture the period is 5.0 ns, the output delay is 2.0 ns and the setup
+uncertainty is 0.15 ns. That leaves 2.85 ns from the rising edge, or about 0.35 ns after the falling edge for
+the latch and the wire to the pin. The top's last latches are placed next to the west edge for this reason.
+
+IR budget
+~~~~~~~~~
+
+The limit is 3% of the rail at 1.25 times the workload power. Static drop is linear in current, so this is
+2.4% at the power that sign-off measures. It is shared as 1.5% for the top's grid, from the bumps down to the
+partitions' M6 pins, and 0.9% inside a partition.
+
+Macro power
+~~~~~~~~~~~
+
+The macro's Liberty charges 1.345 pJ on each edge of both its clocks. At 850 MHz that is
+4 x 1.345 pJ x 850 MHz, or 4.6 mW a macro, three times the 1.5 mW that the requirements give for full
+activity. Sign-off therefore reads a copy of that Liberty with the internal power removed and adds the
+requirements' figure for each macro.
+
+Cell and flop estimates
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition has about 3,800 flops: 1,536 slot bits, 512 result bits, 512 delayed result bits, 528 in the
+load-return buffer, the write buffer and the column copies of the control. With the 9:1 crossbar of 1,536 bits
+it comes to about 20,000 cells, under the requirements' 24,000. The top has about 7,000 flops: 4,096 in the
+heads, 512 pending bits, the fan-out copies, the in-flight destinations with their masks and the load-return
+registers. That puts it near 22,000 cells, above the requirements' estimate of 15,000. With 8,296 south port
+buffers the block comes to about 110,000 cells. All of these are planned estimates and are corrected at the
+first synthesis.
+
+Sign-off levels
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Level
+     - Modes
+     - Clocks
+   * - partition
+     - func, shift, capture
+     - ``clk``, at 1.1765, 25.0 and 5.0 ns by mode
+   * - top
+     - func, shift, capture
+     - ``clk``, ``hclk``, ``test_clk``, ``scan_clk_*``
+
+The partition is hardened once and placed four times. It is tested where it stands, as ``u_part0`` inside the
+top's testbench. The throughput figure is ``bench_pair_rate``, which the sustained run prints as
+``FIGURE pair_rate`` and which must be at least 0.95. Each level has a second configuration for the shift
+workload, with the shift run as its power workload. The project's own scripts measure utilization, channel
+widths, SLVT share, hold-buffer area, chain balance, stagger separation and flat timing across the hierarchy.
