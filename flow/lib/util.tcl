@@ -1,0 +1,148 @@
+proc flow_error {message} {
+  puts "FLOW ERROR: $message"
+  exit 1
+}
+
+proc stage_file {name} {
+  return [file join $::env(STAGE_DIR) $name]
+}
+
+proc read_libraries {corner} {
+  foreach lib $::env(LIBS_$corner) {
+    read_liberty $lib
+  }
+  if {$corner eq "SS"} {
+    foreach lib [env_list BLOCK_LIBS] {
+      read_liberty $lib
+    }
+  }
+}
+
+proc env_list {name} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return {}
+}
+
+proc read_physical_libraries {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS) [env_list BLOCK_LEFS]] {
+    read_lef $lef
+  }
+}
+
+# a stage starts from the synthesized netlist or from the database of the stage before
+proc load_design {{corner SS}} {
+  set input $::env(INPUT_DB)
+  if {[file extension $input] eq ".v"} {
+    read_physical_libraries
+    read_libraries $corner
+    read_verilog $input
+    link_design $::env(LEVEL)
+  } else {
+    read_db $input
+    read_libraries $corner
+  }
+  set_dont_use $::env(DONT_USE)
+  source $::env(RC_FILE)
+  run_hook after_load
+}
+
+# the layout tool's own settings and options live with the tool, out of the flow
+proc load_hooks {} {
+  if {![info exists ::hooks_loaded]} {
+    set ::hooks_loaded 1
+    if {[env_list PNR_HOOKS] ne ""} {
+      source $::env(PNR_HOOKS)
+    }
+  }
+}
+
+proc run_hook {name} {
+  load_hooks
+  if {[llength [info procs ::hook_$name]]} {
+    ::hook_$name
+  }
+}
+
+proc tool_options {command} {
+  load_hooks
+  if {[llength [info procs ::options_$command]]} {
+    return [::options_$command]
+  }
+  return {}
+}
+
+# constraints must name only what exists
+proc read_constraints {{sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(SDC_FILE)
+  }
+  with_output_to_variable text {read_sdc $sdc}
+  puts -nonewline $text
+  set misses [regexp -all -inline -line {^.*(not found|does nothing|matches nothing).*$} $text]
+  if {[llength $misses]} {
+    flow_error "constraints in $sdc name objects that do not exist:\n[join $misses \n]"
+  }
+}
+
+proc check_unconstrained {} {
+  with_output_to_variable text {check_setup -verbose -unconstrained_endpoints -no_clock}
+  puts -nonewline $text
+  if {[regexp {There (is|are) ([0-9]+) (unconstrained endpoint|unclocked)} $text]} {
+    flow_error "unconstrained endpoints or unclocked registers, see above"
+  }
+}
+
+proc save_stage {name} {
+  write_db [stage_file $name.odb.tmp]
+  write_def [stage_file $name.def]
+  file rename -force [stage_file $name.odb.tmp] [stage_file $name.odb]
+}
+
+proc report_timing_summary {name} {
+  set file [stage_file $name]
+  set channel [open $file w]
+  puts $channel "setup_wns_ps [format %.1f [worst_slack -max]]"
+  puts $channel "setup_tns_ps [format %.1f [total_negative_slack -max]]"
+  puts $channel "hold_wns_ps [format %.1f [worst_slack -min]]"
+  puts $channel "hold_tns_ps [format %.1f [total_negative_slack -min]]"
+  close $channel
+  puts [read [open $file]]
+  report_checks -path_delay max -group_path_count 20 -format end > [stage_file setup_ends.rpt]
+  report_checks -path_delay max -to [all_registers -data_pins] -group_path_count 20 -format end \
+    > [stage_file setup_register_ends.rpt]
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > [stage_file setup_paths.rpt]
+  report_checks -path_delay min -group_path_count 20 -format end > [stage_file hold_ends.rpt]
+}
+
+proc report_cells {name} {
+  set block [ord::get_db_block]
+  set cells 0
+  set area 0.0
+  set macros 0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set size [expr {[$master getWidth] * [$master getHeight] / pow([$block getDbUnitsPerMicron], 2)}]
+    if {[$master isBlock]} {
+      incr macros
+      set macro_area [expr {$macro_area + $size}]
+    } elseif {![string match *TAPCELL* [$master getName]]} {
+      incr cells
+      set area [expr {$area + $size}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / pow([$block getDbUnitsPerMicron], 2)}]
+  set channel [open [stage_file $name] w]
+  puts $channel "cells $cells"
+  puts $channel "cell_area_um2 [format %.1f $area]"
+  puts $channel "macros $macros"
+  puts $channel "macro_area_um2 [format %.1f $macro_area]"
+  puts $channel "core_area_um2 [format %.1f $core_area]"
+  puts $channel "utilization_pct [format %.1f [expr {100.0 * ($area + $macro_area) / $core_area}]]"
+  close $channel
+  puts [read [open [stage_file $name]]]
+}

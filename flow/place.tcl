@@ -1,0 +1,30 @@
+source flow/lib/util.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/scan.tcl
+source flow/$::env(LEVEL)/setup.tcl
+
+load_design
+read_constraints
+source flow/$::env(LEVEL)/clock.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# every port that switches gets a buffer of its own, and repairs leave these in place;
+# the level then places its port buffers and scan latches where they belong
+buffer_ports -buffer_cell $port_buffer_cell
+source flow/$::env(LEVEL)/eco.tcl
+
+estimate_parasitics -placement
+repair_design {*}[tool_options repair_design]
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+improve_placement
+
+check_placement -verbose
+estimate_parasitics -placement
+report_timing_summary timing.txt
+report_cells cells.txt
+save_stage place
+write_verilog [stage_file netlist.v]

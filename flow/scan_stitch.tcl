@@ -1,0 +1,49 @@
+source flow/lib/util.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/scan.tcl
+source flow/$::env(LEVEL)/setup.tcl
+
+load_design
+
+set block [ord::get_db_block]
+set segments [scan_segments [scan_flops] $scan_segments $scan_band_axis $scan_reverse]
+set block_chains [read_chain_map [env_list BLOCK_CHAINS]]
+
+set chains {}
+for {set chain 0} {$chain < $scan_segments} {incr chain} {
+  set flops [lindex $segments $chain]
+  set input [port_net "scan_in\[$chain\]"]
+  set names {}
+
+  # hardened blocks first, each feeding the next, in the order that the level gives
+  foreach name $scan_blocks {
+    set inst [$block findInst $name]
+    connect_pin $inst "scan_in\[$chain\]" $input
+    set input [odb::dbNet_create $block "${name}_scan_out_$chain"]
+    connect_pin $inst "scan_out\[$chain\]" $input
+    foreach element [dict get $block_chains $chain] {
+      lappend names "$name/$element"
+    }
+  }
+
+  set output [free_output_port "scan_out\[$chain\]"]
+  set clock_net [scan_clock_net [lindex $flops end]]
+  set latch [stitch_segment "scan_lockup_$chain" $input $flops $clock_net $output [latch_location $chain]]
+  foreach inst [concat $flops [list $latch]] {
+    lappend names [$inst getName]
+  }
+  lappend chains $chain $names
+}
+remove_idle_ties
+global_connect
+write_chain_map [stage_file chains.map] $chains
+
+set lengths {}
+foreach segment $segments {
+  lappend lengths [llength $segment]
+}
+puts "scan segments: [lsort -integer -unique $lengths] flops each, [llength [scan_flops]] in all"
+
+report_cells cells.txt
+save_stage stitch
+write_verilog [stage_file netlist.v]

@@ -1,0 +1,110 @@
+initialize_floorplan -die_area $die_area -core_area $core_area -site asap7sc7p5t
+source $::env(TRACKS_FILE)
+
+lassign [die_box] die_x0 die_y0 die_x1 die_y1
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+set block [ord::get_db_block]
+
+# partitions: u_part<k> is the k-th from the west, all in the same orientation
+lassign $partition_origin part_x part_y
+set partitions [insts_of_master $partition_master]
+foreach inst $partitions {
+  if {![regexp {u_part([0-9])$} [$inst getName] -> index]} {
+    flow_error "block [$inst getName] is not a partition"
+  }
+  place_macro_at $inst [expr {$part_x + $index * $partition_pitch}] $part_y R0
+}
+set part_width [microns [[[lindex $partitions 0] getMaster] getWidth]]
+set part_height [microns [[[lindex $partitions 0] getMaster] getHeight]]
+set part_top [expr {$part_y + $part_height}]
+
+# pair-buffer macros in the middle of the north strip, pins toward the channel between them
+set middle [expr {($core_x0 + $core_x1) / 2}]
+set macros [insts_of_master $macro_master]
+set macro_width [microns [[[lindex $macros 0] getMaster] getWidth]]
+set macro_height [microns [[[lindex $macros 0] getMaster] getHeight]]
+set macro_y [expr {floor(($core_y1 - $macro_height) / $macro_grid) * $macro_grid}]
+set left_x [expr {round(($middle - $macro_channel / 2 - $macro_width) / $x_grid) * $x_grid}]
+set right_x [expr {$left_x + $macro_width + $macro_channel}]
+set names [lsort [lmap inst $macros {$inst getName}]]
+place_macro_at [$block findInst [lindex $names 0]] $left_x $macro_y MY
+place_macro_at [$block findInst [lindex $names 1]] $right_x $macro_y R0
+
+# the south port buffers get the strip under the partitions, which no other cell may use
+set strip [odb::dbRegion_create $block south_port_buffers]
+$strip setRegionType EXCLUSIVE
+odb::dbBox_create $strip [dbu $core_x0] [dbu $core_y0] [dbu $core_x1] [dbu [expr {$part_y - $partition_halo}]]
+odb::dbGroup_create $strip south_port_buffers
+
+# south edge: every operand and result pin straight under the pin of its partition
+foreach port [port_names {opnd_p* res_p*}] {
+  regexp {^(opnd|res)_p([0-9])_(.*)$} $port -> kind index rest
+  lassign [block_pin "u_part$index" "${kind}_$rest"] layer x y
+  place_pin -pin_name $port -layer $layer -location [list $x $die_y0] -force_to_die_boundary
+}
+
+# north edge: load-return data above the partition pin it feeds through the north register,
+# its mask bits above their partition, and the pair, credit and control pins in the middle
+foreach port [port_names lr_data*] {
+  regexp {\[([0-9]+)\]} $port -> bit
+  lassign [block_pin "u_part[expr {$bit / 256}]" "lr_data\[[expr {$bit % 256}]\]"] layer x y
+  place_pin -pin_name $port -layer $layer -location [list $x $die_y1] -force_to_die_boundary
+}
+for {set index 0} {$index < 4} {incr index} {
+  set bits {}
+  for {set bit [expr {8 * $index}]} {$bit < 8 * ($index + 1)} {incr bit} {
+    lappend bits "lr_mask\[$bit\]"
+  }
+  set x0 [expr {$part_x + $index * $partition_pitch + $part_width / 2}]
+  place_pin_row $bits top [expr {$x0 - 1}] [expr {$x0 + 1}] $pin_layers_vertical
+}
+set north {}
+foreach pattern {clk rst_n pair_valid pair_wave* pair_data* lr_valid lr_wave* lr_reg* credit_*} {
+  lappend north {*}[port_names $pattern]
+}
+set half_width [expr {[llength $north] * $north_pin_pitch / 2}]
+place_pin_row $north top [expr {$middle - $half_width}] [expr {$middle + $half_width}] $pin_layers_vertical
+
+# west edge: scan inputs beside partition 0's, the rest in the north strip
+foreach port [port_names scan_in*] {
+  lassign [block_pin u_part0 $port] layer x y
+  place_pin -pin_name $port -layer $layer -location [list $die_x0 $y] -force_to_die_boundary
+}
+set west {}
+foreach pattern {scan_out* test_clk test_mode scan_en hclk hresetn ahb_*} {
+  lappend west {*}[port_names $pattern]
+}
+place_pin_row $west left [expr {$part_top + 2}] [expr {$part_top + 2 + [llength $west] * $west_pin_pitch}] $pin_layers_horizontal
+
+# rows and taps, clear of the partitions and the macros; the channels between partitions
+# are too narrow to keep rows, so they carry wires alone
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $partition_halo -halo_width_y $partition_halo -row_min_width $row_min_width
+
+# power grid: rails on M1 and M2 in the top's rows, M7 straps over everything that land on
+# the partitions' M6 pins, and the M8 and M9 mesh above
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $m7_strap_pitch -offset $m7_strap_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch $m8_strap_pitch -offset $m8_strap_offset
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch $m9_strap_pitch -offset $m9_strap_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+define_pdn_grid -name partitions -macro -cells $partition_master -voltage_domains CORE \
+  -halo [list $partition_halo $partition_halo $partition_halo $partition_halo]
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 4.0 -offset 1.0
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+pdngen

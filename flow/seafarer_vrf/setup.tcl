@@ -1,0 +1,58 @@
+# die and core; the partitions' edges and the macros sit on multiples of 0.144 um in x
+# and 2.16 um in y, where the tracks of M3 to M6 and the rows of both levels line up
+set die_area {0 0 517.536 172.26}
+set core_area {0.864 0.54 516.672 171.72}
+set x_grid 0.144
+
+# partitions in a row above the strip of south port buffers
+set partition_master vrf_part
+set partition_origin {0.864 4.32}
+set partition_pitch 130.464
+set partition_halo 0.54
+set row_min_width 7.0
+
+# pair-buffer macros upright at the middle of the north strip, facing their channel
+set macro_master fakeregfile_128x64
+set macro_grid 2.16
+set macro_halo 0.54
+set macro_channel 11.232
+set macro_orientations {R0 MY}
+
+# routing and placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layers_vertical {M3 M5}
+set pin_layers_horizontal {M4}
+set north_pin_pitch 0.108
+set west_pin_pitch 0.192
+set place_density 0.55
+set port_buffer_cell BUFx2_ASAP7_75t_L
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# power grid: M7 straps join the partitions' M6 pins, under an M8 and M9 mesh that the
+# bumps feed at a 50 um pitch
+set m7_strap_pitch 10.8
+set m7_strap_offset 2.0
+set m8_strap_pitch 25.0
+set m8_strap_offset 5.0
+set m9_strap_pitch 50.0
+set m9_strap_offset 12.5
+
+# scan: segment n holds the n-th band of the top's flops from the south and runs east to
+# west, from partition 3's scan_out[n] to its lockup latch beside scan_out[n] on the west edge
+set scan_segments 16
+set scan_exclude {*sync0_q* *sync1_q* u_test_clocking.*}
+set scan_band_axis y
+set scan_reverse 1
+set scan_blocks {u_part0 u_part1 u_part2 u_part3}
+
+# the latches take the core clock's mux, which carries scan_clk_top in test mode
+proc scan_clock_net {last_flop} {
+  return [[[[ord::get_db_block] findInst u_clk_mux_top.u_cell] findITerm Y] getNet]
+}
+
+proc latch_location {chain} {
+  lassign [core_box] x0 y0 x1 y1
+  return [list [expr {$x0 + 0.5}] [lindex [pin_location "scan_out\[$chain\]"] 1]]
+}

@@ -1,0 +1,47 @@
+# die and core
+set die_area {0 0 124.416 129.6}
+set core_area {1.08 1.08 123.336 128.52}
+set columns 4
+
+# macros: four per lane pair, facing pairs with their pins toward the column's channel.
+# A macro's lower edge sits on a multiple of 2.16 um, where its M4 pins meet the M4
+# tracks and its edge meets a row boundary.
+set macro_master fakeregfile_128x64
+set macro_grid 2.16
+set macro_halo 1.0
+set macro_orientations {R0 MY}
+
+# routing and placement
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layers_vertical {M3 M5}
+set pin_layers_horizontal {M4}
+set control_pin_pitch 0.096
+set place_density 0.62
+set port_buffer_cell BUFx2_ASAP7_75t_L
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# power grid
+set supply_pin_layer M6
+set m5_strap_pitch 7.641
+set m5_strap_offset 2.0
+set m6_strap_pitch 10.8
+set m6_strap_offset 3.0
+
+# scan: segment n holds the n-th band of flops from the south and runs west to east, from
+# scan_in[n] on the west edge to its lockup latch beside scan_out[n] on the east edge
+set scan_segments 16
+set scan_exclude {}
+set scan_band_axis y
+set scan_reverse 0
+set scan_blocks {}
+
+proc scan_clock_net {last_flop} {
+  return [port_net clk]
+}
+
+proc latch_location {chain} {
+  lassign [core_box] x0 y0 x1 y1
+  return [list [expr {$x1 - 0.5}] [lindex [pin_location "scan_out\[$chain\]"] 1]]
+}
