@@ -51,4 +51,7 @@ package vrf_pkg;
   localparam int MODE_COUNT_EN = 2;
   localparam logic [2:0] MODE_DEFAULT = 3'b100;
 
+  // in-flight list depth: issue to the last possible bank write, with up to three cycles of write delay
+  localparam int INFLIGHT_DEPTH = FMA_LATENCY + 5;
+
 endpackage

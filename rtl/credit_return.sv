@@ -1,0 +1,86 @@
+module credit_return import vrf_pkg::*; (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       start,
+
+  input  logic       pair_return,
+  input  logic [3:0] pair_return_wave,
+  input  logic       lr_return,
+
+  output logic       credit_pair_valid,
+  output logic [3:0] credit_pair_wave,
+  output logic       credit_lr
+);
+
+  localparam logic [3:0] PAIR_CREDITS = 4'd8;
+  localparam logic [1:0] LR_CREDITS = 2'd2;
+
+  logic                  started_q;
+  logic [WAVES-1:0][3:0] owed_q;
+  logic [1:0]            lr_owed_q;
+  logic [WAVES-1:0]      after_q;
+
+  // round robin: waves after the last one served come first
+  logic [WAVES-1:0] returned;
+  logic [WAVES-1:0] due;
+  logic [WAVES-1:0] due_after;
+  logic [WAVES-1:0] candidates;
+  logic [WAVES-1:0] pick;
+  logic             pick_valid;
+  logic [3:0]       pick_wave;
+
+  always_comb begin
+    for (int wave = 0; wave < WAVES; wave++) begin
+      returned[wave] = pair_return && pair_return_wave == wave[3:0];
+      due[wave] = owed_q[wave] != 4'd0;
+    end
+    due_after = due & after_q;
+    candidates = due_after != '0 ? due_after : due;
+    for (int wave = 0; wave < WAVES; wave++) begin
+      pick[wave] = candidates[wave] && (candidates & ((WAVES)'(1) << wave) - (WAVES)'(1)) == '0;
+    end
+    pick_valid = due != '0;
+    pick_wave = '0;
+    for (int wave = 0; wave < WAVES; wave++) begin
+      if (pick[wave]) begin
+        pick_wave = pick_wave | wave[3:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started_q <= 1'b0;
+      owed_q <= '0;
+      lr_owed_q <= '0;
+      after_q <= '0;
+      credit_pair_valid <= 1'b0;
+      credit_pair_wave <= '0;
+      credit_lr <= 1'b0;
+    end else if (start && !started_q) begin
+      started_q <= 1'b1;
+      owed_q <= {WAVES{PAIR_CREDITS}};
+      lr_owed_q <= LR_CREDITS;
+    end else begin
+      for (int wave = 0; wave < WAVES; wave++) begin
+        if (returned[wave] && !pick[wave]) begin
+          owed_q[wave] <= owed_q[wave] + 4'd1;
+        end else if (pick[wave] && !returned[wave]) begin
+          owed_q[wave] <= owed_q[wave] - 4'd1;
+        end
+      end
+      lr_owed_q <= lr_owed_q + {1'b0, lr_return} - {1'b0, lr_owed_q != 2'd0};
+      credit_pair_valid <= pick_valid;
+      credit_pair_wave <= pick_wave;
+      credit_lr <= lr_owed_q != 2'd0;
+      if (pick_valid) begin
+        for (int wave = 0; wave < WAVES; wave++) begin
+          after_q[wave] <= (pick & (((WAVES)'(1) << wave) - (WAVES)'(1))) != '0;
+        end
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(pair_return && !started_q));
+
+endmodule
