@@ -1,0 +1,33 @@
+source flow/lib/util.tcl
+
+foreach name {TOP_NETLIST PART_NETLIST TOP_SPEF PART_SPEF MODE_SDC} {
+  if {![file isfile $::env($name)]} {
+    flow_error "missing input $::env($name)"
+  }
+}
+if {$::env(CLOCKS) ni {ideal propagated}} {
+  flow_error "clocks are ideal or propagated, not $::env(CLOCKS)"
+}
+
+# both levels' netlists, linked under the top at one corner
+foreach lib $::env(LIBS_$::env(CORNER)) {
+  read_liberty $lib
+}
+read_verilog $::env(PART_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design seafarer_vrf
+
+# port budgets follow the tree once there is one
+if {$::env(CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+}
+read_constraints $::env(MODE_SDC)
+if {$::env(CLOCKS) eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+
+# parasitics of each level, one partition file for all four copies
+read_spef $::env(TOP_SPEF)
+foreach part {u_part0 u_part1 u_part2 u_part3} {
+  read_spef -path $part $::env(PART_SPEF)
+}
