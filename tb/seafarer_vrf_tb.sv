@@ -1,0 +1,1053 @@
+module seafarer_vrf_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import seafarer_tb_pkg::*;
+  import pair_stream_pkg::*;
+
+  // clocks and resets
+  logic clk;
+  logic hclk;
+  logic test_clk;
+  logic rst_n;
+  logic hresetn;
+  realtime clk_period;
+  realtime hclk_period;
+  realtime test_clk_period;
+  bit test_clk_running;
+  bit capture_traffic;
+  logic core_clock;
+  logic fabric_clock;
+
+  // north
+  logic pair_valid;
+  logic [3:0] pair_wave;
+  logic [127:0] pair_data;
+  logic pair_timed;
+  logic lr_valid;
+  logic [3:0] lr_wave;
+  logic [4:0] lr_reg;
+  logic [31:0] lr_mask;
+  logic [1023:0] lr_data;
+  logic credit_pair_valid;
+  logic [3:0] credit_pair_wave;
+  logic credit_lr;
+
+  // south
+  logic [PARTS-1:0] opnd_xvalid;
+  logic [PARTS-1:0] opnd_yvalid;
+  logic [PARTS-1:0][5:0] opnd_xop;
+  logic [PARTS-1:0][5:0] opnd_yop;
+  logic [PARTS-1:0][3:0] opnd_wave;
+  logic [PARTS-1:0][LANES-1:0] opnd_mask;
+  logic [PARTS-1:0][5:0][SLOT_W-1:0] opnd_slot;
+  logic [PARTS-1:0][SLOT_W-1:0] res_x;
+  logic [PARTS-1:0][SLOT_W-1:0] res_y;
+
+  // west
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [2:0] ahb_hburst;
+  logic [3:0] ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic test_mode;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  // bench state
+  logic judge;
+  logic active;
+  logic trace;
+  logic [63:0] seed;
+  logic [63:0] random_state;
+  string test_name;
+  int errors;
+  pair_stream stream;
+
+  // a single slave, so the bus ready is its own
+  assign ahb_hready = ahb_hreadyout;
+
+  // In capture every group takes every test_clk edge, so traffic in capture mode is timed by test_clk and the
+  // bench follows it there.
+  assign core_clock = capture_traffic ? test_clk : clk;
+  assign fabric_clock = capture_traffic ? test_clk : hclk;
+
+  seafarer_vrf dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .pair_valid        (pair_valid),
+    .pair_wave         (pair_wave),
+    .pair_data         (pair_data),
+    .lr_valid          (lr_valid),
+    .lr_wave           (lr_wave),
+    .lr_reg            (lr_reg),
+    .lr_mask           (lr_mask),
+    .lr_data           (lr_data),
+    .credit_pair_valid (credit_pair_valid),
+    .credit_pair_wave  (credit_pair_wave),
+    .credit_lr         (credit_lr),
+    .opnd_p0_xvalid    (opnd_xvalid[0]),
+    .opnd_p0_yvalid    (opnd_yvalid[0]),
+    .opnd_p0_xop       (opnd_xop[0]),
+    .opnd_p0_yop       (opnd_yop[0]),
+    .opnd_p0_wave      (opnd_wave[0]),
+    .opnd_p0_mask      (opnd_mask[0]),
+    .opnd_p0_x0        (opnd_slot[0][0]),
+    .opnd_p0_x1        (opnd_slot[0][1]),
+    .opnd_p0_x2        (opnd_slot[0][2]),
+    .opnd_p0_y0        (opnd_slot[0][3]),
+    .opnd_p0_y1        (opnd_slot[0][4]),
+    .opnd_p0_y2        (opnd_slot[0][5]),
+    .res_p0_x          (res_x[0]),
+    .res_p0_y          (res_y[0]),
+    .opnd_p1_xvalid    (opnd_xvalid[1]),
+    .opnd_p1_yvalid    (opnd_yvalid[1]),
+    .opnd_p1_xop       (opnd_xop[1]),
+    .opnd_p1_yop       (opnd_yop[1]),
+    .opnd_p1_wave      (opnd_wave[1]),
+    .opnd_p1_mask      (opnd_mask[1]),
+    .opnd_p1_x0        (opnd_slot[1][0]),
+    .opnd_p1_x1        (opnd_slot[1][1]),
+    .opnd_p1_x2        (opnd_slot[1][2]),
+    .opnd_p1_y0        (opnd_slot[1][3]),
+    .opnd_p1_y1        (opnd_slot[1][4]),
+    .opnd_p1_y2        (opnd_slot[1][5]),
+    .res_p1_x          (res_x[1]),
+    .res_p1_y          (res_y[1]),
+    .opnd_p2_xvalid    (opnd_xvalid[2]),
+    .opnd_p2_yvalid    (opnd_yvalid[2]),
+    .opnd_p2_xop       (opnd_xop[2]),
+    .opnd_p2_yop       (opnd_yop[2]),
+    .opnd_p2_wave      (opnd_wave[2]),
+    .opnd_p2_mask      (opnd_mask[2]),
+    .opnd_p2_x0        (opnd_slot[2][0]),
+    .opnd_p2_x1        (opnd_slot[2][1]),
+    .opnd_p2_x2        (opnd_slot[2][2]),
+    .opnd_p2_y0        (opnd_slot[2][3]),
+    .opnd_p2_y1        (opnd_slot[2][4]),
+    .opnd_p2_y2        (opnd_slot[2][5]),
+    .res_p2_x          (res_x[2]),
+    .res_p2_y          (res_y[2]),
+    .opnd_p3_xvalid    (opnd_xvalid[3]),
+    .opnd_p3_yvalid    (opnd_yvalid[3]),
+    .opnd_p3_xop       (opnd_xop[3]),
+    .opnd_p3_yop       (opnd_yop[3]),
+    .opnd_p3_wave      (opnd_wave[3]),
+    .opnd_p3_mask      (opnd_mask[3]),
+    .opnd_p3_x0        (opnd_slot[3][0]),
+    .opnd_p3_x1        (opnd_slot[3][1]),
+    .opnd_p3_x2        (opnd_slot[3][2]),
+    .opnd_p3_y0        (opnd_slot[3][3]),
+    .opnd_p3_y1        (opnd_slot[3][4]),
+    .opnd_p3_y2        (opnd_slot[3][5]),
+    .res_p3_x          (res_x[3]),
+    .res_p3_y          (res_y[3]),
+    .hclk              (hclk),
+    .hresetn           (hresetn),
+    .ahb_hsel          (ahb_hsel),
+    .ahb_haddr         (ahb_haddr),
+    .ahb_htrans        (ahb_htrans),
+    .ahb_hwrite        (ahb_hwrite),
+    .ahb_hsize         (ahb_hsize),
+    .ahb_hburst        (ahb_hburst),
+    .ahb_hprot         (ahb_hprot),
+    .ahb_hwdata        (ahb_hwdata),
+    .ahb_hready        (ahb_hready),
+    .ahb_hrdata        (ahb_hrdata),
+    .ahb_hreadyout     (ahb_hreadyout),
+    .ahb_hresp         (ahb_hresp),
+    .test_clk          (test_clk),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  pair_sequencer u_sequencer (
+    .clk               (core_clock),
+    .rst_n             (rst_n),
+    .active            (active),
+    .seed              (seed),
+    .credit_pair_valid (credit_pair_valid),
+    .credit_pair_wave  (credit_pair_wave),
+    .credit_lr         (credit_lr),
+    .pair_valid        (pair_valid),
+    .pair_wave         (pair_wave),
+    .pair_data         (pair_data),
+    .pair_timed        (pair_timed),
+    .lr_valid          (lr_valid),
+    .lr_wave           (lr_wave),
+    .lr_reg            (lr_reg),
+    .lr_mask           (lr_mask),
+    .lr_data           (lr_data)
+  );
+
+  operand_checker u_checker (
+    .clk               (core_clock),
+    .rst_n             (rst_n),
+    .judge             (judge),
+    .trace             (trace),
+    .pair_valid        (pair_valid),
+    .pair_wave         (pair_wave),
+    .pair_data         (pair_data),
+    .pair_timed        (pair_timed),
+    .lr_valid          (lr_valid),
+    .lr_wave           (lr_wave),
+    .lr_reg            (lr_reg),
+    .lr_mask           (lr_mask),
+    .lr_data           (lr_data),
+    .credit_pair_valid (credit_pair_valid),
+    .credit_lr         (credit_lr),
+    .opnd_xvalid       (opnd_xvalid),
+    .opnd_yvalid       (opnd_yvalid),
+    .opnd_xop          (opnd_xop),
+    .opnd_yop          (opnd_yop),
+    .opnd_wave         (opnd_wave),
+    .opnd_mask         (opnd_mask),
+    .opnd_slot         (opnd_slot)
+  );
+
+  for (genvar part = 0; part < PARTS; part++) begin : fma
+    fma_pipe u_pipe (
+      .clk         (core_clock),
+      .part        (2'(part)),
+      .seed        (seed),
+      .opnd_xvalid (opnd_xvalid[part]),
+      .opnd_yvalid (opnd_yvalid[part]),
+      .opnd_xop    (opnd_xop[part]),
+      .opnd_yop    (opnd_yop[part]),
+      .opnd_mask   (opnd_mask[part]),
+      .opnd_x0     (opnd_slot[part][0]),
+      .opnd_x1     (opnd_slot[part][1]),
+      .opnd_x2     (opnd_slot[part][2]),
+      .opnd_y0     (opnd_slot[part][3]),
+      .opnd_y1     (opnd_slot[part][4]),
+      .opnd_y2     (opnd_slot[part][5]),
+      .res_x       (res_x[part]),
+      .res_y       (res_y[part])
+    );
+  end
+
+  ahb_master u_ahb (
+    .hclk    (fabric_clock),
+    .hsel    (ahb_hsel),
+    .haddr   (ahb_haddr),
+    .htrans  (ahb_htrans),
+    .hwrite  (ahb_hwrite),
+    .hsize   (ahb_hsize),
+    .hburst  (ahb_hburst),
+    .hprot   (ahb_hprot),
+    .hwdata  (ahb_hwdata),
+    .hready  (ahb_hready),
+    .hrdata  (ahb_hrdata),
+    .hresp   (ahb_hresp)
+  );
+
+
+  // reporting
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 30) $display("[%0t] %s: %s", $realtime, test_name, text);
+  endfunction
+
+  // waiting
+  task automatic tick(input int count = 1);
+    repeat (count) @(negedge core_clock);
+    #(2 * SAMPLE_DELAY);
+  endtask
+
+  task automatic hclk_tick(input int count = 1);
+    repeat (count) @(negedge fabric_clock);
+    #(2 * SAMPLE_DELAY);
+  endtask
+
+  function automatic void release_stream();
+    while (stream.items.size() != 0) u_sequencer.push(stream.items.pop_front());
+  endfunction
+
+  task automatic wait_wave(input int wave, input int limit = 400);
+    int waited;
+    release_stream();
+    waited = 0;
+    while (waited < limit && (u_sequencer.wave_backlog(wave) != 0 || u_checker.model.outstanding(wave) != 0)) begin
+      tick();
+      waited++;
+    end
+    if (waited >= limit) fail($sformatf("wave %0d still busy after %0d cycles", wave, limit));
+  endtask
+
+  task automatic drain(input int limit = 4000);
+    int waited;
+    release_stream();
+    waited = 0;
+    while (waited < limit
+           && !(u_sequencer.backlog() == 0 && u_checker.model.idle() && u_sequencer.credits_full())) begin
+      tick();
+      waited++;
+    end
+    if (waited >= limit) begin
+      string state;
+      state = "";
+      for (int wave = 0; wave < WAVES; wave++) begin
+        state = {state, $sformatf(" %0d/%0d/%0d", u_sequencer.wave_backlog(wave), u_checker.model.outstanding(wave),
+                                  u_sequencer.credits[wave])};
+      end
+      fail($sformatf("not idle after %0d cycles, per wave unsent/outstanding/credits:%s, load credits %0d", limit,
+                     state, u_sequencer.lr_credits));
+    end
+    tick(16);
+  endtask
+
+  // AHB
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    bit error;
+    u_ahb.read(address, data, error);
+    if (error) fail($sformatf("%s: ERROR response", what));
+    else if (data !== expected) fail($sformatf("%s: read %08h, expected %08h", what, data, expected));
+  endtask
+
+  task automatic expect_error(input bit write, input logic [11:0] address, input logic [2:0] size, input string what);
+    logic [31:0] data;
+    bit error;
+    u_ahb.transfer(write, address, size, 32'h0000_0003, data, error);
+    if (!error) fail($sformatf("%s: OKAY, expected ERROR", what));
+  endtask
+
+  task automatic write_mode(input logic [31:0] mode);
+    bit error;
+    u_ahb.write(ADDR_MODE, mode, error);
+    if (error) fail($sformatf("MODE write %08h: ERROR response", mode));
+    u_checker.model.set_mode(mode, 1'b1);
+  endtask
+
+  task automatic read_counter(input logic [11:0] address, output logic [31:0] value);
+    bit error;
+    u_ahb.read(address, value, error);
+    if (error) fail($sformatf("counter at %03h: ERROR response", address));
+  endtask
+
+  task automatic expect_counter(input logic [11:0] address, input int expected, input string name);
+    logic [31:0] value;
+    read_counter(address, value);
+    if (value !== 32'(expected)) fail($sformatf("%s reads %0d, expected %0d", name, value, expected));
+  endtask
+
+  // pairs finished since the core reset, empty pairs included
+  task automatic expect_pair_count(input string name, input int uncounted = 0);
+    expect_counter(ADDR_PAIRS, u_checker.model.pairs_completed + u_checker.model.empty_pairs - uncounted, name);
+  endtask
+
+  task automatic wait_core_up(input int limit = 200);
+    logic [31:0] status;
+    bit error;
+    int reads;
+    reads = 0;
+    status = '0;
+    while (reads < limit && status[1:0] != 2'b01) begin
+      u_ahb.read(ADDR_STATUS, status, error);
+      if (error) fail("STATUS read: ERROR response");
+      reads++;
+    end
+    if (reads >= limit) fail($sformatf("STATUS still %08h after %0d reads", status, limit));
+  endtask
+
+  // core reset off the clock edges
+  task automatic core_reset_pulse(input int cycles);
+    @(posedge core_clock);
+    #(0.3 * clk_period);
+    rst_n = 1'b0;
+    u_sequencer.flush();
+    tick(cycles);
+    #(0.2 * clk_period);
+    rst_n = 1'b1;
+  endtask
+
+  // runs
+  task automatic run_workload();
+    int count;
+    int first;
+    int last;
+    real rate;
+    count = 960;
+    stream.init_waves('1);
+    stream.random_pairs('1, count, 4, 1'b0, 1'b1);
+    drain();
+    first = WAVES * VREGS / 2 + count / 10;
+    last = first + count * 8 / 10;
+    rate = u_checker.model.rate(first, last);
+    $display("FIGURE pair_rate %.3f", rate);
+    $display("FIGURE workload_from_ns %.1f", real'(u_checker.model.completion_cycle[first]) * clk_period);
+    $display("FIGURE workload_to_ns %.1f", real'(u_checker.model.completion_cycle[last]) * clk_period);
+    if (rate < 0.95) fail($sformatf("pair rate %.3f is under 0.95", rate));
+    stream.sweep('1);
+  endtask
+
+  task automatic run_one_wave();
+    int wave;
+    int count;
+    int first;
+    real rate;
+    wave = stream.below(WAVES);
+    count = 400;
+    stream.init_wave(wave);
+    stream.random_pairs(WAVES'(1) << wave, count, 8, 1'b0, 1'b1);
+    drain();
+    first = VREGS / 2 + count / 10;
+    rate = u_checker.model.rate(first, first + count * 8 / 10);
+    $display("FIGURE one_wave_rate %.3f", rate);
+    if (rate < 0.95) fail($sformatf("one-wave pair rate %.3f is under 0.95", rate));
+    stream.sweep(WAVES'(1) << wave);
+  endtask
+
+  task automatic run_splits();
+    int cases [$];
+    logic [31:0] splits;
+    stream.init_waves(16'h1204);
+    drain();
+
+    // every case twice, timed, six behind each pair of blockers
+    for (int round = 0; round < 2; round++) begin
+      for (int number = 0; number < 12; number++) cases.push_back(number);
+    end
+    for (int index = cases.size() - 1; index > 0; index--) begin
+      int other;
+      int held;
+      other = stream.below(index + 1);
+      held = cases[index];
+      cases[index] = cases[other];
+      cases[other] = held;
+    end
+    while (cases.size() != 0) begin
+      stream.blockers(2, 1, 2);
+      for (int index = 0; index < 6 && cases.size() != 0; index++) begin
+        stream.add(2, stream.split_case(cases.pop_front()), 1'b1);
+      end
+      wait_wave(2);
+    end
+
+    // a split Y reading its own X's destination and a forwarded result
+    stream.split_reader_case(2, 1'b1);
+    wait_wave(2);
+    stream.split_reader_case(2, 1'b0);
+    wait_wave(2);
+
+    // pairs of every wave queue up behind three-cycle ops and leave in arrival order
+    u_checker.model.check_arrival_order(1'b1);
+    stream.queued_pairs(200, 16'h1204);
+    drain();
+    u_checker.model.check_arrival_order(1'b0);
+
+    // untimed over three waves, with empty pairs
+    for (int index = 0; index < 150; index++) begin
+      int wave;
+      wave = index % 3 == 0 ? 2 : index % 3 == 1 ? 9 : 12;
+      if (stream.below(100) < 4) stream.add(wave, stream.blank());
+      else stream.add(wave, stream.random_pair(wave, 0, 1'b0, 1'b0));
+    end
+    drain();
+
+    read_counter(ADDR_SPLITS, splits);
+    $display("split pairs: %0d counted by the block, %0d by the rules", splits, u_checker.model.expected_splits);
+    if (splits !== 32'(u_checker.model.expected_splits)) fail("split counter differs from the split pairs sent");
+    expect_pair_count("CNT_PAIRS with empty pairs");
+    stream.sweep(16'h1204);
+  endtask
+
+  task automatic run_forward();
+    int wave;
+    int relation [$];
+    int fillers [$];
+    wave = 0;
+    stream.init_waves(16'h000F);
+    drain();
+
+    // every offset, then the forward slots
+    for (int offset = 0; offset <= 8; offset++) begin
+      relation.push_back(0);
+      fillers.push_back(offset);
+      relation.push_back(2);
+      fillers.push_back(offset);
+    end
+    for (int offset = 4; offset <= 7; offset++) begin
+      relation.push_back(1);
+      fillers.push_back(offset);
+      relation.push_back(3);
+      fillers.push_back(offset);
+    end
+    while (relation.size() != 0) begin
+      stream.forward_case(wave, fillers.pop_front(), relation.pop_front(), 1'b0, 1'b0);
+      wait_wave(wave);
+      wave = (wave + 1) % 4;
+    end
+
+    // behind a split producer, and as the Y of a pair
+    for (int variant = 0; variant < 9; variant++) begin
+      int offset;
+      offset = variant % 3 == 0 ? 0 : variant % 3 == 1 ? 5 : 6;
+      stream.forward_case(wave, offset, variant < 6 ? (variant < 3 ? 0 : 2) : 1, variant < 6, variant >= 3);
+      wait_wave(wave);
+      wave = (wave + 1) % 4;
+    end
+    drain();
+    stream.sweep(16'h000F);
+  endtask
+
+  task automatic run_wbuf();
+    logic [31:0] held_before;
+    logic [31:0] held_after;
+    stream.init_waves(16'h04F0);
+    drain();
+
+    // X and Y always in one bank
+    stream.random_pairs(16'h00F0, 240, 4, 1'b1, 1'b1);
+    drain();
+
+    // four pairs of bank 0 writes
+    read_counter(ADDR_HOLD_WBUF, held_before);
+    stream.bank_writers(10, '{0, 0, 0, 0}, '{0, 0, 0, 0});
+    wait_wave(10);
+    tick(16);
+    read_counter(ADDR_HOLD_WBUF, held_after);
+    if (held_after - held_before != 32'd1) begin
+      fail($sformatf("write-buffer hold counter moved by %0d for the four-pair case, expected 1",
+                     held_after - held_before));
+    end
+    stream.bank_writers(10, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0});
+    wait_wave(10);
+    stream.bank_writers(10, '{0, 0, 0, 1, 1, 0}, '{0, 1, 0, 1, 1, 0});
+    wait_wave(10);
+    stream.bank_writers(10, '{2, 3, 2, 3, 2, 3}, '{2, 3, 2, 3, 2, 3});
+    wait_wave(10);
+    for (int batch = 0; batch < 10; batch++) begin
+      stream.random_bank_writers(10);
+      wait_wave(10);
+    end
+    drain();
+    stream.sweep(16'h04F0);
+  endtask
+
+  task automatic run_lr_order();
+    int sent_before;
+    int unsigned sent_cycle;
+    int waited;
+
+    stream.init_waves(16'h003F);
+    drain();
+
+    // ordering limits, one wave, then four at once
+    stream.load_cases(1);
+    drain();
+    for (int wave = 2; wave < 6; wave++) stream.load_cases(wave);
+    drain();
+
+    // random interleaving with empty pairs
+    stream.random_loads_and_pairs(6, 240);
+    drain();
+    expect_counter(ADDR_LR_WRITES, u_checker.model.loads_recorded, "CNT_LR_WRITES");
+    expect_pair_count("CNT_PAIRS with empty pairs");
+
+    // a load return into a bank that is written in every cycle, for each bank
+    for (int bank = 0; bank < BANKS; bank++) begin
+      stream.bank_stream(8, 72, bank);
+      release_stream();
+      tick(20);
+      sent_before = u_sequencer.loads_sent;
+      stream.add_load(bank, bank + 4 * stream.below(8), 32'hFFFF_FFFF);
+      release_stream();
+      waited = 0;
+      while (u_sequencer.loads_sent == sent_before && waited < 50) begin
+        tick();
+        waited++;
+      end
+      sent_cycle = u_sequencer.last_load_cycle;
+      waited = 0;
+      while (u_sequencer.lr_credits != LR_CREDITS && waited < 200) begin
+        tick();
+        waited++;
+      end
+      $display("load return into bank %0d under a full write stream: credit back %0d cycles after it was sent", bank,
+               u_sequencer.last_lr_credit_cycle - sent_cycle);
+      if (u_sequencer.last_lr_credit_cycle - sent_cycle > 40 || waited >= 200) begin
+        fail($sformatf("load return starved by writes to bank %0d", bank));
+      end
+      drain();
+    end
+    drain();
+    stream.sweep(16'h003F);
+  endtask
+
+  task automatic run_ahb();
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] earlier;
+    logic [31:0] later;
+    logic [31:0] idle_before;
+    logic [31:0] idle_after;
+    bit error;
+    int uncounted;
+    int forwards_before;
+
+    stream.init_waves(16'h0003);
+    drain();
+
+    // identity, reset values, back to back
+    expect_read(ADDR_ID, BLOCK_ID, "ID");
+    expect_read(ADDR_MODE, MODE_DEFAULT, "MODE after reset");
+    expect_read(ADDR_STATUS, 32'h1, "STATUS when idle");
+    u_ahb.read_pair(ADDR_ID, ADDR_MODE, first, second, error);
+    if (error || first !== BLOCK_ID || second !== MODE_DEFAULT) begin
+      fail($sformatf("back-to-back reads gave %08h %08h", first, second));
+    end
+
+    // errors, word access only, read-only registers
+    expect_error(1'b0, 12'h00C, 3'd2, "read of an unmapped address");
+    expect_error(1'b0, 12'h200, 3'd2, "read of an unmapped address");
+    expect_error(1'b1, 12'hFFC, 3'd2, "write to an unmapped address");
+    expect_error(1'b0, ADDR_ID, 3'd0, "byte read");
+    expect_error(1'b0, ADDR_MODE, 3'd1, "halfword read");
+    expect_error(1'b1, ADDR_MODE, 3'd0, "byte write to MODE");
+    expect_error(1'b1, ADDR_MODE, 3'd1, "halfword write to MODE");
+    expect_read(ADDR_MODE, MODE_DEFAULT, "MODE after refused writes");
+    u_ahb.write(ADDR_ID, 32'h1234_5678, error);
+    if (error) fail("write to ID: ERROR response");
+    expect_read(ADDR_ID, BLOCK_ID, "ID after a write");
+    u_ahb.write(ADDR_STATUS, 32'hFFFF_FFFF, error);
+    if (error) fail("write to STATUS: ERROR response");
+    read_counter(ADDR_PAIRS, earlier);
+    u_ahb.write(ADDR_PAIRS, 32'h0, error);
+    if (error) fail("write to a counter: ERROR response");
+    read_counter(ADDR_PAIRS, later);
+    if (later !== earlier) fail($sformatf("counter changed from %0d to %0d by a write", earlier, later));
+    write_mode(32'hFFFF_FFFF);
+    expect_read(ADDR_MODE, 32'h7, "MODE after writing ones");
+    write_mode(MODE_DEFAULT);
+    expect_read(ADDR_MODE, MODE_DEFAULT, "MODE restored");
+    expect_pair_count("CNT_PAIRS");
+
+    // SPLIT_ALL splits legal pairs
+    write_mode(32'h5);
+    stream.random_pairs(16'h0001, 10, 4, 1'b0, 1'b1);
+    drain();
+    write_mode(MODE_DEFAULT);
+    stream.random_pairs(16'h0001, 10, 4, 1'b0, 1'b1);
+    drain();
+    expect_counter(ADDR_SPLITS, u_checker.model.expected_splits, "CNT_SPLITS");
+
+    // NO_FORWARD holds a dependent until the bank write
+    forwards_before = u_checker.model.expected_forwards;
+    stream.forward_case(1, 0, 0, 1'b0, 1'b0);
+    wait_wave(1);
+    drain();
+    if (u_checker.model.expected_forwards == forwards_before) fail("no forward seen with forwarding on");
+    expect_counter(ADDR_FORWARDS, u_checker.model.expected_forwards, "CNT_FORWARDS");
+    write_mode(32'h6);
+    stream.forward_case(1, 0, 0, 1'b0, 1'b0);
+    wait_wave(1);
+    drain();
+    write_mode(MODE_DEFAULT);
+    expect_counter(ADDR_FORWARDS, u_checker.model.expected_forwards, "CNT_FORWARDS under NO_FORWARD");
+
+    // COUNT_EN stops the counters
+    write_mode(32'h0);
+    read_counter(ADDR_CYCLES, earlier);
+    uncounted = 6;
+    stream.scalar_pairs(0, uncounted);
+    drain();
+    read_counter(ADDR_CYCLES, later);
+    if (later !== earlier) fail($sformatf("CNT_CYCLES moved from %0d to %0d with counting off", earlier, later));
+    write_mode(MODE_DEFAULT);
+    expect_pair_count("CNT_PAIRS after counting was off", uncounted);
+
+    // cycle and idle counters against the fabric clock
+    read_counter(ADDR_CYCLES, earlier);
+    read_counter(ADDR_IDLE, idle_before);
+    hclk_tick(100);
+    read_counter(ADDR_CYCLES, later);
+    read_counter(ADDR_IDLE, idle_after);
+    begin
+      real expected;
+      real measured;
+      int difference;
+      expected = 100.0 * hclk_period / clk_period;
+      measured = real'(later - earlier);
+      if (measured < 0.9 * expected || measured > 1.25 * expected) begin
+        fail($sformatf("CNT_CYCLES advanced %0.0f over about %0.0f core cycles", measured, expected));
+      end
+      difference = int'(idle_after - idle_before) - int'(later - earlier);
+      if (difference > 8 || difference < -8) begin
+        fail($sformatf("CNT_IDLE advanced %0d and CNT_CYCLES %0d while idle", idle_after - idle_before,
+                       later - earlier));
+      end
+    end
+
+    // load-return writes and write-buffer holds
+    for (int index = 0; index < 5; index++) stream.add_load(1, 3 + 4 * index, stream.mask(50));
+    drain();
+    expect_counter(ADDR_LR_WRITES, u_checker.model.loads_recorded, "CNT_LR_WRITES");
+    read_counter(ADDR_HOLD_WBUF, earlier);
+    stream.bank_writers(0, '{0, 0, 0, 0}, '{0, 0, 0, 0});
+    drain();
+    read_counter(ADDR_HOLD_WBUF, later);
+    if (later - earlier != 32'd1) fail($sformatf("CNT_HOLD_WBUF moved by %0d, expected 1", later - earlier));
+    expect_pair_count("CNT_PAIRS at the end", uncounted);
+    expect_read(ADDR_STATUS, 32'h1, "STATUS at the end");
+    stream.sweep(16'h0003);
+  endtask
+
+  task automatic run_core_reset();
+    bit error;
+    logic [31:0] value;
+
+    stream.init_waves(16'h00FF);
+    drain();
+    write_mode(32'h5);
+
+    // mid-traffic, alone, with ops leaving in every cycle
+    for (int index = 0; index < 240; index++) begin
+      int wave;
+      wave = index % 8;
+      if (index % 11 == 4) stream.add_load(wave, stream.below(VREGS), stream.mask(50));
+      else stream.add(wave, stream.random_pair(wave, 4, 1'b0, 1'b1));
+    end
+    release_stream();
+    tick(60);
+
+    // asserted while ops are in the partitions, which must drop them at the first edge
+    begin
+      int busy;
+      busy = 0;
+      while (busy < 3) begin
+        tick();
+        busy = u_checker.model.last_event == u_checker.cycle ? busy + 1 : 0;
+      end
+    end
+    fork
+      core_reset_pulse(48);
+      begin
+        hclk_tick(2);
+
+        // queued in reset, sent on the first credits
+        stream.add_load(6, 2, stream.mask(50));
+        for (int wave = 0; wave < WAVES; wave++) stream.scalar_pairs(wave, 1);
+        begin
+          pair_t pair;
+          pair = stream.blank();
+          stream.set_x(pair, vector_source(2), scalar_source(), no_source(), 3);
+          stream.add(6, pair);
+        end
+        release_stream();
+
+        u_ahb.read(ADDR_PAIRS, value, error);
+        if (!error) fail("counter read during core reset: OKAY, expected ERROR");
+        u_ahb.write(ADDR_MODE, MODE_DEFAULT, error);
+        if (!error) fail("MODE write during core reset: OKAY, expected ERROR");
+        expect_read(ADDR_MODE, 32'h5, "MODE during core reset");
+        expect_read(ADDR_ID, BLOCK_ID, "ID during core reset");
+        u_ahb.read(ADDR_STATUS, value, error);
+        if (error || value[0] !== 1'b0) fail($sformatf("STATUS during core reset: %08h", value));
+        if (rst_n !== 1'b0) fail("bench: core reset ended before the accesses made during it");
+      end
+    join
+
+    // first fabric cycle after the reset
+    u_ahb.read(ADDR_PAIRS, value, error);
+    if (!error) fail("counter read in the first cycle after core reset: OKAY, expected ERROR");
+    expect_read(ADDR_MODE, 32'h5, "MODE right after core reset");
+    wait_core_up();
+    read_counter(ADDR_PAIRS, value);
+    drain();
+    if (u_sequencer.first_pair_credit_cycle == 0 || u_sequencer.first_lr_credit_cycle == 0) begin
+      fail("no credit after core reset");
+    end
+    if (u_sequencer.first_pair_cycle != u_sequencer.first_pair_credit_cycle + 1) begin
+      fail($sformatf("first pair after reset in cycle %0d, first credit in %0d", u_sequencer.first_pair_cycle,
+                     u_sequencer.first_pair_credit_cycle));
+    end
+    if (u_sequencer.first_load_cycle != u_sequencer.first_lr_credit_cycle + 1) begin
+      fail($sformatf("first load after reset in cycle %0d, first credit in %0d", u_sequencer.first_load_cycle,
+                     u_sequencer.first_lr_credit_cycle));
+    end
+    expect_pair_count("CNT_PAIRS after core reset");
+
+    // registers whose writes had closed keep their values
+    stream.sweep(16'h00F7);
+    drain();
+
+    // SPLIT_ALL is still in force
+    stream.init_wave(3);
+    stream.random_pairs(16'h0008, 12, 4, 1'b0, 1'b1);
+    drain();
+
+    // a mode write cut by a core reset
+    fork
+      begin
+        u_ahb.write(ADDR_MODE, MODE_DEFAULT, error);
+        if (!error) fail("MODE write cut by a core reset: OKAY, expected ERROR");
+      end
+      begin
+        wait (u_ahb.data_phase);
+        #(hclk_period);
+        core_reset_pulse(16);
+      end
+    join
+    expect_read(ADDR_MODE, 32'h5, "MODE after a cut write");
+    wait_core_up();
+    expect_read(ADDR_MODE, 32'h5, "MODE once the core is up");
+    stream.init_wave(3);
+    stream.random_pairs(16'h0008, 12, 4, 1'b0, 1'b1);
+    drain();
+
+    // a counter read cut by a core reset
+    fork
+      begin
+        u_ahb.read(ADDR_CYCLES, value, error);
+        if (!error) fail("counter read cut by a core reset: OKAY, expected ERROR");
+      end
+      begin
+        wait (u_ahb.data_phase);
+        #(0.5 * hclk_period);
+        core_reset_pulse(16);
+      end
+    join
+    u_ahb.read(ADDR_STATUS, value, error);
+    if (error || value[0] !== 1'b0) fail($sformatf("STATUS in the first cycle after core reset: %08h", value));
+    wait_core_up();
+    write_mode(MODE_DEFAULT);
+    stream.init_wave(3);
+    stream.random_pairs(16'h0008, 20, 4, 1'b0, 1'b1);
+    drain();
+    expect_pair_count("CNT_PAIRS at the end");
+    stream.sweep(16'h0008);
+  endtask
+
+  task automatic run_fabric_reset();
+    bit error;
+    logic [31:0] value;
+    int reads;
+
+    stream.init_waves(16'h00FF);
+    drain();
+    write_mode(32'h5);
+    stream.random_pairs(16'h00FF, 200, 2, 1'b0, 1'b1);
+    release_stream();
+    tick(60);
+
+    // mode goes back to its default at a time the core decides
+    u_checker.model.set_mode(32'h5, 1'b0);
+    @(posedge fabric_clock);
+    #(0.4 * hclk_period);
+    hresetn = 1'b0;
+    u_ahb.settled = 1'b0;
+    for (int index = 0; index < 8; index++) begin
+      hclk_tick();
+      if (index > 0 && ahb_hreadyout !== 1'b0) fail("HREADYOUT high while the fabric is in reset");
+      if (index > 0 && ahb_hresp !== 1'b0) fail("HRESP high while the fabric is in reset");
+    end
+    @(posedge fabric_clock);
+    #(0.3 * hclk_period);
+    hresetn = 1'b1;
+    expect_read(ADDR_ID, BLOCK_ID, "ID right after fabric reset");
+    expect_read(ADDR_MODE, MODE_DEFAULT, "MODE after fabric reset");
+    drain();
+    value = 32'h2;
+    reads = 0;
+    while (value[1] !== 1'b0 && reads < 100) begin
+      u_ahb.read(ADDR_STATUS, value, error);
+      reads++;
+    end
+    if (reads >= 100) fail("MODE_BUSY never cleared after fabric reset");
+    u_checker.model.set_mode(MODE_DEFAULT, 1'b1);
+
+    // the core took the default
+    stream.random_pairs(16'h00FF, 40, 2, 1'b0, 1'b1);
+    drain();
+    expect_pair_count("CNT_PAIRS after fabric reset");
+    stream.sweep(16'h00FF);
+  endtask
+
+  task automatic run_shift();
+    stream.init_wave(0);
+    stream.random_pairs(16'h0001, 30, 4, 1'b0, 1'b1);
+    drain();
+
+    // test mode is entered and left with both resets asserted
+    active = 1'b0;
+    judge = 1'b0;
+    u_sequencer.flush();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    u_ahb.settled = 1'b0;
+    test_clk_running = 1'b1;
+    @(negedge test_clk);
+    test_mode = 1'b1;
+    @(negedge test_clk);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+
+    // shift, capture, shift
+    scan_en = 1'b1;
+    $display("FIGURE shift_from_ns %.1f", $realtime);
+    for (int index = 0; index < 300; index++) begin
+      @(negedge test_clk);
+      scan_in = 16'(stream.next());
+      if (index == 200) scan_en = 1'b0;
+      if (index == 201) scan_en = 1'b1;
+    end
+    $display("FIGURE shift_to_ns %.1f", $realtime);
+    @(negedge test_clk);
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+
+    // traffic in capture, with nothing known of the banks after the shift
+    @(negedge test_clk);
+    capture_traffic = 1'b1;
+    u_checker.model.retain = 1'b0;
+    judge = 1'b1;
+    active = 1'b1;
+    u_checker.model.set_mode(MODE_DEFAULT, 1'b1);
+    tick(6);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    expect_read(ADDR_ID, BLOCK_ID, "ID in capture");
+    stream.init_waves(16'h00FF);
+    stream.random_pairs(16'h00FF, 120, 4, 1'b0, 1'b1);
+    release_stream();
+    tick(40);
+    begin
+      int busy;
+      busy = 0;
+      while (busy < 3) begin
+        tick();
+        busy = u_checker.model.last_event == u_checker.cycle ? busy + 1 : 0;
+      end
+    end
+    core_reset_pulse(8);
+    u_checker.model.retain = 1'b1;
+    wait_core_up();
+    stream.init_wave(0);
+    stream.random_pairs(16'h0001, 20, 4, 1'b0, 1'b1);
+    stream.add_load(0, 7, stream.mask(50));
+    drain();
+    expect_pair_count("CNT_PAIRS in capture");
+    stream.sweep(16'h00FF);
+    drain();
+
+    // back to function, where the banks keep what capture wrote
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    u_ahb.settled = 1'b0;
+    tick(2);
+    capture_traffic = 1'b0;
+    @(negedge test_clk);
+    test_mode = 1'b0;
+    test_clk_running = 1'b0;
+    tick(12);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    expect_read(ADDR_MODE, MODE_DEFAULT, "MODE after test mode");
+    stream.sweep(16'h0001);
+    stream.init_waves(16'h0021);
+    stream.random_pairs(16'h0021, 40, 4, 1'b0, 1'b1);
+    stream.add_load(5, 7, stream.mask(50));
+    drain();
+    stream.sweep(16'h0021);
+  endtask
+
+  // start, one run, verdict
+  initial begin
+    logic [31:0] seed_value;
+    realtime limit;
+    int total;
+
+    clk = 1'b0;
+    hclk = 1'b0;
+    test_clk = 1'b0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    test_clk_running = 1'b0;
+    capture_traffic = 1'b0;
+    judge = 1'b0;
+    active = 1'b0;
+    errors = 0;
+
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.1765;
+    hclk_period = 2.0;
+    test_clk_period = 5.0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    seed_value = 32'h5EAF;
+    for (int index = 0; index < test_name.len(); index++) seed_value = seed_value * 31 + 32'(test_name[index]);
+    void'($value$plusargs("seed=%d", seed_value));
+    seed = {seed_value, ~seed_value} ^ 64'h6A09_E667_F3BC_C908;
+    stream = new(seed);
+    trace = $test$plusargs("trace");
+    $timeformat(-9, 1, " ns", 10);
+    limit = 60000.0;
+
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      begin
+        #(0.37 * hclk_period);
+        forever #(hclk_period / 2.0) hclk = ~hclk;
+      end
+      forever begin
+        #(test_clk_period / 2.0);
+        test_clk = test_clk_running ? ~test_clk : 1'b0;
+      end
+      begin
+        #(limit);
+        $display("BENCH FAIL: %s still running at %0.0f ns", test_name, limit);
+        $finish;
+      end
+    join_none
+
+    // both resets, long enough for every synchronizer
+    repeat (3) @(posedge clk);
+    judge = 1'b1;
+    active = 1'b1;
+    repeat (12) @(posedge clk);
+    #(0.3 * clk_period);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    tick();
+
+    case (test_name)
+      "workload":     run_workload();
+      "one_wave":     run_one_wave();
+      "splits":       run_splits();
+      "forward":      run_forward();
+      "wbuf":         run_wbuf();
+      "lr_order":     run_lr_order();
+      "ahb":          run_ahb();
+      "core_reset":   run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "shift":        run_shift();
+      default:        fail($sformatf("no run named %s", test_name));
+    endcase
+
+    // idle credit counts are full at the end of every run
+    drain();
+    if (!u_sequencer.credits_full()) fail("credits not full at the end");
+    total = errors + u_checker.model.errors + u_sequencer.errors + u_ahb.errors;
+    $display("%s checked %0d ops, %0d operand lanes and %0d issue cycles in %0d cycles", test_name,
+             u_checker.model.ops_checked, u_checker.model.lanes_checked, u_checker.model.timed_checked,
+             u_checker.cycle);
+    $display("%s sent %0d pairs and %0d load returns", test_name, u_sequencer.pairs_sent, u_sequencer.loads_sent);
+    $display("FIGURE cycles %0d", u_checker.cycle);
+    if (total == 0) $display("BENCH PASS");
+    else $error("BENCH FAIL: %s, %0d errors", test_name, total);
+    $finish;
+  end
+
+endmodule
