@@ -19,7 +19,21 @@ module reset_sync (
     end
   end
 
-  // scan drives the reset straight from the pin
-  assign rst_n_out = test_mode ? rst_n_in : sync1_q;
+  logic test_mode_n;
+
+  // scan drives the reset straight from the pin; the bypass is built from kit cells because a
+  // synthesized mux keeps a consensus term that case analysis on test_mode cannot cut
+  INVx1_ASAP7_75t_R u_mode_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (sync1_q),
+    .A2 (test_mode_n),
+    .B1 (rst_n_in),
+    .B2 (test_mode),
+    .Y  (rst_n_out)
+  );
 
 endmodule
