@@ -1,0 +1,84 @@
+set period 1176.5
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 35.3 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+set fabric_period 2000
+create_clock -name hclk -period $fabric_period [get_ports hclk]
+set_clock_uncertainty -setup 60 [get_clocks hclk]
+set_clock_uncertainty -hold 10 [get_clocks hclk]
+
+# test_clk still runs the scan group rotation, whose gates stay closed in this mode
+set test_period 5000
+create_clock -name test_clk -period $test_period [get_ports test_clk]
+set_clock_uncertainty -setup 150 [get_clocks test_clk]
+set_clock_uncertainty -hold 10 [get_clocks test_clk]
+
+# functional mode: clock muxes on clk and hclk, reset synchronizers in use, group gates closed
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# electrical environment
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports {ahb_hrdata ahb_hreadyout ahb_hresp scan_out}]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# north edge
+set_input_delay {*}$core -max 530 [get_ports pair_*]
+set_input_delay {*}$core -min 0 [get_ports pair_*]
+set_input_delay {*}$core -max 640 [get_ports lr_*]
+set_input_delay {*}$core -min 0 [get_ports lr_*]
+set_output_delay {*}$core -max [expr {$period / 2}] [get_ports credit_*]
+set_output_delay {*}$core -min 0 [get_ports credit_*]
+
+# south edge
+set_input_delay {*}$core -max 590 [get_ports res_*]
+set_input_delay {*}$core -min 0 [get_ports res_*]
+set_output_delay {*}$core -max 470 [get_ports opnd_*]
+set_output_delay {*}$core -min 0 [get_ports opnd_*]
+
+# west edge, AHB-Lite
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hburst ahb_hprot ahb_hwdata ahb_hready}]
+set ahb_outputs [get_ports {ahb_hrdata ahb_hreadyout ahb_hresp}]
+set_input_delay {*}$fabric -max 1000 $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set_output_delay {*}$fabric -max 1000 $ahb_outputs
+set_output_delay {*}$fabric -min 0 $ahb_outputs
+
+# west edge, scan chains idle
+set_input_delay {*}$core -max [expr {$period / 2}] [get_ports scan_in]
+set_input_delay {*}$core -min 0 [get_ports scan_in]
+set_output_delay {*}$core -max [expr {$period / 2}] [get_ports scan_out]
+set_output_delay {*}$core -min 0 [get_ports scan_out]
+
+# rst_n reaches only reset synchronizers here, in the top and in each partition
+set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
+# each synchronizer takes the asserting edge at any time, so the raw reset has no hold check
+set_false_path -hold -from [get_ports rst_n]
+# the partitions synchronize rst_n inside, and their pins need a bound of their own
+set_max_delay -ignore_clock_latency $period -to [get_pins {u_part0/rst_n u_part1/rst_n u_part2/rst_n u_part3/rst_n}]
+
+# hresetn reaches only the fabric's reset synchronizer
+set_max_delay -ignore_clock_latency $fabric_period -from [get_ports hresetn]
+# the synchronizer takes the asserting edge at any time, so the raw reset has no hold check
+set_false_path -hold -from [get_ports hresetn]
+
+# clk and hclk meet only in the mode and snapshot handshakes, whose data is held while the toggle crosses two flops
+set_max_delay -ignore_clock_latency $period -from [get_clocks hclk] -to [get_clocks clk]
+# the same bound toward the fabric, one hclk period
+set_max_delay -ignore_clock_latency $fabric_period -from [get_clocks clk] -to [get_clocks hclk]
+# asynchronous clocks have no common edge for a hold check
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# the same toward the fabric
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
