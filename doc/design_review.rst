@@ -7,19 +7,24 @@ budgets. Each worked concrete cases through the plan and reported only faults th
 was changed for every finding below. A second review added two cases, SR-1 and SR-2. The Seafarer-VRF
 Specification and the Seafarer-VRF Interface describe the design after these changes.
 
-Nothing has been run yet. The RTL, the testbench and the layout scripts are still being written, so every
-row stands as not yet run until its run is recorded in the run table.
+The testbench's ten runs have been made on the RTL of commit 40c3897, in Verilator and in the four-state
+simulator. Nine pass, and ``splits`` fails on the select order alone. That RTL and the testbench's own split
+check predate two rules that are now settled, that forwarded sources read no bank and that the select ranks
+heads by the arrival of their pairs. Every bench result below must therefore be repeated on the revised RTL.
+Both levels have been synthesized and placed at SS with ideal clocks, and the project's floorplan, cell and
+scan shift checks have run on that placed design. No level has had a clock tree or routing, and sign-off has
+run only its early checks, so every row that depends on a routed design has not run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 8 30 28 18 10
+   :widths: 6 7 24 22 16 25
 
    * - ID
      - Severity
      - Failing case
      - Fix, or reason for none
      - Covered by
-     - Status
+     - Result
    * - DR-1
      - serious
      - Pairs whose two destinations shared a bank were judged illegal and split. With random destinations a
@@ -27,7 +32,7 @@ row stands as not yet run until its run is recorded in the run table.
      - Legality counts reads only. A result whose bank is taken is written later from the delayed register
        or a two-entry write buffer, and the select holds back only when that buffer would overflow.
      - ``workload``, ``one_wave``, ``wbuf``
-     - not yet run
+     - All three pass. ``workload`` and ``one_wave`` give 1.000 pairs per cycle.
    * - DR-2
      - serious
      - A result forwarded only in its arrival cycle, and a read on the edge of its write returns old data.
@@ -35,14 +40,14 @@ row stands as not yet run until its run is recorded in the run table.
      - Results are kept one more cycle and forward in W and W+1 through a 9:1 crossbar. The scoreboard knows
        each result's forward cycles and write edge.
      - ``forward``
-     - not yet run
+     - Passes, with 171 issue cycles checked.
    * - DR-3
      - serious
      - With a partial exec mask nothing forwarded, and a divergent dependent chain left at W+3 instead of
        W+1.
      - A result forwards to an operation whose exec mask lies within the producer's.
      - ``forward``
-     - not yet run
+     - Passes.
    * - DR-4
      - serious
      - A buffered load return could overwrite a younger result to its register, and a queued older pair
@@ -50,14 +55,14 @@ row stands as not yet run until its run is recorded in the run table.
      - Pair credits return after the last bank read, and the senders order loads and pairs by them.
        Destinations are checked against pending registers, and a load-return write waits behind any
        in-flight result for its register.
-     - ``lr_order``, and an assertion that the writes of one register land in program order
-     - not yet run
+     - ``lr_order``, and an assertion in the RTL that the writes of one register close in issue order
+     - ``lr_order`` passes, with 110 load returns checked by value.
    * - DR-5
      - serious
      - With two heads refilled from a registered address, one wave alone issued two pairs in three cycles.
      - The refill read is addressed from stage S, or each wave gets a third head.
      - ``one_wave``
-     - not yet run
+     - Passes at 1.000 pairs per cycle.
    * - DR-6
      - serious
      - After a reset the senders' credits restarted full while the block was still in synchronized reset.
@@ -66,7 +71,7 @@ row stands as not yet run until its run is recorded in the run table.
      - The senders start with no credits, and the block grants them once every synchronized reset has
        ended. The AHB slave inserts wait states until its own reset has ended.
      - ``core_reset``, ``fabric_reset``, and the idle credit check at the end of every run
-     - not yet run
+     - Both runs pass, and so does the idle credit check in the nine runs that pass.
    * - DR-7
      - serious
      - A core reset alone put the core's mode back to its default while AHB still read the written mode. A
@@ -75,7 +80,7 @@ row stands as not yet run until its run is recorded in the run table.
      - The core pulls the mode after every core reset and every mode write. Core-domain transfers during a
        core reset, and a snapshot cut by one, get ERROR. The snapshot register has no reset.
      - ``core_reset``
-     - not yet run
+     - Passes.
    * - DR-8
      - serious
      - Segment outputs change on the falling edge through the lockup latch, so half-period budgets on the
@@ -84,21 +89,26 @@ row stands as not yet run until its run is recorded in the run table.
      - The partition scan budgets follow from the latch timing, the top's last latches are placed at the
        west edge, and the group clock pulses are modelled 2.5 ns high.
      - Sign-off ``slack`` and ``sdc`` checks on the scan ports in shift and capture, at both levels
-     - not yet run
+     - Sign-off has not run. After placement ``scan_out`` missed by 125.5 ps in the partition and 131.2 ps
+       in the top under half-period functional budgets (runs Partition: first synthesis and placement and
+       Top: first placement).
    * - DR-9
      - serious
      - Every block port needs a buffer, and the partitions sat flush with the south edge, leaving their
        8,296 south ports without one.
      - A strip of top rows about 4 µm tall along the south edge holds a buffer for each south port.
      - Sign-off ``electrical`` check at the top
-     - not yet run
+     - Not run. The placed top has a buffer on each of its 9,633 port bits (run Top: first synthesis and die
+       size).
    * - DR-10
      - serious
      - The 30 µm north strip was shorter than the 33.6 µm pair-buffer macro, and turning the macro would put
        its M4 pins along M4's own direction.
-     - The die grows to about 476 x 159 µm with a 38 µm north strip, and the macros stand upright.
+     - The die grows to about 476 x 159 µm with a 38 µm north strip, and the macros stand upright. The die
+       was later sized from the first synthesis to 517.536 x 172.26 µm with a 37.8 µm strip.
      - The floorplan check in CI, and the sign-off ``placement`` and ``macros`` checks
-     - not yet run
+     - The floorplan check passes on the placed design of the run Top: first placement, with both macros
+       upright. The sign-off checks have not run on a routed design.
    * - DR-11
      - serious
      - The macro Liberty charges 1.345 pJ per edge of both clocks, 4.6 mW a macro at 850 MHz and three
@@ -107,13 +117,13 @@ row stands as not yet run until its run is recorded in the run table.
        functional workload and 0.1 mW in the shift workload. IR figures are marked as estimates.
      - Sign-off ``power`` and ``ir`` checks in both workload configurations, with the macro power shown in
        the run record
-     - not yet run
+     - Not run, because nothing has been routed.
    * - DR-12
      - serious
      - Any LANES below 8 gives at most L/8 pairs per cycle, so the rate goal could not be met.
      - The rate counts pairs per issue slot of 8/L cycles, and 8 lanes are expected.
      - ``workload`` (its pair rate recorded with LANES), and the sign-off ``goals`` check
-     - not yet run
+     - ``workload`` gives ``FIGURE pair_rate`` 1.000 at LANES 8. The ``goals`` check has not run.
    * - DR-13
      - serious
      - The top was estimated at 3,500 flops, but its heads alone hold 4,096. With the rest it is about 7,000
@@ -122,27 +132,30 @@ row stands as not yet run until its run is recorded in the run table.
        synthesis.
      - First-synthesis cell counts in the run table and the die derived from them, and the sign-off
        ``size`` check
-     - not yet run
+     - Measured. The partition has 20,533 cells (run Partition: first synthesis and placement) and the top
+       38,486, 2.6 times the requirements' estimate (run Top: first synthesis and die size). The die sized
+       from them places at 49.0%. The ``size`` check has not run.
    * - DR-14
      - minor
      - An early macro clock of 60 ps set at SS is only about 30 ps at FF, which leaves no hold margin at
        the macro inputs.
      - The early branch is set to 60 ps at FF, about 120 ps at SS.
      - Sign-off ``slack`` check of hold at FF at the macro inputs, and the project's hold-buffer area script
-     - not yet run
+     - Not run, because no clock tree has been built.
    * - DR-15
      - minor
      - With a half-period budget on the partition's load-return data, the top's share of the 640 ps input
        delay was negative.
      - The top registers the load-return data at the north edge, and the partition takes it a cycle later.
      - Sign-off ``slack`` and ``sdc`` checks on ``lr_*`` at the top
-     - not yet run
+     - Not run.
    * - DR-16
      - minor
      - Setup uncertainty on the 25 ns group clocks was taken as 3% of the test clock, 0.15 ns.
      - It is 3% of each clock's own period, 0.75 ns on the group clocks.
      - Sign-off ``sdc`` check in shift mode
-     - not yet run
+     - Passes in the early sign-off runs on the placed databases of both levels. Not run on a routed
+       design.
    * - DR-17
      - minor
      - A split Y judged as if issued with X used a forward that had passed, and judged afresh it waited for
@@ -150,13 +163,14 @@ row stands as not yet run until its run is recorded in the run table.
      - The pair is judged when X is selected, and Y for its own crossbar cycle, without its own X's
        destination.
      - ``splits``, ``forward``
-     - not yet run
+     - ``forward`` passes. The split cases of ``splits`` pass, but the run fails on the select order.
    * - DR-18
      - minor
      - Without a restart, the shift rotation lost a bit at a group boundary after a capture.
      - The rotation restarts at the top group whenever ``scan_en`` is low.
      - ``shift``, and the scan shift simulation through all 16 chains on the final netlist
-     - not yet run
+     - ``shift`` passes. The scan shift simulation passes through all 16 chains of the placed design of the
+       run Top: first placement, with a capture between loads. It has not run on a final netlist.
    * - SR-1
      - serious
      - Pairs A0 to A3 of one wave each write two registers of bank 0 and are selected in consecutive
@@ -165,7 +179,7 @@ row stands as not yet run until its run is recorded in the run table.
      - The check counts the arrivals of every crossbar cycle up to and including the pair in stage D, so A3
        is held for one cycle.
      - ``wbuf``
-     - not yet run
+     - Passes, with A3 held for one cycle.
    * - SR-2
      - minor
      - A MODE write cut by a core reset returned ERROR, but the new value was already in MODE and the core
@@ -173,7 +187,11 @@ row stands as not yet run until its run is recorded in the run table.
      - The new value is held apart until the core takes it. A write cut by a core reset ends with ERROR and
        leaves the old mode in force in the fabric and in the core.
      - ``core_reset``
-     - not yet run
+     - Passes.
+
+The ``splits`` run fails because 133 pairs leave ahead of an older ready pair. The select of RTL 40c3897
+ranks a head by the cycle in which it became a head, where the settled rule ranks it by the arrival of its
+pair. Every value and every other check of that run passes.
 
 One point was noted and not changed. The locked cell ceilings of 48,000 for the partition and 30,000 for the
 top are twice each level's estimate from the requirements on purpose. They stop a runaway synthesis, while

@@ -3,8 +3,9 @@ Seafarer-VRF Integration Notes
 
 Seafarer-VRF is placed once in every SIMD. It sits between the sequencer and load unit to its north and the
 FMA pipes of its four lane partitions to its south, with the fabric's AHB-Lite bus and the test pins on its
-west edge. The block is a hard macro with its own clock trees and power grid. Its ports, registers and their
-behaviour are given in the Seafarer-VRF Interface, and the design in the Seafarer-VRF Specification.
+west edge. The block is a hard macro of 517.536 x 172.26 µm with its own clock trees and power grid. Its
+ports, registers and their behaviour are given in the Seafarer-VRF Interface, and the design and the
+derivation of its outline in the Seafarer-VRF Specification.
 
 Clocks
 ------
@@ -145,8 +146,8 @@ Test mode
 There are 16 chains, balanced within 5% in length. Each runs from ``scan_in[n]`` through the partitions p0 to
 p3 and the top to ``scan_out[n]``, and each bit moves one cell every five ``test_clk`` edges, so that no two
 scan groups launch on the same edge in shift. The edge order is given in the Seafarer-VRF Interface, section
-Test mode. With about 22,000 flops (planned estimate) a chain holds about 1,400 cells and loads in about
-35 µs.
+Test mode. In the placed design (run Top: first placement) the chains hold 1,686 to 1,691 scan flops, so a
+full load takes 5 x 1,691 ``test_clk`` periods, about 42 µs.
 
 The chain map lists each chain in shift order from ``scan_in`` to ``scan_out``. For every scan cell it gives
 the level, the instance, the group clock and the polarity of the stored bit relative to ``scan_in``, because
@@ -190,23 +191,20 @@ Delivered views
    * - IR reports
      - Static drop in the functional and the shift workload
 
-None of these views has been built yet. Figures in them that rest on the macro's typical-only timing view
-or on the estimated macro power are estimates.
+No view has been built from a routed design yet. The flow builds abstract and timing models of ``vrf_part``
+from its placed database for the top's own use, and these are not hand-off views. Figures in the views that
+rest on the macro's typical-only timing view or on the estimated macro power are estimates.
 
 Known deviations
 ----------------
 
-``ahb_hreadyout`` is held low while the fabric's synchronized reset is asserted, and for a few cycles after
-it until the slave knows the core's state. This is a deviation from the AHB-Lite rule that HREADYOUT is high
-during reset. The block does it so that no transfer is accepted while the logic behind the port is in reset.
-An interconnect that expects HREADYOUT high from a slave in reset must allow for it.
+``ahb_hreadyout`` is held low while the fabric's synchronized reset is asserted, from the assertion of
+``hresetn`` until two ``hclk`` edges after its release. This is a deviation from the AHB-Lite rule that
+HREADYOUT is high during reset. The block does it so that no transfer is accepted while the logic behind the
+port is in reset. An interconnect that expects HREADYOUT high from a slave in reset must allow for it.
 
 In capture, every scan group takes each ``test_clk`` edge together. The launch separation of 0.5 ns between
 groups holds in shift only, and a capture edge switches all groups at once.
-
-Legality is judged from the source fields, so a source that will be forwarded still counts toward its bank.
-A pair whose only bank conflict involves a forwarded source is split and takes one extra cycle, although the
-requirements count forwarded operands as free.
 
 A core reset does not clear the register banks. Registers with a write pending at the reset are not
 specified afterwards, so software treats every register as unknown after a core reset.

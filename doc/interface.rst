@@ -424,21 +424,27 @@ Order
 
 The pairs of one wave are selected in the order in which they arrived. The operations of one wave leave the
 south edge in pair order, with X before Y when a pair is split. Among the waves whose head pair is ready, the
-select takes the pair that arrived first. The order across waves affects only timing, because every operand
-value is fixed by program order within its own wave.
+select takes the pair that was presented on ``pair_valid`` first. A pair keeps the age of its arrival when it
+becomes its wave's head, however long it waited in the queue behind older pairs of its wave. The order across
+waves affects only timing, because every operand value is fixed by program order within its own wave.
 
 Legality and split
 ~~~~~~~~~~~~~~~~~~
 
-For each bank, the distinct vector registers named by the valid sources of X and Y are counted. A register
-named by two sources counts once, and scalar sources and sources of kind none count nothing. A forwarded
-source counts like any other. The pair is legal when no bank has more than one, and a legal pair leaves in one
-cycle with both of its valid operations.
+Legality is judged for the crossbar cycle in which the pair issues. In that cycle a vector source that is
+taken from a forward input (rule 1 of section Readiness) reads no bank. For each bank, the distinct registers
+that the remaining vector sources of X and Y read from it are counted. A register named by two sources counts
+once, and scalar sources and sources of kind none count nothing. The pair is legal when no bank has more than
+one, and a legal pair leaves in one cycle with both of its valid operations. A stall moves the crossbar cycle,
+and legality is then judged again for the new cycle.
 
 An illegal pair is split. X leaves first, alone, and Y leaves alone in a later cycle. No operation of another
-pair leaves between them. An operation whose own sources name k distinct registers of one bank (k = 2 or 3)
-is read over k crossbar cycles and leaves once, in the last of them. Every pair that contains such an
-operation is illegal. When MODE.SPLIT_ALL is 1, every pair with two valid operations is split.
+pair leaves between them. After a split, an operation whose own sources name k distinct vector registers of
+one bank (k = 2 or 3) is read over k crossbar cycles, the n-th distinct register of each bank in the n-th
+cycle, and leaves once, in the last of them. Each vector source of such an operation is taken in the cycle
+of its own read group, from its bank or from a forward input, and a scalar source in the last cycle. A pair
+with such an operation is legal only when forwarding leaves at most one register to read in each bank. When
+MODE.SPLIT_ALL is 1, every pair with two valid operations is split.
 
 Readiness
 ~~~~~~~~~
@@ -559,13 +565,19 @@ D would see only A0 and A1 when judging A3, find room and let A3 go.
 Load returns
 ~~~~~~~~~~~~
 
-A load return presented in cycle L is accepted in L. Its register (w, r) is pending from L until its bank
-write closes, so a pair presented from L+1 on sees it pending. The load return is registered at the end of L
-and loaded into a free entry of the load-return buffer at the end of L+1. An entry is written to its bank in
-a cycle in which that bank has no result write and no result for (w, r) is in flight. Two load returns for
-the same register are written in the order in which they arrived. For different registers the order is free.
+A load return presented in cycle L is accepted in L. The load return is registered at the end of L and
+loaded into a free entry of the load-return buffer at the end of L+1. An entry is written to its bank in a
+cycle in which that bank has no result write and no result for (w, r) is in flight. At most one load return
+is written per cycle, the oldest entry first, so two load returns for the same register are written in the
+order in which they arrived. For different registers the order is free.
+
+The register (w, r) is pending from L until the block decides the entry's write, two cycles before that write
+closes. A pair presented from L+1 on sees it pending, and a pair selected once the write is decided
+reads its bank after the write has closed.
+
 Once an entry has waited eight cycles since it was loaded, the select holds back every pair that writes its
-bank until the entry is written, and CNT_HOLD_WBUF counts those cycles.
+bank until the entry is written, and CNT_HOLD_WBUF counts the cycles in which that hold keeps back a ready
+head.
 
 Credits
 -------
@@ -576,11 +588,11 @@ cycle on ``credit_pair_valid`` with ``credit_pair_wave``, and two load-return cr
 ``credit_lr``. The two wires run side by side. The order of the waves in the grants is free.
 
 A credit seen in cycle c may be used from cycle c+1. A pair's credit returns after the bank read of its last
-crossbar cycle has closed, so in its last E cycle or later. An empty pair's credit returns after it passes
-stage D. A load return's credit returns when its bank write takes place or later. When more credits are due
-than a wire can carry, they wait and leave one per cycle in an order that is free. Once every pair has left
-and every load return has been written, the senders again hold eight pair credits for each wave and two
-load-return credits.
+crossbar cycle has closed, so in its last E cycle or later. An empty pair has no crossbar cycle, and its
+credit returns as if it had one, in the third cycle after its stage D or later. A load return's credit returns
+when its bank write takes place or later. When more credits are due than a wire can carry, they wait and leave
+one per cycle in an order that is free. Once every pair has left and every load return has been written, the
+senders again hold eight pair credits for each wave and two load-return credits.
 
 The senders keep these rules. The block's behaviour when one of them is broken is not specified.
 
@@ -619,9 +631,12 @@ Requests that meet
    * - Two sources of one pair name one register
      - It is read once and counts once toward legality. Both slots carry the value.
    * - One operation reads two or three registers of one bank
-     - The reads take two or three crossbar cycles, and the operation leaves once, with the last.
+     - If forwarding leaves at most one of them to read in the pair's crossbar cycle, the pair leaves whole.
+       Otherwise the pair is split, the reads take two or three crossbar cycles, and the operation leaves
+       once, with the last.
    * - X and Y read different registers of one bank
-     - The pair is split.
+     - The pair is split, unless one of the two registers is taken from a forward input in the pair's
+       crossbar cycle.
    * - Y of a split pair reads X's destination
      - Y carries the value from before the pair.
    * - X and Y write one bank, or results and a load return meet at one bank
@@ -643,7 +658,8 @@ Requests that meet
    * - A dependent whose mask does not lie within its producer's
      - It is not forwarded and waits for the bank write.
    * - Several waves ready in one cycle
-     - The pair that arrived first is selected. Values are the same in any order.
+     - The pair that arrived first is selected, counted from its arrival at the north edge and not from
+       the cycle in which it became a head. Values are the same in any order.
    * - A MODE write while pairs are in flight
      - Pairs selected after the core takes the new mode use it. The mode changes timing and counts only,
        never a value.
@@ -709,8 +725,8 @@ The AHB-Lite slave is in the fabric domain. Its registers are 32 bits wide and a
      - CNT_HOLD_WBUF
      - RO
      - 0
-     - Cycles in which the select held back at least one ready head for the write buffer or for a waiting
-       load return
+     - Cycles in which stage S could select and at least one head was ready but for the write buffer hold
+       or the hold for a waiting load return
    * - 0x118
      - CNT_IDLE
      - RO
@@ -754,7 +770,8 @@ The AHB-Lite slave is in the fabric domain. Its registers are 32 bits wide and a
      - The core is out of reset and has taken the mode
    * - 1
      - MODE_BUSY
-     - A mode value waits for the core to take it
+     - A mode value is crossing to the core, or the push of the mode in force that follows either reset is
+       still due
    * - 31:2
      -
      - Read as 0
@@ -768,7 +785,9 @@ Transfers
 
 Every NONSEQ or SEQ transfer is handled on its own, and IDLE and BUSY transfers get OKAY without wait
 states. The address must be word aligned, as AHB-Lite requires for a word transfer, and the response to an
-unaligned address is not specified. An ERROR response takes two cycles.
+unaligned address is not specified. An ERROR response takes two cycles. An unmapped address or a size other
+than a word gets its ERROR at once. A MODE write or counter read is checked against the core's state in its
+first data-phase cycle, so its ERROR follows one wait state.
 
 .. list-table::
    :header-rows: 1
@@ -785,18 +804,19 @@ unaligned address is not specified. An ERROR response takes two cycles.
    * - Read of a counter while the core is up
      - Wait states until the snapshot arrives, then OKAY with the snapshot
    * - Write to MODE or read of a counter while the core is in reset
-     - ERROR
+     - One wait state, then ERROR
    * - Any other address, or ``ahb_hsize`` other than 2
-     - ERROR
+     - ERROR with no wait state
 
 The core counts as in reset, for these rules, from the assertion of ``rst_n`` until STATUS.CORE_UP reads 1.
 
 Counter read
 ~~~~~~~~~~~~
 
-A counter read sends a request to the core, which copies the counter into the snapshot register in the cycle
-in which the request arrives and returns it. The read returns the counter's value at that cycle. The number of
-wait states depends on the phase of the two clocks and is not specified. The snapshot register has no reset.
+A counter read sends the counter's index to the core. The core latches the index when the request arrives,
+copies the counter into the snapshot register one core cycle later and returns it, so the read returns the
+counter's value in that later cycle. The number of wait states depends on the phase of the two clocks and is
+not specified. The snapshot register has no reset.
 
 Mode write
 ~~~~~~~~~~
@@ -854,11 +874,13 @@ ends therefore gets ERROR, and software waits for CORE_UP before using them. The
 after the reset can be presented in the cycle after its first credit.
 
 ``ahb_hreadyout`` is 0 while the fabric's synchronized reset is asserted, from the assertion of ``hresetn``
-until two ``hclk`` edges after it rises. It stays 0 after that until the fabric again knows the core's state.
-A transfer presented in the first cycle after ``hresetn`` rises is held in its address phase by these wait
-states and then completes as at any other time. The core keeps working under the mode it holds until it has
-taken the default, and STATUS.MODE_BUSY reads 1 until then. A counter read abandoned by a fabric reset leaves
-nothing behind, and the next counter read returns a fresh snapshot.
+until two ``hclk`` edges after it rises. A transfer presented in the first cycle after ``hresetn`` rises is
+held in its address phase by these wait states and then completes as at any other time. A fabric reset does
+not cut a handshake with the core that is already under way. A mode value that was crossing when ``hresetn``
+was asserted still reaches the core, and the default 0x4 is pushed after it, ahead of any MODE write that
+waits. The core keeps working under the mode it holds until it has taken the default, and STATUS.MODE_BUSY
+reads 1 until then. A counter read abandoned by a fabric reset leaves nothing behind, and the next counter
+read returns a fresh snapshot.
 
 Test mode
 ---------
@@ -1072,7 +1094,7 @@ Partition timing
      - 5
      - Write-buffer entry 1
    * - 9 to 15
-     - Never sent, not specified
+     - Scalar word, as 8 (never sent)
      - 6
      - Load-return entry 0
    * -

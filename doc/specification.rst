@@ -10,8 +10,9 @@ return, and are written into the banks with per-lane masking. The block sustains
 
 The block is a top (``seafarer_vrf``) that holds four identical hardened partitions (``vrf_part``, instances
 ``u_part0`` to ``u_part3``). Partition k holds lanes 8k to 8k+7 of every wave. The block contains 66 SRAM
-macros, 64 in the register banks and 2 in the pair buffer, and about 111,000 standard cells (planned
-estimate). Its ports, registers and the behaviour seen at them are given in the Seafarer-VRF Interface.
+macros, 64 in the register banks and 2 in the pair buffer. The requirements estimate about 111,000 standard
+cells as placed, and the counts measured so far are given in section Sizes and margins. The ports, registers
+and the behaviour seen at them are given in the Seafarer-VRF Interface.
 
 Register file
 -------------
@@ -27,27 +28,35 @@ Pairs
 -----
 
 A pair is one 128-bit word that holds an X and a Y operation. Each operation has an op code, a destination
-register and up to three sources, and op code 0 means that there is no operation. A source names a vector
-register, the scalar word of the pair, or nothing. The sequencer resolves scalar and constant operands into
-the single scalar word before it sends the pair, so a pair never needs two such values. One exec mask
-applies to both operations. The bit layout is given in the Seafarer-VRF Interface, section Pair format.
+register and up to three sources, and op code 0 means that there is no operation. The sources of an
+operation with op code 0 are ignored. A source names a vector register, the scalar word of the pair, or
+nothing. The sequencer resolves scalar and constant operands into the single scalar word before it sends the
+pair, so a pair never needs two such values. One exec mask applies to both operations. The bit layout is
+given in the Seafarer-VRF Interface, section Pair format.
 
 Issue
 -----
 
 Each cycle the block reads at most one register from each bank. A register named by two sources is read
-once, and scalar sources read no bank. A pair whose vector sources name at most one register in each bank is
-legal and issues whole. An illegal pair is split. X issues first, and Y follows in the next crossbar cycles, ahead of every other wave. An
-operation whose own sources need two or three registers of one bank reads them over as many crossbar cycles.
-The slots already read hold their values, and the operation leaves the south edge once, with its last read.
+once. Scalar sources read no bank, and neither does a vector source that is a forward input in the
+operation's crossbar cycle. A pair is legal when the sources that must read a bank name at most one register
+in each bank, and a legal pair issues whole in one crossbar cycle. Destinations play no part in legality.
 
-Legality is decided from the source fields alone, in stage D. Whether a source will be forwarded is
-known only for the crossbar cycle in which it is read, and that cycle moves when the pair stalls. A forwarded
-source therefore still counts toward its bank, and a pair whose only conflict involves a forwarded source is
-split and costs one extra cycle. Destinations play no part in legality.
+Stage D judges legality for the crossbar cycle in which the pair actually issues. A stall moves that cycle,
+and a forward input can appear or pass in the meantime, so a stall can turn a legal pair into an illegal one
+or the reverse.
 
-Both operations of a pair read the register state from before the pair. Y never waits for the destination of
-its own X, and the sequencer never pairs two operations that write the same register.
+An illegal pair is split. X issues first and Y follows in the next crossbar cycles, ahead of every other
+wave. An operation whose own sources name two or three registers of one bank reads them over as many crossbar
+cycles, the n-th distinct register of each bank in the n-th cycle. The slots already loaded hold their
+values. A forwarded source loads its slot in the cycle of its own read group, in which it must be a forward
+input, and scalar sources load in the last cycle. The operation leaves the south edge once, with its last
+read.
+
+Both operations of a pair read the register state from before the pair. For Y of a split pair only the
+writers older than the pair count, so Y never waits for the destination of its own X. X's result is written
+six cycles after X's crossbar cycle at the earliest, and Y always reads its bank before that. An assertion in
+the RTL checks this. The sequencer never pairs two operations that write the same register.
 
 A source is ready when its producer's result is a forward input in the operation's crossbar cycle, or when
 the producer's bank write closed on an earlier edge than the operation's bank read. A read and a write of one
@@ -55,6 +64,10 @@ row on the same edge return the old data, so every other cycle is not ready. A r
 operation whose exec mask lies within the producer's, because the FMA pipes return nothing meaningful in
 masked lanes. The exact readiness rule and the issue timing that follows from it are given in the
 Seafarer-VRF Interface, section Issue and readiness.
+
+Among the wave heads that are ready, stage S takes the pair that arrived first at the north port. A pair
+keeps the age of its arrival when it becomes its wave's head, so a wave that has just issued does not fall
+behind pairs that arrived after its next one.
 
 Pipeline
 --------
@@ -70,7 +83,7 @@ Pipeline
    * - S
      - 0
      - top
-     - Oldest-ready select over the 16 wave heads, with an age matrix
+     - Select of the ready head whose pair arrived first, over the 16 wave heads, with an age matrix
    * - D
      - 1
      - top
@@ -97,7 +110,7 @@ return a result FMA_LATENCY cycles after O, in cycle W, in which it is held in t
 register. Each result is kept for one more cycle in a delayed register, so the X and Y results of an
 operation are forward inputs in W and W+1, and the crossbar has nine inputs. A dependent in stage E during W
 leaves the block in W+1, having been selected FMA_LATENCY+1 cycles after its producer. This is why the
-oldest-ready select and the forward path must each fit in one cycle.
+select and the forward path must each fit in one cycle.
 
 Stage S judges both operations of a candidate for the crossbar cycle S+4. Stage D judges each operation again
 for its actual crossbar cycle and stalls while one is not ready. While stage D holds a pair over several
@@ -128,17 +141,20 @@ Load returns and credits
 
 A load return carries its own wave, register, lane mask and 1,024 bits of data. The top registers it at the
 north edge, in a slice above each partition, and the partition then holds it in its two-entry load-return
-buffer until its bank has a free write slot. A load return is written only when no result for the same
-register of that wave is still in flight. A load return that has waited too long makes the select hold back
-the pairs that would write its bank, so it cannot starve.
+buffer until its bank has a free write slot. At most one load return is written per cycle, the oldest entry
+first, and two load returns for one register are written in the order in which they arrived. A load return
+is written only when no result for the same register of that wave is still in flight. Once an entry has
+waited eight cycles from its loading, the select holds back the pairs that write its bank until it is
+written, so it cannot starve.
 
 Flow control uses credits. The block grants pair credits per wave and load-return credits. A pair's credit
-returns after its last bank read and a load return's credit after its write. The senders order their work by
-these credits, so a load return never overtakes an older pair on its register and a younger pair never
+returns after its last bank read, and a load return's credit after its write. The senders order their work
+by these credits, so a load return never overtakes an older pair on its register and a younger pair never
 touches a register before its load return has been accepted. A register is pending from that acceptance
-until its write is readable, and the select checks destinations as well as sources against pending
-registers. The credit counts, the ordering rules that the senders keep and the grants after reset are given
-in the Seafarer-VRF Interface, section Credits.
+until the block decides the load return's write, two cycles before the write closes, and the select checks
+destinations as well as sources against pending registers. A pair selected after that decision reads its
+bank after the write has closed. The credit counts, the ordering rules that the senders keep and the grants
+after reset are given in the Seafarer-VRF Interface, section Credits.
 
 Units
 -----
@@ -155,13 +171,23 @@ Units
      - Input capture, 16 queues of 8 entries in two ``sram_1r1w_128x64`` side by side, two heads per wave
    * - ``wave_select``
      - top
-     - Oldest-ready select with an age matrix
+     - Select of the ready head that arrived first, with an age matrix in arrival order
    * - ``scoreboard``
      - top
      - Pending bits per wave, in-flight destinations with their masks, forward slots
    * - ``issue_ctrl``
      - top
-     - Read groups, split, crossbar and forward selects, write slots, load-return scheduling, credits
+     - Read groups, legality and split, crossbar and forward selects
+   * - ``write_schedule``
+     - top
+     - Bank write slots, write-buffer use and the buffer-full hold, inside ``issue_ctrl``
+   * - ``load_return``
+     - top
+     - Tracking of the load-return entries, their write decisions and the starvation hold, inside
+       ``issue_ctrl``
+   * - ``credit_return``
+     - top
+     - Credit grants after reset and credit returns, inside ``issue_ctrl``
    * - ``part_fanout``
      - top
      - Stage F registers, one copy per partition
@@ -184,10 +210,12 @@ Units
 Each partition also contains its boundary registers, slot registers, result registers with their delayed
 copies and the load-return buffer. Macros, clock gates, clock multiplexers and synchronizers are used only
 through the wrappers ``sram_1r1w_128x64``, ``clock_gate``, ``clock_mux``, ``sync_2ff`` and ``reset_sync``.
+Wide registers that load on an enable are built as ``gated_reg``, a register behind its own ``clock_gate``.
 
 The sizing parameter is LANES, the lanes per partition, planned at 8 and accepted from 4 to 8. At L lanes a
-pair issues every 8/L cycles, and the throughput figure counts pairs per issue slot of 8/L cycles. LANES is
-set after the first synthesis to come nearest the size estimates, and 8 is expected.
+pair issues every 8/L cycles, and the throughput figure counts pairs per issue slot of 8/L cycles. The first
+synthesis put the partition at 20,533 cells, under the 24,000 estimated in the requirements (run Partition:
+first synthesis and placement), so LANES is 8.
 
 Clocks, resets and modes
 ------------------------
@@ -246,15 +274,17 @@ test mode ``reset_sync`` passes its raw input through, so that the scan patterns
 
 The senders hold no credits after a core reset. The block grants them only once the synchronized reset has
 ended in the top and in all four partitions and the core has taken the mode, so no pair or load return
-arrives while the logic behind it is in reset. The fabric side inserts wait states on a transfer that arrives
-before its own synchronized reset has ended.
+arrives while the logic behind it is in reset. ``ahb_hreadyout`` is held low while the fabric's own
+synchronized reset is asserted, so that no transfer is taken then.
 
 The mode register lives in the fabric domain. The core pulls it by a toggle handshake through ``sync_2ff``
-after every core reset and after every mode write, and a mode write completes only when the core has taken
-it. Until then the new value is held apart from the mode in force. The counters live in the core domain, and
-a counter read requests a snapshot and waits for it. The snapshot register has no reset. While the core
-domain is in reset, a transfer to a core-domain register gets an ERROR response. A fabric reset returns the
-mode register to its default, which the core then pulls.
+after every core reset and after every mode write, and a mode write completes only when the fabric sees the
+core's acknowledgement. Until then the new value is held apart from the mode in force. The counters live in
+the core domain, and a counter read requests a snapshot and waits for it. The snapshot register has no reset.
+While the core domain is in reset, a transfer to a core-domain register gets an ERROR response. A fabric
+reset returns the mode register to its default, which is pushed to the core ahead of any waiting mode write.
+A handshake already under way when the fabric reset arrives is completed, because its request flops are
+cleared only by the core reset.
 
 The five scan groups are the top and each partition. In test mode ``clock_mux`` gives every flop and macro
 its group clock, ``scan_clk_top`` or ``scan_clk_p0`` to ``scan_clk_p3``, each a ``clock_gate`` on
@@ -273,12 +303,15 @@ Scan
 
 There are 16 chains. Chain n runs from ``scan_in[n]`` on the west edge through segment n of p0, p1, p2, p3
 and the top to ``scan_out[n]`` on the west edge. Each level splits its scan flops into 16 segments that
-differ by one flop at most, so the chains match within a few flops and well within the 5% balance limit.
-Each segment ends in a lockup latch (DLLx1_ASAP7_75t_R) on its own group clock, transparent while that clock
-is low, so a segment's output changes on the falling edge. The partitions' scan port budgets follow from that
-latch timing, and the top's last latches are placed next to the west edge. Scan flops replace the plain flops
-after the floorplan and are stitched by location after global placement. The ASAP7 scan flop (SDFH) has only
-an inverted output, so the chains invert. The RTL declares the scan ports and ties ``scan_out`` to 0.
+differ by one flop at most. Each segment ends in a lockup latch (DLLx1_ASAP7_75t_R) on its own group clock,
+transparent while that clock is low, so a segment's output changes on the falling edge. The partitions' scan
+port budgets follow from that latch timing, and the top's last latches are placed next to the west edge.
+Scan flops replace the plain flops after the floorplan and are stitched by location after global placement.
+The two flops of each ``reset_sync`` have no scan twin and stay plain. The ASAP7 scan flop (SDFH) has only an
+inverted output, so the chains invert. The RTL declares the scan ports and ties ``scan_out`` to 0.
+
+In the placed design of the run Top: first placement, the 16 chains hold 1,686 to 1,691 flops, 0.3% apart
+against the 5% limit.
 
 Interfaces and budgets
 ----------------------
@@ -288,33 +321,33 @@ top, including the south ports of the partitions, whose buffers sit in a strip o
 edge. A partition's south ports take the block's budgets less that buffer and its wire. The partition's ports
 to the top get half the clock period each way, except the load-return data, which the top registers at the
 north edge and which therefore gets nearly the whole cycle. The requirements leave the budget of the credit
-outputs open. They take the same external share as the pair inputs they pace, because both cross the same
-link to the sequencer. The budgets of every port are listed in the Seafarer-VRF Integration Notes, section
-Port budgets.
+outputs open. They leave from flops and take an output delay of 530 ps, the same external share as the pair
+inputs they pace, because both cross the same link to the sequencer. The budgets of every port are listed in
+the Seafarer-VRF Integration Notes, section Port budgets.
 
 Floorplan and clocking
 ----------------------
 
-The die is a 3:1 rectangle sized for 48% utilization, counted as all standard cells of every level plus all
-66 macros over the core. The first outline is about 476 x 159 µm (planned estimate). The four partitions,
-each about 114 x 117 µm, sit in a row about 4 µm above the south edge with channels of 6 µm between them.
-Below them a strip of top rows holds the buffers of the south ports. The top takes a strip about 38 µm tall
+The die is a 3:1 rectangle of 517.536 x 172.26 µm, sized from the first synthesis for 48% utilization,
+counted as all standard cells of every level plus all 66 macros over the core. The four partitions, each
+124.416 x 129.6 µm, sit in a row 4.32 µm above the south edge with channels of 6.048 µm between them.
+Below them a strip of top rows holds the buffers of the south ports. The top takes a strip 37.8 µm tall
 along the north edge. Its logic and both pair-buffer macros sit at the centre, next to the pair pins, and the
 load-return pins and registers for partition k lie above partition k. The AHB and test pins are on the west
-edge. The die is resized from the first synthesis.
+edge. Section Sizes and margins derives these figures.
 
-Inside a partition data flows from north to south. Each lane pair is a column about 27 µm wide that holds its
+Inside a partition data flows from north to south. Each lane pair is a column 30.56 µm wide that holds its
 four macros, one per bank, as two facing pairs with their pin edges toward a logic channel. Below the macros
 are the column's part of the crossbar, its slot registers and its south pins. Control from the top enters at
 the middle of the partition's north edge and is registered once per column, because each select drives 256
 bits. The slot and result registers sit at the south edge.
 
 Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only. The south pins of a
-partition, 2,074 of them on about 114 µm, use M3 and M5.
+partition, 2,074 of them, use M3 and M5.
 
 The core clock enters at the north edge. The macro clock pins take an early branch of the tree, about 60 ps
 ahead of their neighbouring flops at FF and about 120 ps at SS, so that every macro input meets its 50 ps
-hold requirement without hold buffers. Stage F crosses up to about 230 µm, from the top's centre to the far
+hold requirement without hold buffers. Stage F crosses up to about 250 µm, from the top's centre to the far
 column of p0 or p3, and has a whole cycle for it. Shift hold between neighbouring scan flops is fixed inside
 each group.
 
@@ -333,44 +366,88 @@ estimates.
 Sizes and margins
 -----------------
 
-Nothing has been synthesized or placed yet. The cell areas and counts below are planned estimates, and the
-outline, strips and columns are resized from the first synthesis.
+The cell counts and the outline below are measured, and each names the run record that it comes from. No
+level has had a clock tree or routing yet, so the timing margins are planned estimates, apart from the
+placement figures under Timing after placement.
+
+Cell counts
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 22 22 18
+
+   * - Level
+     - Requirements estimate
+     - Plan estimate
+     - First synthesis
+     - As placed
+   * - ``vrf_part``
+     - 24,000
+     - 20,000 (3,800 flops)
+     - 20,533 (4,632 registers)
+     - 25,776
+   * - ``seafarer_vrf``, own cells
+     - 15,000
+     - 22,000 (7,000 flops)
+     - 38,486 (8,591 registers)
+     - 64,469
+   * - Block
+     - 111,000
+     - 110,000
+     -
+     - 167,573
+
+The partition's counts come from the run Partition: first synthesis and placement. The top's synthesized
+count comes from the run Top: first synthesis and die size, for the RTL of commit 40c3897, and its placed
+count from the database of the run Top: first placement, in which 9,633 cells are port buffers. The block
+count takes the partition four times and leaves out tap and filler cells.
+
+The partition synthesized 3% over the plan's estimate and under the requirements', and placement added port
+buffers and repair to bring it 7% over the requirements' figure. The top came in at 2.6 times the
+requirements' estimate and 1.75 times the plan's, and the largest groups in its synthesis were the AO32
+multiplexers of the pair heads and the flops. As placed, the block is 1.5 times the requirements' 111,000
+cells, and about 49,000 of the 56,600 cells over that figure are in the top.
 
 Die outline
 ~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 60 20 20
 
    * - Content
      - Area (µm²)
      - Basis
    * - 66 macros of 8.36 x 33.6 µm
-     - 18,540
+     - 18,539
      - macro LEF
-   * - Partition cells, 4 x 3,300
-     - 13,200
-     - planned estimate
-   * - Top cells
-     - 3,900
-     - planned estimate
-   * - South port buffers, 8,296 x 0.073
-     - 600
-     - one BUFx2 per port
+   * - Four placed partitions with their taps, 4 x 3,996
+     - 15,984
+     - measured
+   * - Top cells with a buffer on each port bit, scan and repair
+     - 8,737
+     - measured
    * - Total
-     - 36,240
+     - 43,260
      -
 
-At 48% this needs 75,500 µm² of core. A 3:1 rectangle of that area is 158.6 µm tall and 475.9 µm wide, which
-gives the outline of 476 x 159 µm at 47.9%. Across the width, four partitions of 114 µm and three channels of
-6 µm take 474 µm. Up the height, the south strip of about 4 µm, the partitions of 117 µm and the north strip
-of 38 µm take 159 µm.
+The measured rows are from the run Top: first synthesis and die size. At 48% the contents need a core of
+90,100 µm², and a 3:1 rectangle of that area is about 520 x 173 µm. The row of partitions sets the width. Four
+partitions of 124.416 µm and three channels of 6.048 µm make a core 515.808 µm wide. The height is the south
+strip of 3.78 µm (14 rows), the partitions' 129.6 µm and the north strip's 37.8 µm, 171.18 µm in all. Every
+edge sits on a multiple of 0.144 µm in x and 2.16 µm in y, where the M3 to M6 tracks and the rows of both
+levels meet, and on that grid the core comes to 88,296 µm² and the block to 49.0%. Margins of 0.864 µm at the
+sides and 0.54 µm at the top and bottom give the die of 517.536 x 172.26 µm, 3.00:1.
 
-The density is not even. A partition holds 4,494 µm² of macros and 3,300 µm² of cells in 13,338 µm², which
-is 58%. The north strip holds 4,462 µm² in 18,088 µm², which is 25%, and the south strip is about a third
-full.
-The channels are left empty.
+The project's floorplan check on the database of the run Top: first placement measures the block at 49.0%
+(8,709 µm² of top cells, 4 x 3,996 µm² of partition cells and 18,539 µm² of macros over 88,296 µm²). The
+plan's first outline of 476 x 159 µm, with partitions of 114 x 117 µm, assumed 17,700 µm² of cells and was
+too small once the top came in at over twice its estimate.
+
+The density is not even. A partition holds 4,494 µm² of macros and 3,996 µm² of cells in a core of
+122.256 x 127.44 µm, which is 54.5%. The north strip holds the two pair-buffer macros and the top's cells
+other than the south port buffers, about 8,700 µm² in 19,500 µm², or 44%. The channels keep no rows.
 
 North strip
 ~~~~~~~~~~~
@@ -378,34 +455,36 @@ North strip
 The pair-buffer macro is 8.36 µm wide and 33.6 µm tall, with its pins on M4 along its west edge. M4 runs
 horizontally, so the macro must stand upright with that edge vertical. Turned by 90 degrees it would fit a
 strip 30 µm tall, but its M4 pins would then lie along a horizontal edge, parallel to their own tracks, and
-could not be reached. Upright it needs 33.6 µm, and the strip of 38 µm leaves about 2 µm above and below for
-the halo and the rows at its ends.
+could not be reached. Upright it needs 33.6 µm, and the strip of 37.8 µm leaves about 2 µm above and below
+for the halo and the rows at its ends.
 
 South strip
 ~~~~~~~~~~~
 
 The four partitions have 8,296 south ports, and each needs a buffer in the top. At 0.073 µm² per buffer that
-is about 600 µm², or about 150 µm² under each partition. A strip of 14 rows of 0.27 µm, about 3.8 µm, gives
-1,800 µm² over the whole width and keeps the buffers under the lanes that they serve.
+is about 606 µm². The strip between the core's south edge and the partitions is 3.78 µm tall, and the
+partitions' halo of 0.54 µm leaves 3.24 µm (12 rows) for the buffers. That is 1,670 µm² over the whole
+width, so the strip is 36% full and keeps each buffer under the lanes that it serves.
 
 Columns and channels
 ~~~~~~~~~~~~~~~~~~~~
 
 Four macros side by side would need 33.4 µm, more than a column, so each column stacks two facing pairs. A
-facing pair takes 16.7 µm plus a logic channel of about 10 µm, which gives the column width of 27 µm. The two
-pairs take 67.2 µm of the 117 µm height and leave about 50 µm for the crossbar, slot and result registers.
-Four columns take 108 µm of the partition's 114 µm. The channels between partitions are 6 µm, within the
-8 µm limit. The partitions do not connect to each other and every connection from the top enters a partition
-from the north, so the channels carry little but power.
+facing pair takes 16.72 µm, and the column of 30.56 µm leaves a logic channel of 13.8 µm between the two
+macros (run Top: first synthesis and die size). Four columns fill the partition's core width of 122.256 µm.
+The two pairs take 67.2 µm of the core's 127.44 µm height and leave about 60 µm for the crossbar, slot and
+result registers. The channels between partitions are 6.048 µm, within the 8 µm limit. The partitions do not
+connect to each other and every connection from the top enters a partition from the north, so the channels
+carry wires alone and keep no rows.
 
 South pins and layers
 ~~~~~~~~~~~~~~~~~~~~~
 
 A partition has 2,074 south ports: 1,562 operand outputs (two valids, two 6-bit op codes, a 4-bit wave, an
 8-bit mask and six 256-bit slots) and 512 result inputs. Pins on a horizontal edge need vertical layers, and
-the partition's are M3, at a 36 nm pitch, and M5, at 48 nm. Under the four lane columns, 108 µm wide, M5 has
-2,250 tracks, and the pins alone would take 92% of them. Split about evenly, the pins take 35% of the 3,000 M3
-tracks and 46% of the M5 tracks there.
+the partition's are M3, at a 36 nm pitch, and M5, at 48 nm. Across the partition's core width, M5 has
+2,547 tracks, and the pins alone would take 81% of them. Split about evenly, the pins take
+31% of the 3,396 M3 tracks and 41% of the M5 tracks.
 
 Stage E slack
 ~~~~~~~~~~~~~
@@ -419,11 +498,42 @@ Early macro clock
 ~~~~~~~~~~~~~~~~~
 
 Every macro input needs 50 ps of hold at every corner. Fixing that with buffers would take two hold buffers
-on each of about 9,500 macro inputs, about 1,110 µm² of HB1xp67. The allowance is 8% of about 17,700 µm² of
-cells, about 1,420 µm², so the buffers alone would use 78% of it. The macro clock pins therefore take an
-early branch of the tree instead. It is set to 60 ps at FF, where hold is hardest, which gives about 120 ps at
-SS because clock insertion delay roughly doubles between the corners. The early clock takes the same 120 ps
-from stage R and from the write path at SS, and both keep over 700 ps of slack.
+on each of about 9,500 macro inputs, about 1,110 µm² of HB1xp67. The allowance is 8% of the cell area. For the
+24,700 µm² of cells placed so far (run Top: first synthesis and die size) that is about 1,980 µm², so the
+buffers alone would use 56% of it. The macro clock pins therefore take an early branch of the tree instead.
+It is set to 60 ps at FF, where hold is hardest, which gives about 120 ps at SS because clock insertion delay
+roughly doubles between the corners. The early clock takes the same 120 ps from stage R and from the write
+path at SS, and both keep over 700 ps of slack.
+
+Timing after placement
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels have been placed and timed at SS with ideal clocks and placement parasitics, before any clock
+tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 12 36
+
+   * - Level
+     - Setup WNS
+     - Worst register path
+     - Hold WNS
+     - Run
+   * - ``vrf_part``
+     - -125.5 ps (``scan_out``)
+     - +319 ps
+     - +15.5 ps
+     - Partition: first synthesis and placement
+   * - ``seafarer_vrf``
+     - -131.2 ps (``scan_out``)
+     - -39.9 ps
+     - +15.1 ps
+     - Top: first placement
+
+The scan outputs missed because the functional constraints gave them half the period after the lockup
+latch's falling-edge launch, which is the case of review finding DR-8. The top's worst register path is the
+loop from stage D back into the pair heads, about 30 logic levels in one cycle.
 
 Stagger separation
 ~~~~~~~~~~~~~~~~~~
@@ -457,17 +567,6 @@ The macro's Liberty charges 1.345 pJ on each edge of both its clocks. At 850 MHz
 4 x 1.345 pJ x 850 MHz, or 4.6 mW a macro, three times the 1.5 mW that the requirements give for full
 activity. Sign-off therefore reads a copy of that Liberty with the internal power removed and adds the
 requirements' figure for each macro.
-
-Cell and flop estimates
-~~~~~~~~~~~~~~~~~~~~~~~
-
-A partition has about 3,800 flops: 1,536 slot bits, 512 result bits, 512 delayed result bits, 528 in the
-load-return buffer, the write buffer and the column copies of the control. With the 9:1 crossbar of 1,536 bits
-it comes to about 20,000 cells, under the requirements' 24,000. The top has about 7,000 flops: 4,096 in the
-heads, 512 pending bits, the fan-out copies, the in-flight destinations with their masks and the load-return
-registers. That puts it near 22,000 cells, above the requirements' estimate of 15,000. With 8,296 south port
-buffers the block comes to about 110,000 cells. All of these are planned estimates and are corrected at the
-first synthesis.
 
 Sign-off levels
 ---------------
