@@ -3,9 +3,9 @@ import random
 import numpy as np
 import pytest
 
-from vrf_model import (CROSSBAR_TO_RESULT, FULL_MASK, LR_CREDITS, NO_SOURCE, PAIR_CREDITS, SCALAR,
-                       SELECT_TO_CROSSBAR, STARVE_CYCLES, WAVES, LoadReturn, Pair, Source, VrfModel,
-                       crossbar_plan, four_pair_case, is_legal, read_groups, sustained_stream, vreg)
+from vrf_model import (DECODE_TO_CROSSBAR, FULL_MASK, LR_CREDITS, LR_DECISION_TO_WRITE, NO_SOURCE,
+                       PAIR_CREDITS, SCALAR, SELECT_TO_CROSSBAR, STARVE_CYCLES, WAVES, LoadReturn, Pair, Source,
+                       VrfModel, crossbar_plan, four_pair_case, is_legal, read_groups, sustained_stream, vreg)
 
 # directed cases start once the reset credit grant (one per cycle) is over
 BASE = 200
@@ -30,6 +30,10 @@ def producer(wave=0, xdst=5, ydst=10, xsrc=(SCALAR, NO_SOURCE, NO_SOURCE),
 def reader(reg, offset, wave=0, mask=FULL_MASK, extra=NO_SOURCE):
     return Pair(wave, 7, 0, 23, 0, (vreg(reg), extra, SCALAR), (NO_SOURCE,) * 3, 0x55, mask,
                 not_before=BASE + offset)
+
+
+def load(reg, mask=0x00FF00FF, seed=1, wave=0):
+    return LoadReturn(wave, reg, mask, data(seed), not_before=BASE)
 
 
 # pair format
@@ -115,6 +119,67 @@ def test_split_all_mode_splits_every_full_pair():
     assert model.pair_rate() == pytest.approx(0.5, abs=0.01)
 
 
+# legality with forwarded sources
+
+FORWARD_CLASHES = {
+    # X result v5 forwarded, v1 read from bank 1 by X
+    "forward and read in X": ((vreg(5), vreg(1), SCALAR), (NO_SOURCE,) * 3, 1),
+    # v5 forwarded to X, v9 read from bank 1 by Y
+    "forward in X, read in Y": ((vreg(5), SCALAR, NO_SOURCE), (vreg(9), vreg(2), NO_SOURCE), 1),
+    # v5 forwarded to both ops, v13 read by Y
+    "forward in both, read in Y": ((vreg(5), SCALAR, NO_SOURCE), (vreg(13), vreg(5), NO_SOURCE), 2),
+}
+
+
+@pytest.mark.parametrize("name", FORWARD_CLASHES)
+def test_clash_with_a_forwarded_source_issues_whole(name):
+    xsrc, ysrc, forwards = FORWARD_CLASHES[name]
+    second = Pair(0, 9, 10 if ysrc[0] != NO_SOURCE else 0, 20, 22, xsrc, ysrc, 0x77, not_before=BASE + 1)
+    assert not is_legal(second)
+    assert is_legal(second, forwarded={5})
+    model = run({0: [producer(), second]})
+    head, dependent = model.pair_records
+    assert dependent.select - head.select == 6
+    assert dependent.crossbar == [dependent.select + SELECT_TO_CROSSBAR]
+    assert model.counters["splits"] == 0
+    assert model.counters["forwards"] == forwards
+    assert all(cycle == dependent.crossbar[0] for cycle in dependent.forwarded.values())
+
+
+NOT_FORWARDED = {
+    "no_forward": ({"no_forward": True}, FULL_MASK, FULL_MASK),
+    "disjoint mask": ({}, 0x0000FFFF, 0xFFFF0000),
+}
+
+
+@pytest.mark.parametrize("name", NOT_FORWARDED)
+def test_same_clash_splits_when_the_source_is_not_forwarded(name):
+    options, producer_mask, mask = NOT_FORWARDED[name]
+    second = Pair(0, 9, 10, 20, 22, (vreg(5), SCALAR, NO_SOURCE), (vreg(9), vreg(2), NO_SOURCE), 0x77, mask,
+                  not_before=BASE + 1)
+    model = run({0: [producer(mask=producer_mask), second]}, **options)
+    head, dependent = model.pair_records
+    assert dependent.select - head.select == 8
+    assert len(dependent.crossbar) == 2
+    assert model.counters["splits"] == 1
+    assert model.counters["forwards"] == 0
+
+
+@pytest.mark.parametrize("no_forward", [False, True], ids=["forwarding", "no_forward"])
+def test_stream_of_forwarded_clashes(no_forward):
+    programs = sustained_stream([0], 1000, seed=2, forward_distance=6, start=WAVES * PAIR_CREDITS)
+    model = run(programs, no_forward=no_forward)
+    clashes = sum(not is_legal(r.pair) for r in model.pair_records)
+    assert clashes > 950
+    if no_forward:
+        assert model.counters["splits"] == clashes
+        assert model.pair_rate() < 0.35
+    else:
+        assert model.counters["splits"] == 0
+        assert model.counters["forwards"] >= clashes
+        assert model.pair_rate() >= 0.95
+
+
 def test_illegal_share_stream_splits_every_illegal_pair():
     programs = sustained_stream(list(range(WAVES)), 1200, seed=5, illegal_share=0.3)
     model = run(programs)
@@ -122,6 +187,58 @@ def test_illegal_share_stream_splits_every_illegal_pair():
     assert 300 < illegal < 420
     assert model.counters["splits"] == illegal
     assert all(len(r.crossbar) == sum(p.steps for p in r.phases) for r in model.pair_records)
+
+
+def test_sources_of_a_missing_op_are_ignored():
+    # Y has op code 0, so its sources neither clash in bank 1 nor wait for the load return to v13
+    writer = Pair(0, 3, 0, 13, 0, (SCALAR, NO_SOURCE, NO_SOURCE), (NO_SOURCE,) * 3, 0x31, not_before=BASE)
+    pair = Pair(0, 9, 0, 20, 13, (vreg(1), SCALAR, NO_SOURCE), (vreg(5), vreg(9), vreg(13)), 0x77,
+                not_before=BASE + 8)
+    model = run({0: [writer, load(13), pair]})
+    entry = model.load_records[0]
+    _, record = model.pair_records
+    assert record.arrival > entry.sent
+    assert record.select <= entry.decided
+    assert record.crossbar == [record.select + SELECT_TO_CROSSBAR]
+    assert [(e.xvalid, e.yvalid) for e in model.south][-1] == (True, False)
+    assert "y" not in record.writes
+
+
+# select order
+
+def scalar_pair(wave, xdst, ydst, sent, xsrc=(SCALAR, NO_SOURCE, NO_SOURCE)):
+    return Pair(wave, 1, 2, xdst, ydst, xsrc, (SCALAR, NO_SOURCE, NO_SOURCE), xdst, not_before=sent)
+
+
+def test_select_takes_the_pair_that_arrived_first():
+    # six crossbar cycles of wave 3 hold the select while the other pairs queue. Wave 0's second pair
+    # becomes a head only when its first is selected, long after wave 1's pair, and still goes first
+    blocker = Pair(3, 1, 2, 2, 3, (vreg(0), vreg(4), vreg(8)), (vreg(1), vreg(5), vreg(9)), 0x11,
+                   not_before=BASE - 2)
+    first = scalar_pair(0, 16, 17, BASE)
+    second = scalar_pair(0, 20, 21, BASE + 1)
+    other = scalar_pair(1, 24, 25, BASE + 2)
+    model = run({3: [blocker], 0: [first, second], 1: [other]})
+    records = {r.pair.not_before: r for r in model.pair_records}
+    assert records[BASE - 2].select == BASE
+    assert records[BASE - 2].crossbar == list(range(BASE + 4, BASE + 10))
+    assert [records[BASE + n].select for n in range(3)] == [BASE + 6, BASE + 7, BASE + 8]
+
+
+def test_no_pair_passes_an_older_ready_pair():
+    # every source is always ready and no hold can occur, so pairs leave in the order they arrived
+    rng = random.Random(4)
+    programs = {w: [] for w in range(WAVES)}
+    for n in range(600):
+        wave = rng.randrange(WAVES)
+        xsrc = (vreg(0), vreg(4), vreg(8)) if rng.random() < 0.2 else (SCALAR, NO_SOURCE, NO_SOURCE)
+        programs[wave].append(scalar_pair(wave, 16 + 4 * (n % 4), 17 + 4 * (n % 4), BASE + n, xsrc))
+    model = run(programs)
+    by_select = sorted(model.pair_records, key=lambda r: r.select)
+    by_arrival = sorted(model.pair_records, key=lambda r: r.arrival)
+    assert [r.ident for r in by_select] == [r.ident for r in by_arrival]
+    assert model.counters["hold_wbuf"] == 0
+    assert sum(r.select - r.arrival > 10 for r in model.pair_records) > 300
 
 
 # write buffer
@@ -220,6 +337,57 @@ def test_split_y_stalls_in_decode_when_its_forward_has_passed():
     assert model.counters["decode_stalls"] == 1
 
 
+def test_forwarded_source_loads_in_its_own_read_group_cycle():
+    # v1 and v9 are read from bank 1, so X reads over three cycles and v5 is forwarded in the second
+    reads = Pair(0, 7, 0, 23, 0, (vreg(1), vreg(5), vreg(9)), (NO_SOURCE,) * 3, 0x55, not_before=BASE + 6)
+    model = run({0: [producer(), reads]})
+    head, dependent = model.pair_records
+    first = dependent.select + SELECT_TO_CROSSBAR
+    assert first == head.crossbar[0] + 6
+    assert dependent.crossbar == [first, first + 1, first + 2]
+    assert dependent.slot_cycle == {("x", 0): first, ("x", 1): first + 1, ("x", 2): first + 2}
+    assert dependent.forwarded == {("x", 1): first + 1}
+    assert dependent.south == {"x": first + 3}
+
+
+def test_scalar_loads_with_the_last_read_of_its_op():
+    # the clash of v1 and v9 splits the pair, and X then reads v1 and v5 in two cycles
+    split = Pair(0, 7, 8, 23, 26, (vreg(1), vreg(5), SCALAR), (vreg(9), NO_SOURCE, NO_SOURCE), 0x55,
+                 not_before=BASE + 6)
+    model = run({0: [producer(), split]})
+    _, dependent = model.pair_records
+    first = dependent.select + SELECT_TO_CROSSBAR
+    assert dependent.crossbar == [first, first + 1, first + 2]
+    assert dependent.slot_cycle == {("x", 0): first, ("x", 1): first + 1, ("x", 2): first + 1,
+                                    ("y", 0): first + 2}
+    assert dependent.forwarded == {("x", 1): first + 1}
+    assert dependent.south == {"x": first + 2, "y": first + 3}
+
+
+def test_later_read_group_stalls_when_its_forward_has_passed():
+    # Y's result v5 shares bank 1 with X's, so it is written in W+1 and readable from W+3
+    reads = Pair(0, 7, 0, 23, 0, (vreg(1), vreg(5), vreg(13)), (NO_SOURCE,) * 3, 0x55, not_before=BASE + 7)
+    model = run({0: [producer(xdst=9, ydst=5), reads]})
+    head, dependent = model.pair_records
+    arrival = head.crossbar[0] + 6
+    first = dependent.select + SELECT_TO_CROSSBAR
+    assert first == arrival + 1
+    assert dependent.crossbar == [first, first + 2, first + 3]
+    assert model.counters["decode_stalls"] == 1
+    assert dependent.forwarded == {}
+    assert dependent.slot_cycle[("x", 1)] == arrival + 3
+
+
+def test_split_y_reads_before_its_x_result_lands():
+    model = run(mixed_programs(3, [0, 1, 2, 3], 800, 12), seed=3, split_all=True)
+    split = [r for r in model.pair_records if len(r.south) == 2 and len(r.crossbar) > 1]
+    assert len(split) > 300
+    for record in split:
+        x_write = record.writes["x"].write_cycle
+        assert x_write >= record.south["x"] - 1 + 6
+        assert record.south["y"] - 2 <= x_write
+
+
 def test_no_forward_mode_waits_for_the_bank():
     model = run({0: [producer(), reader(5, 1)]}, no_forward=True)
     head, dependent = model.pair_records
@@ -246,6 +414,14 @@ def test_forward_needs_mask_within_producer(name):
     assert model.counters["forwards"] == forwards
 
 
+def test_forwards_are_counted_per_operand_slot():
+    second = Pair(0, 9, 10, 20, 22, (vreg(5), vreg(5), SCALAR), (vreg(5), vreg(10), NO_SOURCE), 0x77,
+                  not_before=BASE + 1)
+    model = run({0: [producer(), second]})
+    assert model.counters["forwards"] == 4
+    assert set(model.pair_records[1].forwarded) == {("x", 0), ("x", 1), ("y", 0), ("y", 1)}
+
+
 def test_divergent_chain_forwards_at_every_link():
     chain = [producer(mask=0x00FF00FF)]
     for index, mask in enumerate((0x00FF00FF, 0x000F000F, 0x00000003)):
@@ -258,18 +434,20 @@ def test_divergent_chain_forwards_at_every_link():
 
 # load-return ordering
 
-def load(reg, mask=0x00FF00FF, seed=1, wave=0):
-    return LoadReturn(wave, reg, mask, data(seed), not_before=BASE)
-
-
 def test_read_after_load_return():
     model = run({0: [load(5), reader(5, 0)]})
     entry = model.load_records[0]
     pair = model.pair_records[0]
     assert entry.sent == BASE
+    assert entry.loaded == BASE + 1
+    assert entry.decided == BASE + 2
+    assert entry.written == entry.decided + LR_DECISION_TO_WRITE
+    assert entry.credit == entry.written
     assert pair.arrival == entry.sent + 1
-    assert entry.written == BASE + 2
-    assert pair.select == entry.written + 1
+
+    # pending ends with the decision, and the bank read comes after the write
+    assert pair.select == entry.decided + 1
+    assert pair.crossbar[0] - 1 > entry.written
 
 
 def test_load_return_after_read():
@@ -278,7 +456,7 @@ def test_load_return_after_read():
     entry = model.load_records[0]
     assert pair.credit == pair.crossbar[-1]
     assert entry.sent == pair.credit + 1
-    assert entry.written == entry.sent + 2
+    assert entry.written == entry.sent + 2 + LR_DECISION_TO_WRITE
 
 
 @pytest.mark.parametrize("use", ["read", "write"])
@@ -294,10 +472,10 @@ def test_load_return_after_write_waits_for_the_result(use):
     entry = model.load_records[0]
     result_write = head.writes["x"].write_cycle
     assert entry.sent == head.credit + 1
-    assert entry.eligible < result_write
+    assert entry.loaded + 1 < result_write
     assert entry.written == result_write + 1
     assert dependent.arrival == entry.sent + 1
-    assert dependent.select == entry.written + 1
+    assert dependent.select == entry.decided + 1
     assert model.counters["decode_stalls"] == 0
 
 
@@ -307,23 +485,80 @@ def test_write_after_load_return():
     model = run({0: [load(6, mask=FULL_MASK), writer]})
     entry = model.load_records[0]
     pair = model.pair_records[0]
-    assert pair.select == entry.written + 1
+    assert pair.select == entry.decided + 1
+    assert pair.writes["x"].write_cycle > entry.written
     expected = np.where(np.arange(32) < 16, model.final_state[0, 6], entry.load.data)
     assert np.array_equal(model.register_file[0, 6], expected)
 
 
-def test_starving_load_return_holds_its_bank():
+def test_two_load_returns_to_one_register_in_arrival_order():
+    first = load(7, mask=0x0000FFFF, seed=2)
+    second = load(7, mask=0x00FFFF00, seed=3)
+    model = run({0: [first, second, reader(7, 0)]})
+    older, younger = model.load_records
+    assert younger.sent == older.sent + 1
+    assert younger.written == older.written + 1
+    lanes = np.arange(32)
+    expected = np.where((lanes >= 8) & (lanes < 24), younger.load.data,
+                        np.where(lanes < 16, older.load.data, model.final_state[0, 7]))
+    assert np.array_equal(model.register_file[0, 7], expected)
+
+
+def pumped_banks_zero_and_one(pairs=210, start=150, gap=None):
+    # waves 1 to 15 send a pair in every cycle but the gap, each writing banks 0 and 1
     programs = {}
-    for n in range(210):
+    for n in range(pairs):
         wave = 1 + n % 15
+        sent = start + n + (gap is not None and start + n >= gap)
         programs.setdefault(wave, []).append(
             Pair(wave, 1, 2, 4 * (n % 8), 4 * (n % 8) + 1, (SCALAR,) + (NO_SOURCE,) * 2,
-                 (SCALAR,) + (NO_SOURCE,) * 2, n, not_before=150))
+                 (SCALAR,) + (NO_SOURCE,) * 2, n, not_before=sent))
+    return programs
+
+
+def test_starving_load_return_holds_its_bank():
+    programs = pumped_banks_zero_and_one()
     programs[0] = [LoadReturn(0, 8, FULL_MASK, data(4), not_before=250)]
     model = run(programs)
     entry = model.load_records[0]
-    assert entry.written == entry.eligible + STARVE_CYCLES + SELECT_TO_CROSSBAR + CROSSBAR_TO_RESULT
-    assert model.counters["hold_wbuf"] == SELECT_TO_CROSSBAR + CROSSBAR_TO_RESULT
+
+    # the hold starts eight cycles after the entry is loaded and ends with the write decision
+    held = sorted({cycle for cycle, _, reason in model.hold_log if reason == "load_return"})
+    assert held == list(range(entry.loaded + STARVE_CYCLES, entry.decided + 1))
+    assert model.counters["hold_wbuf"] == len(held)
+
+    # the results of the pairs selected before the hold still take bank 0 until the cycle before the write
+    last_result = max(e.cycle for e in model.write_log if e.bank == 0 and e.cycle < entry.written)
+    assert last_result == held[0] - 1 + SELECT_TO_CROSSBAR + 6
+    assert entry.written == last_result + 1
+
+
+def test_one_load_return_write_per_cycle_oldest_first():
+    programs = pumped_banks_zero_and_one()
+    programs[0] = [LoadReturn(0, 8, FULL_MASK, data(4), not_before=250)]
+    programs[15].insert(0, LoadReturn(15, 13, FULL_MASK, data(5), not_before=251))
+    model = run(programs)
+    older, younger = sorted(model.load_records, key=lambda e: e.sent)
+    assert (older.bank, younger.bank) == (0, 1)
+    assert younger.sent == older.sent + 1
+    assert younger.decided == older.decided + 1
+    assert younger.written == older.written + 1
+    lr_cycles = [e.cycle for e in model.write_log if e.source == "load_return"]
+    assert len(lr_cycles) == len(set(lr_cycles))
+
+
+def test_held_pair_is_passed_by_a_ready_pair():
+    programs = pumped_banks_zero_and_one(gap=260)
+    programs[0] = [LoadReturn(0, 8, FULL_MASK, data(4), not_before=250),
+                   Pair(0, 5, 6, 2, 3, (SCALAR,) + (NO_SOURCE,) * 2, (SCALAR,) + (NO_SOURCE,) * 2, 0x99,
+                        not_before=260)]
+    model = run(programs)
+    entry = model.load_records[0]
+    passing = model.wave_pairs[0][0]
+    assert passing.arrival == 260
+    held = [r for r in model.pair_records if r.arrival < passing.arrival and r.select > passing.select]
+    assert held
+    assert entry.loaded + STARVE_CYCLES <= passing.select <= entry.decided
 
 
 # credits
@@ -345,7 +580,8 @@ def test_empty_pair_returns_its_credit():
     record = model.pair_records[0]
     assert record.crossbar == []
     assert model.south == []
-    assert record.credit == record.select + 2
+    assert model.counters["pairs"] == 1
+    assert record.credit == record.select + 1 + DECODE_TO_CROSSBAR
 
 
 # sustained rate

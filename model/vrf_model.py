@@ -3,7 +3,7 @@ import functools
 import heapq
 import random
 import sys
-from collections import defaultdict, deque, namedtuple
+from collections import Counter, defaultdict, deque, namedtuple
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -26,6 +26,7 @@ DECODE_TO_CROSSBAR = 3
 CROSSBAR_TO_RESULT = 1 + FMA_LATENCY
 ARRIVAL_TO_HEAD = 2
 REFILL_TO_HEAD = 2
+LR_DECISION_TO_WRITE = 2
 
 SRC_NONE = 0
 SRC_VREG = 1
@@ -140,12 +141,16 @@ def read_groups(sources):
     return groups
 
 
-def is_legal(pair, split_all=False):
+def vector_sources(ops):
+    return [(op, slot, source) for op in ops for slot, source in enumerate(op.sources) if source.is_vector]
+
+
+def is_legal(pair, split_all=False, forwarded=frozenset()):
     ops = pair.ops()
     if split_all and len(ops) == 2:
         return False
-    groups = read_groups([s for op in ops for s in op.sources])
-    return max(len(g) for g in groups) <= 1
+    reads = [source for _, _, source in vector_sources(ops) if source.reg not in forwarded]
+    return max(len(g) for g in read_groups(reads)) <= 1
 
 
 @dataclass
@@ -155,13 +160,15 @@ class Phase:
     step_of: dict
 
 
-def crossbar_plan(pair, split_all=False):
+def crossbar_plan(pair, split_all=False, forwarded=frozenset()):
     ops = pair.ops()
     if not ops:
         return []
-    if is_legal(pair, split_all):
-        regs = {s.reg for op in ops for s in op.sources if s.is_vector}
+    if is_legal(pair, split_all, forwarded):
+        regs = {source.reg for _, _, source in vector_sources(ops)}
         return [Phase(tuple(ops), 1, {reg: 0 for reg in regs})]
+
+    # after a split each op reads over its own read groups, forwarded sources included
     phases = []
     for op in ops:
         groups = read_groups(op.sources)
@@ -229,7 +236,7 @@ class PairRecord:
     ident: int
     seq: int
     order: int
-    phases: list
+    phases: list = None
     arrival: int = None
     select: int = None
     crossbar: list = field(default_factory=list)
@@ -238,8 +245,10 @@ class PairRecord:
     finished: int = None
     phase_index: int = 0
     step_index: int = 0
-    paths: dict = field(default_factory=dict)
     bank_values: dict = field(default_factory=dict)
+    slot_values: dict = field(default_factory=dict)
+    slot_cycle: dict = field(default_factory=dict)
+    forwarded: dict = field(default_factory=dict)
     writes: dict = field(default_factory=dict)
 
     @property
@@ -253,7 +262,8 @@ class LoadRecord:
     ident: int
     seq: int
     sent: int = None
-    eligible: int = None
+    loaded: int = None
+    decided: int = None
     written: int = None
     credit: int = None
     write: Write = None
@@ -307,8 +317,7 @@ class VrfModel:
                     self.load_records.append(record)
                     self.wave_loads[wave].append(record)
                 else:
-                    record = PairRecord(item, len(self.pair_records), seq, len(self.wave_pairs[wave]),
-                                        crossbar_plan(item, split_all))
+                    record = PairRecord(item, len(self.pair_records), seq, len(self.wave_pairs[wave]))
                     self.pair_records.append(record)
                     self.wave_pairs[wave].append(record)
         self.next_pair = [0] * WAVES
@@ -319,7 +328,7 @@ class VrfModel:
         self.queues = [deque() for _ in range(WAVES)]
         self.decode = None
         self.inflight = defaultdict(list)
-        self.pending = set()
+        self.pending = Counter()
         self.unwritten = []
         self.bank_free = [0] * BANKS
         self.reads = defaultdict(list)
@@ -329,6 +338,8 @@ class VrfModel:
         self.write_buffer = []
         self.lr_north = []
         self.lr_entries = []
+        self.lr_writes_at = {}
+        self.lr_decided = []
         self.lr_written = []
         self.last_seq = {}
 
@@ -351,6 +362,7 @@ class VrfModel:
         self.south = []
         self.write_log = []
         self.credit_log = []
+        self.hold_log = []
         self.errors = []
         self.max_write_buffer = 0
         self.lost = []
@@ -363,48 +375,40 @@ class VrfModel:
                 return item
         return None
 
-    def _source_path(self, wave, reg, mask, crossbar, last, owner):
-        if (wave, reg) in self.pending:
+    def _source_path(self, record, reg, crossbar):
+        wave = record.wave
+        if self.pending[(wave, reg)]:
             return None
-        writer = self._writer(wave, reg, owner)
+        writer = self._writer(wave, reg, record.ident)
         if writer is None:
             return ("bank", None)
-        if (writer.kind != "lr" and not self.no_forward and last - writer.arrival in (0, 1)
-                and mask & ~writer.mask & FULL_MASK == 0):
+        if (writer.kind != "lr" and not self.no_forward and crossbar - writer.arrival in (0, 1)
+                and record.pair.exec_mask & ~writer.mask & FULL_MASK == 0):
             return ("forward", writer)
         if writer.write_cycle is not None and writer.write_cycle <= crossbar - 2:
             return ("bank", None)
         return None
 
-    def _judge(self, record, phase, first):
-        wave = record.wave
-        mask = record.pair.exec_mask
-        last = first + phase.steps - 1
+    def _judge(self, record, sources, crossbar):
         paths = {}
-        for op in phase.ops:
-            if (wave, op.dst) in self.pending:
+        for op, slot, source in sources:
+            path = self._source_path(record, source.reg, crossbar)
+            if path is None:
                 return None
-            for slot, source in enumerate(op.sources):
-                if not source.is_vector:
-                    continue
-                crossbar = first + phase.step_of[source.reg]
-                path = self._source_path(wave, source.reg, mask, crossbar, last, record.ident)
-                if path is None:
-                    return None
-                paths[(op.name, slot)] = path
+            paths[(op.name, slot)] = path
         return paths
 
-    def _ready_at_select(self, record, t):
-        crossbar = t + SELECT_TO_CROSSBAR
-        wave = record.wave
-        for op in record.pair.ops():
-            if (wave, op.dst) in self.pending:
-                return False
-            for source in op.sources:
-                if source.is_vector and self._source_path(
-                        wave, source.reg, record.pair.exec_mask, crossbar, crossbar, record.ident) is None:
-                    return False
-        return True
+    def _first_plan(self, record, crossbar):
+        ops = record.pair.ops()
+        if any(self.pending[(record.wave, op.dst)] for op in ops):
+            return None
+        sources = vector_sources(ops)
+        paths = self._judge(record, sources, crossbar)
+        if paths is None:
+            return None
+        forwarded = frozenset(source.reg for op, slot, source in sources
+                              if paths[(op.name, slot)][0] == "forward")
+        return crossbar_plan(record.pair, self.split_all, forwarded), paths
 
     # write buffer and load-return holds
 
@@ -431,23 +435,27 @@ class VrfModel:
                 return True
         return False
 
-    def _select_hold(self, record, t, decode_record):
+    def _starving_banks(self, t):
+        return {entry.bank for entry in self.lr_entries
+                if entry.decided is None and t - entry.loaded >= STARVE_CYCLES}
+
+    def _select_hold(self, record, t, phases, decode_record):
         ops = record.pair.ops()
         if not ops:
-            return False
-        starving = {entry.bank for entry in self.lr_entries if t - entry.eligible >= STARVE_CYCLES}
-        if starving & {bank_of(op.dst) for op in ops}:
-            return True
+            return None
+        if self._starving_banks(t) & {bank_of(op.dst) for op in ops}:
+            return "load_return"
 
+        # arrivals as the pair would issue with no stall in D
         arrivals = []
         crossbar = t + SELECT_TO_CROSSBAR
-        for phase in record.phases:
+        for phase in phases:
             crossbar += phase.steps
             arrivals += [(crossbar - 1 + CROSSBAR_TO_RESULT, bank_of(op.dst)) for op in phase.ops]
         excluded = None
         if not self.hold_counts_decode and decode_record is not None:
             excluded = decode_record.ident
-        return self._buffer_overflow(t, arrivals, excluded)
+        return "write_buffer" if self._buffer_overflow(t, arrivals, excluded) else None
 
     # credits
 
@@ -461,26 +469,41 @@ class VrfModel:
         for record, name, slot, reg in self.reads.pop(t, []):
             record.bank_values[(name, slot)] = self.register_file[record.wave, reg].copy()
 
+            # a split Y must read before its own X's result lands, or it sees a value from after the pair
+            own = record.writes.get("x")
+            if name == "y" and own is not None and t > own.write_cycle:
+                self.errors.append(f"cycle {t}: Y of wave {record.wave} pair {record.seq} reads after its X's "
+                                   f"write in cycle {own.write_cycle}")
+
     def _crossbar(self, t):
-        for record, phase in self.crossbar_at.pop(t, []):
+        for record, loads, finishing in self.crossbar_at.pop(t, []):
             pair = record.pair
+            for name, slot, (how, writer) in loads:
+                if how == "bank":
+                    value = record.bank_values.pop((name, slot))
+                else:
+                    if t - writer.arrival not in (0, 1):
+                        self.errors.append(f"cycle {t}: forward of wave {pair.wave} v{writer.reg} "
+                                           f"outside its forward cycles")
+                    value = writer.value
+                    record.forwarded[(name, slot)] = t
+                    self.counters["forwards"] += 1
+                record.slot_values[(name, slot)] = value
+                record.slot_cycle[(name, slot)] = t
+            if not finishing:
+                continue
+
             lanes = lane_mask(pair.exec_mask)
             slots = dict.fromkeys(SLOTS)
-            for op in phase.ops:
+            for op in finishing:
                 operands = []
                 for slot, source in enumerate(op.sources):
                     if source.is_vector:
-                        how, writer = record.paths[(op.name, slot)]
-                        if how == "bank":
-                            value = record.bank_values[(op.name, slot)]
-                        else:
-                            if t - writer.arrival not in (0, 1):
-                                self.errors.append(f"cycle {t}: forward of wave {pair.wave} v{source.reg} "
-                                                   f"outside its forward cycles")
-                            value = writer.value
-                            self.counters["forwards"] += 1
+                        value = record.slot_values[(op.name, slot)]
                     else:
                         value = operand(None, source, pair.scalar)
+                        if value is not None:
+                            record.slot_cycle[(op.name, slot)] = t
                     operands.append(value)
                     slots[f"{op.name}{slot}"] = value
 
@@ -494,7 +517,7 @@ class VrfModel:
                 record.writes[op.name].value = np.where(lanes, fma(op.code, operands), garbage)
                 record.south[op.name] = t + 1
 
-            names = {op.name for op in phase.ops}
+            names = {op.name for op in finishing}
             self.south.append(SouthEvent(t + 1, pair.wave, "x" in names, "y" in names,
                                          pair.xop, pair.yop, pair.exec_mask, slots))
 
@@ -524,20 +547,17 @@ class VrfModel:
             source = {0: "result", 1: "delayed"}.get(delay, "buffer")
             self._apply_write(t, item, f"{source}_{item.kind}" if delay < 2 else source)
 
-        for entry in sorted(self.lr_entries, key=lambda e: e.ident):
-            if entry.eligible > t or entry.bank in busy:
-                continue
-            key = (entry.wave, entry.load.reg)
-            if any(w.kind != "lr" and w.write_cycle >= t for w in self.inflight[key]):
-                continue
-            busy.add(entry.bank)
-            entry.written = t
-            entry.write.write_cycle = t
-            self._apply_write(t, entry.write, "load_return")
-            self.lr_entries.remove(entry)
-            self.lr_written.append(entry)
-            self.counters["lr_writes"] += 1
-            self._owe(self.owed_loads, t + 1, entry)
+        entry = self.lr_writes_at.pop(t, None)
+        if entry is None:
+            return
+        if entry.bank in busy:
+            self.errors.append(f"cycle {t}: load return and result write meet at bank {entry.bank}")
+        entry.written = t
+        self._apply_write(t, entry.write, "load_return")
+        self.lr_entries.remove(entry)
+        self.lr_written.append(entry)
+        self.counters["lr_writes"] += 1
+        self._owe(self.owed_loads, t, entry)
 
     def _write_buffer(self, t):
         self.write_buffer = [item for item in self.write_buffer if item.write_cycle > t]
@@ -554,11 +574,30 @@ class VrfModel:
 
     def _load_entries(self, t):
         for entry in self.lr_north:
-            entry.eligible = t + 1
+            entry.loaded = t
             self.lr_entries.append(entry)
         self.lr_north = []
         if len(self.lr_entries) > LR_ENTRIES:
             self.errors.append(f"cycle {t}: load-return buffer overflow")
+
+    def _load_decision(self, t):
+        landing = t + LR_DECISION_TO_WRITE
+        result_banks = {item.bank for item in self.writes_at.get(landing, [])}
+        waiting = sorted((e for e in self.lr_entries if e.decided is None and e.loaded < t),
+                         key=lambda e: (e.sent, e.ident))
+        for entry in waiting:
+            key = (entry.wave, entry.load.reg)
+            if entry.bank in result_banks:
+                continue
+            if any(w.kind != "lr" and w.write_cycle >= landing for w in self.inflight[key]):
+                continue
+            if any(other.sent < entry.sent and (other.wave, other.load.reg) == key for other in waiting):
+                continue
+            entry.decided = t
+            entry.write.write_cycle = landing
+            self.lr_writes_at[landing] = entry
+            self.lr_decided.append(entry)
+            return
 
     def _schedule_result(self, record, op, crossbar):
         arrival = crossbar + CROSSBAR_TO_RESULT
@@ -573,43 +612,60 @@ class VrfModel:
         self.writes_at[write_cycle].append(item)
         self.unwritten.append(item)
 
-    def _finish_pair(self, record, t, credit_due):
+    def _finish_pair(self, record, t):
         record.finished = t
         self.counters["pairs"] += 1
         if len(record.crossbar) > 1:
             self.counters["splits"] += 1
-        self._owe(self.owed_pairs, credit_due, (record.wave, record))
+        self._owe(self.owed_pairs, t, (record.wave, record))
         self.decode = None
 
     def _decode(self, t):
         record = self.decode
         if record is None:
             return True
-        if not record.phases:
-            self._finish_pair(record, t, t + 1)
+        crossbar = t + DECODE_TO_CROSSBAR
+
+        # an empty pair takes its slot and returns its credit as a pair would
+        if not record.pair.ops():
+            record.phases = []
+            self._finish_pair(record, crossbar)
             return True
 
-        phase = record.phases[record.phase_index]
-        crossbar = t + DECODE_TO_CROSSBAR
-        if record.step_index == 0:
-            paths = self._judge(record, phase, crossbar)
+        # legality is judged for the first crossbar cycle, with forwarded sources reading no bank
+        if record.phases is None:
+            first = self._first_plan(record, crossbar)
+            if first is None:
+                self.counters["decode_stalls"] += 1
+                return False
+            record.phases, paths = first
+            phase = record.phases[0]
+        else:
+            phase = record.phases[record.phase_index]
+            paths = None
+
+        active = [(op, slot, source) for op, slot, source in vector_sources(phase.ops)
+                  if phase.step_of[source.reg] == record.step_index]
+        if paths is None:
+            paths = self._judge(record, active, crossbar)
             if paths is None:
                 self.counters["decode_stalls"] += 1
                 return False
-            record.paths.update(paths)
 
-        for op in phase.ops:
-            for slot, source in enumerate(op.sources):
-                if (source.is_vector and record.paths[(op.name, slot)][0] == "bank"
-                        and phase.step_of[source.reg] == record.step_index):
-                    self.reads[crossbar - 1].append((record, op.name, slot, source.reg))
+        loads = []
+        for op, slot, source in active:
+            path = paths[(op.name, slot)]
+            loads.append((op.name, slot, path))
+            if path[0] == "bank":
+                self.reads[crossbar - 1].append((record, op.name, slot, source.reg))
         record.crossbar.append(crossbar)
 
-        if record.step_index < phase.steps - 1:
+        finishing = phase.ops if record.step_index == phase.steps - 1 else ()
+        self.crossbar_at[crossbar].append((record, loads, finishing))
+        if not finishing:
             record.step_index += 1
             return False
-        self.crossbar_at[crossbar].append((record, phase))
-        for op in phase.ops:
+        for op in finishing:
             self._schedule_result(record, op, crossbar)
         record.phase_index += 1
         record.step_index = 0
@@ -617,7 +673,7 @@ class VrfModel:
             return False
 
         # the credit leaves in the cycle after the last bank read
-        self._finish_pair(record, crossbar, crossbar)
+        self._finish_pair(record, crossbar)
         return True
 
     def _is_head(self, record, t):
@@ -632,13 +688,16 @@ class VrfModel:
         if not decode_free:
             return
         heads = [q[0] for q in self.queues if q and self._is_head(q[0], t)]
-        heads.sort(key=lambda r: (r.arrival, r.wave))
+        heads.sort(key=lambda r: r.arrival)
         chosen = None
         held = False
         for record in heads:
-            if not self._ready_at_select(record, t):
+            first = self._first_plan(record, t + SELECT_TO_CROSSBAR)
+            if first is None:
                 continue
-            if self._select_hold(record, t, decode_record):
+            reason = self._select_hold(record, t, first[0], decode_record)
+            if reason is not None:
+                self.hold_log.append((t, record.wave, reason))
                 held = True
             elif chosen is None:
                 chosen = record
@@ -726,17 +785,21 @@ class VrfModel:
                 self.inflight[(item.wave, item.reg)].remove(item)
         self.unwritten = [item for item in self.unwritten if item.write_cycle > t]
 
-        for load in self.lr_written:
-            self.inflight[(load.wave, load.load.reg)].remove(load.write)
-            self.pending.discard((load.wave, load.load.reg))
+        for entry in self.lr_written:
+            self.inflight[(entry.wave, entry.load.reg)].remove(entry.write)
         self.lr_written = []
 
+        # pending ends with the write decision, two cycles before the write lands
+        for entry in self.lr_decided:
+            self.pending[(entry.wave, entry.load.reg)] -= 1
+        self.lr_decided = []
+
         # a load return is pending from the edge that registers it
-        for load in self.lr_north:
-            load.write = Write(load.wave, load.load.reg, load.load.mask, load.seq, load.ident, "lr",
-                               value=load.load.data)
-            self.inflight[(load.wave, load.load.reg)].append(load.write)
-            self.pending.add((load.wave, load.load.reg))
+        for entry in self.lr_north:
+            entry.write = Write(entry.wave, entry.load.reg, entry.load.mask, entry.seq, entry.ident, "lr",
+                                value=entry.load.data)
+            self.inflight[(entry.wave, entry.load.reg)].append(entry.write)
+            self.pending[(entry.wave, entry.load.reg)] += 1
 
         if granted[0] is not None:
             self.pair_credits[granted[0]] += 1
@@ -753,6 +816,7 @@ class VrfModel:
         decode_record = self.decode
         decode_free = self._decode(t)
         self._select(t, decode_free, decode_record)
+        self._load_decision(t)
         granted = self._credits(t)
         self._sequencer(t)
         self._retire(t, granted)
@@ -807,13 +871,20 @@ def _register_in_bank(rng, bank, blocked, exclude=()):
     return _pick(rng, [r for r in range(bank, VREGS, BANKS) if r not in blocked and r not in exclude])
 
 
-def stream_pair(rng, wave, blocked, same_bank_destinations=False, illegal=None):
+def stream_pair(rng, wave, blocked, same_bank_destinations=False, illegal=None, forward=None, kept=()):
     banks = list(range(BANKS))
     rng.shuffle(banks)
+    if forward is not None:
+        banks.remove(bank_of(forward))
+        banks.insert(0, bank_of(forward))
     regs = [_register_in_bank(rng, b, blocked) for b in banks]
     sources = [SCALAR if r is None else vreg(r) for r in regs]
     xsrc = [sources[0], sources[1], SCALAR]
     ysrc = [sources[2], sources[3], sources[0]]
+
+    # X reads a result due to be forwarded next to a register of the same bank
+    if forward is not None:
+        xsrc[2] = vreg(forward)
 
     # one source is moved onto a second register of a bank that is already read
     if illegal is not None and regs[0] is not None:
@@ -827,17 +898,17 @@ def stream_pair(rng, wave, blocked, same_bank_destinations=False, illegal=None):
             else:
                 xsrc[1] = vreg(other)
 
-    xdst = rng.randrange(VREGS)
+    xdst = _pick(rng, [r for r in range(VREGS) if r not in kept])
     if same_bank_destinations:
-        ydst = _pick(rng, [r for r in range(bank_of(xdst), VREGS, BANKS) if r != xdst])
+        ydst = _pick(rng, [r for r in range(bank_of(xdst), VREGS, BANKS) if r != xdst and r not in kept])
     else:
-        ydst = _pick(rng, [r for r in range(VREGS) if r != xdst])
+        ydst = _pick(rng, [r for r in range(VREGS) if r != xdst and r not in kept])
     return Pair(wave, rng.randrange(1, 64), rng.randrange(1, 64), xdst, ydst, tuple(xsrc), tuple(ysrc),
                 rng.getrandbits(32))
 
 
 def sustained_stream(waves, pairs, seed=1, window=12, same_bank_destinations=False,
-                     illegal_share=0.0, illegal_kind="mixed"):
+                     illegal_share=0.0, illegal_kind="mixed", forward_distance=None, start=0):
     rng = random.Random(seed)
     programs = {w: [] for w in waves}
     recent = {w: deque(maxlen=2 * window) for w in waves}
@@ -846,7 +917,19 @@ def sustained_stream(waves, pairs, seed=1, window=12, same_bank_destinations=Fal
         illegal = None
         if rng.random() < illegal_share:
             illegal = rng.choice(["cross", "double", "triple"]) if illegal_kind == "mixed" else illegal_kind
-        pair = stream_pair(rng, wave, set(recent[wave]), same_bank_destinations, illegal)
+
+        # with a forward distance d, the X result of the pair d places back is read, so no pair in
+        # between may write it again
+        earlier = programs[wave]
+        forward = None
+        kept = ()
+        if forward_distance is not None:
+            if len(earlier) >= forward_distance:
+                forward = earlier[-forward_distance].xdst
+            kept = {pair.xdst for pair in earlier[len(earlier) - forward_distance + 1:]}
+
+        pair = stream_pair(rng, wave, set(recent[wave]), same_bank_destinations, illegal, forward, kept)
+        pair.not_before = start
         programs[wave].append(pair)
         recent[wave].extend((pair.xdst, pair.ydst))
     return programs
@@ -863,8 +946,8 @@ def four_pair_case(base=200, waves=(0, 1, 2, 3)):
 
 def measure(programs, **options):
     model = VrfModel(programs, **options).run()
-    illegal = sum(not is_legal(r.pair, options.get("split_all", False)) for r in model.pair_records)
-    return model, illegal
+    clashes = sum(not is_legal(r.pair, options.get("split_all", False)) for r in model.pair_records)
+    return model, clashes
 
 
 def main(argv=None):
@@ -875,33 +958,44 @@ def main(argv=None):
     parser.add_argument("--illegal-kind", choices=("mixed", "cross", "double", "triple"), default="mixed")
     parser.add_argument("--window", type=int, default=12,
                         help="pairs of the same wave whose destinations a source never reads")
+    parser.add_argument("--forward-distance", type=int, default=6,
+                        help="pairs between a producer and its reader in the forwarded-clash stream")
     parser.add_argument("--trace", action="store_true", help="print the four-pair case cycle by cycle")
     args = parser.parse_args(argv)
 
     all_waves = list(range(WAVES))
+
+    # the forwarded-clash stream starts once every credit is granted. Started cold, at one pair in 16
+    # cycles, its readers miss the forward cycles, split, and stay at that pace
+    forwarded = sustained_stream([0], args.pairs, args.seed, args.window, forward_distance=args.forward_distance,
+                                 start=WAVES * PAIR_CREDITS)
     runs = [
-        ("16 waves", sustained_stream(all_waves, args.pairs, args.seed, args.window)),
-        ("one wave", sustained_stream([0], args.pairs, args.seed, args.window)),
+        ("16 waves", sustained_stream(all_waves, args.pairs, args.seed, args.window), {}),
+        ("one wave", sustained_stream([0], args.pairs, args.seed, args.window), {}),
         (f"illegal share {args.illegal_share:g}",
          sustained_stream(all_waves, args.pairs, args.seed, args.window,
-                          illegal_share=args.illegal_share, illegal_kind=args.illegal_kind)),
+                          illegal_share=args.illegal_share, illegal_kind=args.illegal_kind), {}),
         ("X and Y in one bank", sustained_stream(all_waves, args.pairs, args.seed, args.window,
-                                                 same_bank_destinations=True)),
-        ("four-pair case", four_pair_case()),
+                                                 same_bank_destinations=True), {}),
+        ("forwarded clash", forwarded, {}),
+        ("forwarded clash, no fwd", forwarded, {"no_forward": True}),
+        ("forwarded clash, cold", sustained_stream([0], args.pairs, args.seed, args.window,
+                                                   forward_distance=args.forward_distance), {}),
+        ("four-pair case", four_pair_case(), {}),
     ]
 
     failed = False
-    print(f"{'stream':<24}{'pairs':>7}{'rate':>8}{'illegal':>9}{'splits':>8}{'holds':>7}"
+    print(f"{'stream':<25}{'pairs':>7}{'rate':>8}{'clashes':>9}{'splits':>8}{'fwds':>7}{'holds':>7}"
           f"{'buffer':>8}{'errors':>8}")
-    for name, programs in runs:
-        model, illegal = measure(programs, seed=args.seed)
+    for name, programs, options in runs:
+        model, clashes = measure(programs, seed=args.seed, **options)
         counters = model.counters
         rate = model.pair_rate()
         rate_text = f"{rate:.3f}" if counters["pairs"] >= 100 else "-"
         errors = len(model.errors) + len(model.register_mismatches())
         failed |= errors > 0
-        print(f"{name:<24}{counters['pairs']:>7}{rate_text:>8}{illegal:>9}{counters['splits']:>8}"
-              f"{counters['hold_wbuf']:>7}{model.max_write_buffer:>8}{errors:>8}")
+        print(f"{name:<25}{counters['pairs']:>7}{rate_text:>8}{clashes:>9}{counters['splits']:>8}"
+              f"{counters['forwards']:>7}{counters['hold_wbuf']:>7}{model.max_write_buffer:>8}{errors:>8}")
         for message in model.errors[:5]:
             print(f"  {message}")
 
