@@ -1,24 +1,32 @@
 module issue_ctrl import vrf_pkg::*; (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
   input  logic [2:0]                           mode,
   input  logic                                 start,
 
   input  logic                                 select,
   input  logic [WAVES-1:0]                     grant,
-  input  logic [127:0]                         select_pair,
+  input  logic [127:0]                         select_word,
+  input  logic                                 select_legal,
+  input  logic [1:0]                           select_ops,
+  input  logic [1:0]                           select_forwards,
+  output logic [1:0]                           d_forwards,
+  input  logic [5:0]                           first_forward,
+  input  logic [5:0][1:0]                      first_forward_sel,
   input  logic [WAVES-1:0][127:0]              head_pair,
   output logic [WAVES-1:0]                     head_hold,
   output logic                                 d_valid,
   output logic                                 d_free,
   output logic [3:0]                           d_wave,
-  output logic [WAVES-1:0]                     d_wave_onehot,
-  output logic [127:0]                         d_pair,
+  output logic [WAVES-1:0]                     d_holds,
+  output logic [31:0]                          d_exec,
+  output logic [1:0]                           d_ops,
+  output logic [7:0][4:0]                      d_regs,
 
-  input  logic [5:0]                           src_bank_ok,
-  input  logic [5:0]                           src_forward,
-  input  logic [5:0][3:0]                      src_forward_sel,
-  input  logic [5:0]                           src_own_written,
+  input  logic [5:0]                           next_ready,
+  input  logic [5:0]                           next_forward,
+  input  logic [5:0][1:0]                      next_forward_sel,
   output logic [1:0]                           issue_valid,
   output logic [1:0][1:0]                      issue_delay,
   output logic [1:0]                           issue_buffer,
@@ -26,9 +34,9 @@ module issue_ctrl import vrf_pkg::*; (
   output logic                                 pair_done,
 
   input  logic [INFLIGHT_DEPTH-1:0][1:0]       entry_valid,
-  input  logic [INFLIGHT_DEPTH-1:0][1:0][3:0]  entry_wave,
+  input  logic [INFLIGHT_DEPTH-1:0][3:0]       entry_wave,
   input  logic [INFLIGHT_DEPTH-1:0][1:0][4:0]  entry_reg,
-  input  logic [INFLIGHT_DEPTH-1:0][1:0][31:0] entry_mask,
+  input  logic [INFLIGHT_DEPTH-1:0][31:0]      entry_mask,
   input  logic [INFLIGHT_DEPTH-1:0][1:0][1:0]  entry_delay,
   input  logic [INFLIGHT_DEPTH-1:0][1:0]       entry_buffer,
 
@@ -36,12 +44,9 @@ module issue_ctrl import vrf_pkg::*; (
   input  logic [3:0]                           lr_wave,
   input  logic [4:0]                           lr_reg,
   input  logic [31:0]                          lr_mask,
-  output logic [1:0]                           lr_pending_valid,
-  output logic [1:0][3:0]                      lr_pending_wave,
+  output logic [1:0][WAVES-1:0]                lr_pending_wave,
   output logic [1:0][4:0]                      lr_pending_reg,
-  output logic                                 lr_written,
-  output logic [3:0]                           lr_written_wave,
-  output logic [4:0]                           lr_written_reg,
+  output logic [1:0]                           lr_pending_written,
 
   output logic [BANKS-1:0]                     rd_en,
   output logic [BANKS-1:0][6:0]                rd_row,
@@ -69,85 +74,117 @@ module issue_ctrl import vrf_pkg::*; (
 
   output logic                                 pair_event,
   output logic                                 split_event,
-  output logic [2:0]                           forward_count,
+  output logic [5:0]                           forward_slots,
   output logic                                 lr_write_event
 );
 
-  // stage D registers
-  logic         d_valid_q;
-  logic [3:0]   d_wave_q;
-  logic [WAVES-1:0] d_wave_onehot_q;
-  logic [127:0] d_pair_q;
-  logic [1:0]   left_q;
-  logic [1:0]   step_q;
-  logic         issued_q;
+  // the pair comes from the select with each source in six bits (bit 5 set for a scalar or none, bit 0
+  // then set for a scalar)
+  localparam int CODE_W = 6;
+
+  // stage D registers; the readiness of the next crossbar cycle is judged a cycle ahead, and the first
+  // cycle of a pair is the one that the select judged
+  logic             d_valid_q;
+  logic             d_free_q;
+  logic [3:0]       d_wave_q;
+  logic [127:0]     d_pair_q;
+  logic [1:0]       left_q;
+  logic [1:0]       step_q;
+  logic             first_q;
+  logic             split_all_q;
+  logic [5:0]       ready_q;
+  logic [5:0]       forward_q;
+  logic [5:0][1:0]  forward_sel_q;
 
   assign d_valid = d_valid_q;
+  assign d_free = d_free_q;
   assign d_wave = d_wave_q;
-  assign d_wave_onehot = d_wave_onehot_q;
-  assign d_pair = d_pair_q;
+  assign d_exec = d_pair_q[EXEC_LSB +: 32];
 
-  // sources of the pair in D
+  // sources of the pair in D, decoded in its first cycle and kept for the cycles after
   logic [1:0]      op_valid;
   logic [5:0]      vector;
   logic [5:0]      scalar;
   logic [5:0][4:0] vreg;
   logic [5:0][1:0] bank;
+  logic [5:0][1:0] group;
+  logic [1:0][1:0] last_group;
+  logic [5:0][5:0] clash;
+  logic [5:0]      vector_q;
+  logic [5:0]      scalar_q;
+  logic [5:0][1:0] group_q;
+  logic [1:0][1:0] last_group_q;
+
+  assign d_ops = op_valid;
 
   always_comb begin
     op_valid[0] = d_pair_q[XOP_LSB +: 6] != 6'd0;
     op_valid[1] = d_pair_q[YOP_LSB +: 6] != 6'd0;
     for (int src = 0; src < 6; src++) begin
-      logic [6:0] field;
-      field = d_pair_q[XSRC_LSB + SRC_W*src +: SRC_W];
-      vector[src] = op_valid[src / 3] && field[6:5] == SRC_VREG;
-      scalar[src] = op_valid[src / 3] && field[6:5] == SRC_SCALAR;
-      vreg[src] = field[4:0];
-      bank[src] = field[1:0];
+      logic [CODE_W-1:0] code;
+      code = d_pair_q[XSRC_LSB + CODE_W*src +: CODE_W];
+      vector[src] = op_valid[src / 3] && !code[5];
+      scalar[src] = op_valid[src / 3] && code[5] && code[0];
+      vreg[src] = code[4:0];
+      bank[src] = code[1:0];
     end
   end
 
   // read groups: the n-th distinct register of a bank within one op is read in the op's n-th crossbar cycle
-  logic [5:0][1:0] group;
-  logic [1:0][1:0] last_group;
-  logic            conflict;
-  logic            whole;
-
   always_comb begin
     for (int op = 0; op < 2; op++) begin
       int base;
+      logic [1:0] second_same;
       base = 3 * op;
       group[base] = 2'd0;
       group[base+1] = {1'b0, vector[base] && bank[base+1] == bank[base] && vreg[base+1] != vreg[base]};
+      second_same[0] = vector[base] && bank[base+2] == bank[base] && vreg[base+2] != vreg[base];
+      second_same[1] = vector[base+1] && bank[base+2] == bank[base+1] && vreg[base+2] != vreg[base+1]
+                    && !(vector[base] && vreg[base+1] == vreg[base]);
       if (vector[base] && vreg[base+2] == vreg[base]) begin
         group[base+2] = 2'd0;
       end else if (vector[base+1] && vreg[base+2] == vreg[base+1]) begin
         group[base+2] = group[base+1];
       end else begin
-        group[base+2] = {1'b0, vector[base] && bank[base+2] == bank[base]}
-                      + {1'b0, vector[base+1] && bank[base+2] == bank[base+1] && !(vector[base] && vreg[base+1] == vreg[base])};
+        group[base+2] = {second_same[0] && second_same[1], second_same[0] != second_same[1]};
       end
-      last_group[op] = 2'd0;
-      for (int src = base; src < base + 3; src++) begin
-        if (vector[src] && group[src] > last_group[op]) begin
-          last_group[op] = group[src];
-        end
+      // the third source is the only one that can need a third cycle
+      if (vector[base+2] && group[base+2] == 2'd2) begin
+        last_group[op] = 2'd2;
+      end else if ((vector[base+1] && group[base+1] == 2'd1) || (vector[base+2] && group[base+2] == 2'd1)) begin
+        last_group[op] = 2'd1;
+      end else begin
+        last_group[op] = 2'd0;
       end
     end
-
-    conflict = 1'b0;
     for (int first = 0; first < 6; first++) begin
-      for (int second = first + 1; second < 6; second++) begin
-        if (vector[first] && vector[second] && bank[first] == bank[second] && vreg[first] != vreg[second]) begin
-          conflict = 1'b1;
-        end
+      for (int second = 0; second < 6; second++) begin
+        clash[first][second] = first < second && vector[first] && vector[second]
+                            && bank[first] == bank[second] && vreg[first] != vreg[second];
       end
     end
-    whole = !conflict && !(mode[MODE_SPLIT_ALL] && op_valid[0] && op_valid[1]);
   end
 
-  // the crossbar cycle this cycle would issue
-  logic [1:0] current;
+  always_ff @(posedge clk) begin
+    if (first_q) begin
+      vector_q <= vector;
+      scalar_q <= scalar;
+      group_q <= group;
+      last_group_q <= last_group;
+    end
+  end
+
+  // forwards of this crossbar cycle: found now in the pair's first cycle, judged a cycle ahead after it
+  logic [5:0]      forward;
+  logic [5:0][1:0] forward_sel;
+
+  assign forward = first_q ? first_forward : forward_q;
+  assign forward_sel = first_q ? first_forward_sel : forward_sel_q;
+
+  // the crossbar cycle of this cycle. In the pair's first cycle only the sources that read a bank count
+  // toward legality, and the select has already judged every source ready; after a split each op reads
+  // over its read groups, and its forwarded sources load in their own group's cycle
+  logic       whole;
   logic [1:0] finish;
   logic [5:0] active_vector;
   logic [5:0] active_scalar;
@@ -155,80 +192,178 @@ module issue_ctrl import vrf_pkg::*; (
   logic       issue;
 
   always_comb begin
-    current[0] = left_q[0];
-    current[1] = left_q[1] && (whole || !left_q[0]);
-    for (int op = 0; op < 2; op++) begin
-      finish[op] = current[op] && step_q == last_group[op];
+    logic [5:0][5:0] clash_now;
+    logic [1:0]      finish_first;
+    logic [1:0]      finish_later;
+    logic [5:0]      active_first;
+    logic [5:0]      active_later;
+    logic            later_y;
+    for (int first = 0; first < 6; first++) begin
+      for (int second = 0; second < 6; second++) begin
+        clash_now[first][second] = clash[first][second] && !forward[first] && !forward[second];
+      end
     end
+    whole = !(left_q == 2'b11 && split_all_q) && clash_now == '0;
+
+    finish_first[0] = left_q[0] && (whole || last_group[0] == 2'd0);
+    finish_first[1] = left_q[1] && (whole || (!left_q[0] && last_group[1] == 2'd0));
+    later_y = !left_q[0];
+    finish_later[0] = left_q[0] && step_q == last_group_q[0];
+    finish_later[1] = left_q[1] && later_y && step_q == last_group_q[1];
     for (int src = 0; src < 6; src++) begin
-      active_vector[src] = current[src / 3] && vector[src] && group[src] == step_q;
-      active_scalar[src] = finish[src / 3] && scalar[src];
+      logic in_turn;
+      in_turn = src < 3 ? left_q[0] : !left_q[0];
+      active_first[src] = vector[src] && (whole || (in_turn && group[src] == 2'd0));
+      active_later[src] = vector_q[src] && (src < 3 ? !later_y : later_y) && group_q[src] == step_q;
     end
-    stall = (active_vector & ~(src_forward | src_bank_ok)) != 6'd0;
+
+    finish = first_q ? finish_first : finish_later;
+    active_vector = first_q ? active_first : active_later;
+    for (int src = 0; src < 6; src++) begin
+      active_scalar[src] = finish[src / 3] && (first_q ? scalar[src] : scalar_q[src]);
+    end
+    stall = !first_q && (active_later & ~ready_q) != 6'd0;
     issue = d_valid_q && left_q != 2'd0 && !stall;
     pair_done = d_valid_q && !stall && (left_q & ~finish) == 2'd0;
-    d_free = !d_valid_q || pair_done;
   end
 
-  // next pair into D
+  // whether a pair that stays in D finishes in its next crossbar cycle, judged with the readiness made a
+  // cycle ahead, so that the select may go ahead in that cycle
+  logic will_finish;
+
+  always_comb begin
+    logic [1:0]      left_next;
+    logic [1:0]      step_next;
+    logic [5:0]      vector_next;
+    logic [5:0][1:0] group_next;
+    logic [1:0][1:0] last_next;
+    logic [5:0]      active_next;
+    logic            done_next;
+    left_next = issue ? left_q & ~finish : left_q;
+    step_next = issue ? (finish != 2'd0 ? 2'd0 : step_q + 2'd1) : step_q;
+    vector_next = first_q ? vector : vector_q;
+    group_next = first_q ? group : group_q;
+    last_next = first_q ? last_group : last_group_q;
+    for (int src = 0; src < 6; src++) begin
+      active_next[src] = vector_next[src] && (src < 3 ? left_next[0] : !left_next[0]) && group_next[src] == step_next;
+    end
+    if (left_next == 2'b01) begin
+      done_next = step_next == last_next[0];
+    end else if (left_next == 2'b10) begin
+      done_next = step_next == last_next[1];
+    end else begin
+      done_next = 1'b0;
+    end
+    will_finish = d_valid_q && done_next && (active_next & ~next_ready) == 6'd0;
+  end
+
+  // next pair into D; the select goes ahead only when D is sure to be free in the next cycle: after a new
+  // pair when it is legal with every source read from its bank, and after a pair already in D when its
+  // next crossbar cycle is its last and finds its sources ready
   logic [3:0] grant_wave;
 
   always_comb begin
     grant_wave = '0;
     for (int wave = 0; wave < WAVES; wave++) begin
-      if (grant[wave]) begin
-        grant_wave = grant_wave | wave[3:0];
-      end
+      grant_wave = grant_wave | ({4{grant[wave]}} & wave[3:0]);
     end
   end
 
+  // D loads whenever it is free, and takes an empty slot when nothing was selected
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       d_valid_q <= 1'b0;
+      d_free_q <= 1'b1;
       left_q <= '0;
       step_q <= '0;
-      issued_q <= 1'b0;
-    end else if (d_free) begin
-      d_valid_q <= select;
-      left_q[0] <= select && select_pair[XOP_LSB +: 6] != 6'd0;
-      left_q[1] <= select && select_pair[YOP_LSB +: 6] != 6'd0;
-      step_q <= '0;
-      issued_q <= 1'b0;
-    end else if (issue) begin
-      left_q <= left_q & ~finish;
-      step_q <= finish != 2'd0 ? 2'd0 : step_q + 2'd1;
-      issued_q <= 1'b1;
+      first_q <= 1'b0;
+    end else begin
+      d_valid_q <= select || (d_valid_q && !pair_done);
+      if (select) begin
+        d_free_q <= select_legal && !(mode[MODE_SPLIT_ALL] && select_ops == 2'b11);
+      end else begin
+        d_free_q <= !d_valid_q || pair_done || will_finish;
+      end
+      if (d_free_q) begin
+        left_q <= select_ops;
+        step_q <= '0;
+        first_q <= 1'b1;
+      end else if (issue) begin
+        left_q <= left_q & ~finish;
+        step_q <= finish != 2'd0 ? 2'd0 : step_q + 2'd1;
+        first_q <= 1'b0;
+      end
+    end
+  end
+
+  // the pair registers load only then, so they are clock-gated on it
+  logic d_clk;
+
+  clock_gate u_d_gate (
+    .clk     (clk),
+    .en      (d_free_q),
+    .test_en (scan_en),
+    .gclk    (d_clk)
+  );
+
+  logic [1:0][BANKS-1:0] d_bank_hot_q;
+  logic [1:0]            d_forwards_q;
+  logic [7:0][4:0]       d_regs_q;
+  logic [WAVES-1:0]      d_hot_q;
+
+  // a second copy of the pair's register numbers serves the lookups in the in-flight list, so that the
+  // decode here does not carry their load
+  assign d_regs = d_regs_q;
+
+  assign d_forwards = d_forwards_q;
+
+  assign d_holds = {WAVES{d_valid_q}} & d_hot_q;
+
+  always_ff @(posedge d_clk) begin
+    d_hot_q <= grant;
+    d_forwards_q <= select_forwards;
+    for (int src = 0; src < 6; src++) begin
+      d_regs_q[src] <= select_word[XSRC_LSB + CODE_W*src +: 5] & {5{!select_word[XSRC_LSB + CODE_W*src + 5]}};
+    end
+    d_regs_q[6] <= select_word[XDST_LSB +: 5];
+    d_regs_q[7] <= select_word[YDST_LSB +: 5];
+    d_wave_q <= grant_wave;
+    d_pair_q <= select_word;
+    split_all_q <= mode[MODE_SPLIT_ALL];
+    for (int target = 0; target < BANKS; target++) begin
+      d_bank_hot_q[0][target] <= select_word[XDST_LSB +: 2] == target[1:0];
+      d_bank_hot_q[1][target] <= select_word[YDST_LSB +: 2] == target[1:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      d_wave_q <= '0;
-      d_wave_onehot_q <= '0;
-      d_pair_q <= '0;
-    end else if (d_free && select) begin
-      d_wave_q <= grant_wave;
-      d_wave_onehot_q <= grant;
-      d_pair_q <= select_pair;
-    end
+    ready_q <= next_ready;
+    forward_q <= next_forward;
+    forward_sel_q <= next_forward_sel;
   end
 
-  // crossbar cycle
+
+  // crossbar cycle; rows and selects of slots that do not load are free
   always_comb begin
-    rd_en = '0;
-    rd_row = '0;
     for (int src = 0; src < 6; src++) begin
       xb_load[src] = issue && (active_vector[src] || active_scalar[src]);
-      if (active_scalar[src]) begin
+      if (first_q ? scalar[src] : scalar_q[src]) begin
         xb_sel[src] = XB_SCALAR;
-      end else if (src_forward[src]) begin
-        xb_sel[src] = src_forward_sel[src];
+      end else if (forward[src]) begin
+        xb_sel[src] = {2'b01, forward_sel[src]};
       end else begin
         xb_sel[src] = {2'b00, bank[src]};
       end
-      if (issue && active_vector[src] && !src_forward[src]) begin
-        rd_en[bank[src]] = 1'b1;
-        rd_row[bank[src]] = {d_wave_q, vreg[src][4:2]};
+    end
+    for (int target = 0; target < BANKS; target++) begin
+      logic [5:0] here;
+      for (int src = 0; src < 6; src++) begin
+        here[src] = active_vector[src] && !forward[src] && bank[src] == target[1:0];
+      end
+      rd_en[target] = issue && here != 6'd0;
+      rd_row[target] = '0;
+      for (int src = 0; src < 6; src++) begin
+        rd_row[target] = rd_row[target] | ({7{here[src]}} & {d_wave_q, vreg[src][4:2]});
       end
     end
     xb_scalar = d_pair_q[SCALAR_LSB +: 32];
@@ -241,17 +376,21 @@ module issue_ctrl import vrf_pkg::*; (
   end
 
   // ops entering the in-flight list
-  logic [1:0][1:0] issue_bank;
-  logic [1:0]      d_remaining;
+  logic [1:0][1:0]       issue_bank;
+  logic [1:0][BANKS-1:0] d_remaining;
 
   assign issue_valid = {2{issue}} & finish;
   assign issue_own = !pair_done;
   assign issue_bank[0] = d_pair_q[XDST_LSB +: 2];
   assign issue_bank[1] = d_pair_q[YDST_LSB +: 2];
-  assign d_remaining = {2{d_valid_q}} & left_q;
+  always_comb begin
+    for (int op = 0; op < 2; op++) begin
+      d_remaining[op] = {BANKS{d_valid_q && left_q[op]}} & d_bank_hot_q[op];
+    end
+  end
 
   // write schedule and buffer-full hold
-  logic [BANKS-1:0] bank_taken;
+  logic [BANKS-1:0] bank_taken_next;
   logic [BANKS-1:0] starve_bank;
   logic             lr_write;
   logic             lr_entry;
@@ -267,7 +406,6 @@ module issue_ctrl import vrf_pkg::*; (
     .issue_delay  (issue_delay),
     .issue_buffer (issue_buffer),
     .d_remaining  (d_remaining),
-    .d_bank       (issue_bank),
     .head_pair    (head_pair),
     .starve_bank  (starve_bank),
     .head_hold    (head_hold),
@@ -277,7 +415,7 @@ module issue_ctrl import vrf_pkg::*; (
     .entry_mask   (entry_mask),
     .entry_delay  (entry_delay),
     .entry_buffer (entry_buffer),
-    .bank_taken   (bank_taken),
+    .bank_taken_next (bank_taken_next),
     .lr_write     (lr_write),
     .lr_entry     (lr_entry),
     .lr_bank      (lr_bank),
@@ -300,14 +438,14 @@ module issue_ctrl import vrf_pkg::*; (
     .lr_reg        (lr_reg),
     .lr_mask       (lr_mask),
     .lr_load       (lr_load),
-    .bank_taken    (bank_taken),
+    .bank_taken_next (bank_taken_next),
     .entry_valid   (entry_valid),
     .entry_wave    (entry_wave),
     .entry_reg     (entry_reg),
     .entry_delay   (entry_delay),
-    .pending_valid (lr_pending_valid),
     .pending_wave  (lr_pending_wave),
     .pending_reg   (lr_pending_reg),
+    .pending_written (lr_pending_written),
     .starve_bank   (starve_bank),
     .write_valid   (lr_write),
     .write_entry   (lr_entry),
@@ -316,24 +454,18 @@ module issue_ctrl import vrf_pkg::*; (
     .write_mask    (lr_write_mask)
   );
 
-  assign lr_written = lr_write;
-  assign lr_written_wave = lr_row[6:3];
-  assign lr_written_reg = {lr_row[2:0], lr_bank};
-
-  // credit returns: a pair's after its last bank read, a load return's in the cycle its bank write closes
+  // credit returns: a pair's in its last crossbar cycle, a load return's in the cycle its bank write closes
   logic       return_q;
   logic [3:0] return_wave_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       return_q <= 1'b0;
+      return_wave_q <= '0;
     end else begin
       return_q <= pair_done;
+      return_wave_q <= d_wave_q;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    return_wave_q <= d_wave_q;
   end
 
   credit_return u_credit_return (
@@ -348,20 +480,15 @@ module issue_ctrl import vrf_pkg::*; (
     .credit_lr         (credit_lr)
   );
 
-  // a split Y reads its own X's destination as it was before the pair, so that read must come before X's write closes
-  for (genvar src = 0; src < 6; src++) begin : g_own_read
-    assert property (@(posedge clk) disable iff (!rst_n) !(issue && active_vector[src] && !src_forward[src] && src_own_written[src]));
-  end
-
   // events
   always_comb begin
     pair_event = pair_done;
-    split_event = pair_done && issued_q;
-    forward_count = '0;
-    for (int src = 0; src < 6; src++) begin
-      forward_count = forward_count + {2'd0, issue && active_vector[src] && src_forward[src]};
-    end
+    split_event = pair_done && !first_q;
+    forward_slots = {6{issue}} & active_vector & forward;
     lr_write_event = lr_write;
   end
+
+  // stage D is empty or finishing whenever the select goes ahead, and the first crossbar cycle never stalls
+  assert property (@(posedge clk) disable iff (!rst_n) !(select && d_valid_q && !pair_done));
 
 endmodule

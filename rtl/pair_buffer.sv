@@ -8,26 +8,98 @@ module pair_buffer import vrf_pkg::*; (
   input  logic [127:0]                pair_data,
 
   input  logic [WAVES-1:0]            grant,
-  input  logic                        select,
+  input  logic [WAVES-1:0]            taken,
+
+  input  logic [1:0][WAVES-1:0]       forward_wave,
+  input  logic [1:0][31:0]            forward_mask,
+  input  logic [1:0][WAVES-1:0]       pending_wave,
+  input  logic [1:0][4:0]             pending_reg,
+  input  logic [1:0]                  pending_written,
 
   output logic [WAVES-1:0]            head_valid,
   output logic [WAVES-1:0][127:0]     head_pair,
+  output logic [WAVES-1:0]            head_dep,
+  output logic [WAVES-1:0]            head_pending,
+  output logic [WAVES-1:0][1:0]       head_forwards,
+  output logic [WAVES-1:0]            stay_full,
+  output logic [WAVES-1:0][5:0]       stay_vector,
+  output logic [WAVES-1:0][5:0][4:0]  stay_regs,
+  output logic [WAVES-1:0][1:0]       stay_forwards,
+  output logic [WAVES-1:0]            take_full,
+  output logic [WAVES-1:0][5:0]       take_vector,
+  output logic [WAVES-1:0][5:0][4:0]  take_regs,
+  output logic [WAVES-1:0][1:0]       take_forwards,
+  output logic [WAVES-1:0]            land_wave,
+  output logic [5:0]                  land_vector,
+  output logic [5:0][4:0]             land_regs,
+  output logic                        land_dep,
+  output logic [1:0]                  land_forwards,
   output logic [WAVES-1:0]            head_new,
-  output logic [127:0]                select_pair
+  output logic [WAVES-1:0][7:0]       head_stamp,
+  output logic                        refill_stamp_valid,
+  output logic [7:0]                  refill_stamp,
+  output logic [WAVES-1:0]            next_known,
+  output logic [WAVES-1:0][7:0]       next_stamp,
+  output logic [127:0]                select_word,
+  input  logic                        select,
+  output logic                        select_legal,
+  output logic [1:0]                  select_ops
 );
 
-  // input capture, with the wave also kept one-hot for the per-wave logic
+  // pairs are kept with six-bit source codes, which frees the queue word bits for the low six bits of an
+  // arrival stamp. Stamps count modulo 256; every pair in the block holds one of the 128 pair credits, so
+  // the modulo compare is exact.
+  localparam int CODE_W = 6;
+  localparam int STAMP_LSB = XSRC_LSB + 6 * CODE_W;
+
+  function automatic logic [127:0] pack(logic [127:0] pair, logic [5:0] stamp);
+    logic [127:0] word;
+    word = pair;
+    for (int src = 0; src < 6; src++) begin
+      logic [6:0] field;
+      field = pair[XSRC_LSB + SRC_W*src +: SRC_W];
+      if (field[6:5] == SRC_VREG) begin
+        word[XSRC_LSB + CODE_W*src +: CODE_W] = {1'b0, field[4:0]};
+      end else begin
+        word[XSRC_LSB + CODE_W*src +: CODE_W] = {5'b10000, field[6:5] == SRC_SCALAR};
+      end
+    end
+    word[STAMP_LSB +: 6] = stamp;
+    return word;
+  endfunction
+
+  function automatic logic [127:0] unpack(logic [127:0] word);
+    logic [127:0] pair;
+    pair = word;
+    for (int src = 0; src < 6; src++) begin
+      logic [CODE_W-1:0] code;
+      code = word[XSRC_LSB + CODE_W*src +: CODE_W];
+      if (!code[5]) begin
+        pair[XSRC_LSB + SRC_W*src +: SRC_W] = {SRC_VREG, code[4:0]};
+      end else begin
+        pair[XSRC_LSB + SRC_W*src +: SRC_W] = {code[0] ? SRC_SCALAR : SRC_NONE, 5'd0};
+      end
+    end
+    return pair;
+  endfunction
+
+  // input capture
   logic             capture_valid_q;
   logic [3:0]       capture_wave_q;
   logic [WAVES-1:0] capture_hot_q;
   logic [127:0]     capture_data_q;
+  logic [7:0]       arrival_q;
+  logic [7:0]       capture_stamp_q;
+  logic [127:0]     capture_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_valid_q <= 1'b0;
       capture_hot_q <= '0;
+      arrival_q <= '0;
     end else begin
       capture_valid_q <= pair_valid;
+      arrival_q <= arrival_q + {7'd0, pair_valid};
       for (int wave = 0; wave < WAVES; wave++) begin
         capture_hot_q[wave] <= pair_valid && pair_wave == wave[3:0];
       end
@@ -37,89 +109,295 @@ module pair_buffer import vrf_pkg::*; (
   always_ff @(posedge clk) begin
     capture_wave_q <= pair_wave;
     capture_data_q <= pair_data;
+    capture_stamp_q <= arrival_q;
   end
 
+  assign capture_word = pack(capture_data_q, capture_stamp_q[5:0]);
+
   // queue state per wave
-  logic [WAVES-1:0][127:0] head0_q;
-  logic [WAVES-1:0][127:0] head1_q;
   logic [WAVES-1:0]        head0_valid_q;
   logic [WAVES-1:0]        head1_valid_q;
-  logic [WAVES-1:0][2:0]   write_ptr_q;
-  logic [WAVES-1:0][2:0]   read_ptr_q;
-  logic [WAVES-1:0][3:0]   stored_q;
+  logic [WAVES-1:0]        head1_full_q;
+  logic [WAVES-1:0]        head1_room_q;
+  logic [WAVES-1:0]        head0_steer_q;
+  logic [WAVES-1:0]        head1_steer_q;
+  logic [WAVES-1:0][127:0] head0;
+  logic [WAVES-1:0][127:0] head1;
+  logic [WAVES-1:0]        head0_dep_q;
+  logic [WAVES-1:0]        head1_dep_q;
+  logic [WAVES-1:0]        head0_legal_q;
+  logic [WAVES-1:0]        head1_legal_q;
+  logic [WAVES-1:0][1:0]   head0_pending_q;
+  logic [WAVES-1:0][1:0]   head1_pending_q;
+  logic [WAVES-1:0][3:0]   write_ptr_q;
+  logic [WAVES-1:0][3:0]   read_ptr_q;
+  logic [WAVES-1:0]        stored_any;
   logic [WAVES-1:0]        refill_hot_q;
+  logic                    refill_q;
 
   logic [127:0]            ram_data;
-  logic                    ram_read;
-  logic [6:0]              ram_read_addr;
+  logic [127:0]            ram_pair;
 
-  // per-wave moves
-  logic [WAVES-1:0] taken;
-  logic [WAVES-1:0] arriving;
-  logic [WAVES-1:0] landing;
-  logic [WAVES-1:0] bypass;
-  logic [WAVES-1:0] reading;
-  logic [WAVES-1:0] keep0;
+  assign ram_pair = unpack(ram_data);
 
+  // landing bus: a refill wins over a bypassed arrival, which then stays in the queue
+  logic                    from_ram;
+  logic [127:0]            bus;
+  logic [WAVES-1:0]        bypass;
+  logic [WAVES-1:0]        land;
+
+  logic [WAVES-1:0]        bypass_free;
+  logic [WAVES-1:0]        bypass_taken;
+
+  assign from_ram = refill_q;
+  assign bus = from_ram ? ram_data : capture_word;
+
+  // a wave with both heads full takes a bypassed arrival only in the cycle its head 0 leaves
   always_comb begin
     for (int wave = 0; wave < WAVES; wave++) begin
-      logic [1:0] remaining;
-      taken[wave] = select & grant[wave];
-      arriving[wave] = capture_hot_q[wave];
-      landing[wave] = refill_hot_q[wave];
-      remaining = {1'b0, head0_valid_q[wave]} + {1'b0, head1_valid_q[wave]} + {1'b0, landing[wave]} - {1'b0, taken[wave]};
-      bypass[wave] = arriving[wave] && stored_q[wave] == 4'd0 && remaining < 2'd2;
-      reading[wave] = taken[wave] && stored_q[wave] != 4'd0;
-      keep0[wave] = head0_valid_q[wave] && !taken[wave];
+      bypass_taken[wave] = capture_hot_q[wave] && !from_ram && !stored_any[wave];
+      bypass_free[wave] = bypass_taken[wave] && !(head0_valid_q[wave] && head1_valid_q[wave]);
+      bypass[wave] = taken[wave] ? bypass_taken[wave] : bypass_free[wave];
+      land[wave] = refill_hot_q[wave] || bypass[wave];
     end
   end
 
-  // refill read, addressed from the select
-  always_comb begin
-    ram_read = 1'b0;
-    ram_read_addr = '0;
-    for (int wave = 0; wave < WAVES; wave++) begin
-      if (grant[wave]) begin
-        ram_read_addr = ram_read_addr | {wave[3:0], read_ptr_q[wave]};
+  // landing checks, made on the queue data and the arrival apart so that they do not wait for the bus
+  function automatic logic legal_alone(logic [127:0] pair);
+    logic [1:0]      op_valid;
+    logic [5:0]      vector;
+    logic [5:0][4:0] vreg;
+    logic [5:0][5:0] clash;
+    op_valid[0] = pair[XOP_LSB +: 6] != 6'd0;
+    op_valid[1] = pair[YOP_LSB +: 6] != 6'd0;
+    for (int src = 0; src < 6; src++) begin
+      vector[src] = op_valid[src / 3] && pair[XSRC_LSB + SRC_W*src + 5 +: 2] == SRC_VREG;
+      vreg[src] = pair[XSRC_LSB + SRC_W*src +: 5];
+    end
+    for (int first = 0; first < 6; first++) begin
+      for (int second = 0; second < 6; second++) begin
+        clash[first][second] = first < second && vector[first] && vector[second]
+                            && vreg[first][1:0] == vreg[second][1:0] && vreg[first] != vreg[second];
       end
-      if (reading[wave]) begin
-        ram_read = 1'b1;
+    end
+    return clash == '0;
+  endfunction
+
+  function automatic logic reads_result(logic [63:0] pair, logic [21:0] ahead);
+    logic [1:0]      op_valid;
+    logic [1:0]      ahead_valid;
+    logic [5:0][1:0] hit;
+    op_valid[0] = pair[XOP_LSB +: 6] != 6'd0;
+    op_valid[1] = pair[YOP_LSB +: 6] != 6'd0;
+    ahead_valid[0] = ahead[XOP_LSB +: 6] != 6'd0;
+    ahead_valid[1] = ahead[YOP_LSB +: 6] != 6'd0;
+    for (int src = 0; src < 6; src++) begin
+      logic [6:0] field;
+      field = pair[XSRC_LSB + SRC_W*src +: SRC_W];
+      hit[src][0] = ahead_valid[0] && ahead[XDST_LSB +: 5] == field[4:0];
+      hit[src][1] = ahead_valid[1] && ahead[YDST_LSB +: 5] == field[4:0];
+      hit[src] = hit[src] & {2{op_valid[src / 3] && field[6:5] == SRC_VREG}};
+    end
+    return hit != '0;
+  endfunction
+
+  // load-return pending flags are set only at landing: the sender presents a pair that names a pending
+  // register only after the load return, so no pair already in a head needs the check
+  function automatic logic names(logic [127:0] pair, logic [4:0] vreg);
+    logic [1:0] op_valid;
+    logic [5:0] source;
+    logic [1:0] result;
+    op_valid[0] = pair[XOP_LSB +: 6] != 6'd0;
+    op_valid[1] = pair[YOP_LSB +: 6] != 6'd0;
+    for (int src = 0; src < 6; src++) begin
+      source[src] = op_valid[src / 3] && pair[XSRC_LSB + SRC_W*src + 5 +: 2] == SRC_VREG
+                 && pair[XSRC_LSB + SRC_W*src +: 5] == vreg;
+    end
+    result[0] = op_valid[0] && pair[XDST_LSB +: 5] == vreg;
+    result[1] = op_valid[1] && pair[YDST_LSB +: 5] == vreg;
+    return source != '0 || result != '0;
+  endfunction
+
+  logic [1:0] bus_pending;
+
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++) begin
+      if (from_ram) begin
+        bus_pending[entry] = (refill_hot_q & pending_wave[entry]) != '0 && names(ram_pair, pending_reg[entry]);
+      end else begin
+        bus_pending[entry] = (capture_hot_q & pending_wave[entry]) != '0 && names(capture_data_q, pending_reg[entry]);
+      end
+    end
+  end
+
+  logic [1:0][21:0]  ram_ahead;
+  logic [1:0][21:0]  capture_ahead;
+  logic              bus_legal;
+  logic              bus_dep0;
+  logic              bus_dep1;
+
+  always_comb begin
+    ram_ahead = '0;
+    capture_ahead = '0;
+    for (int wave = 0; wave < WAVES; wave++) begin
+      ram_ahead[0] = ram_ahead[0] | ({22{refill_hot_q[wave]}} & head0[wave][21:0]);
+      ram_ahead[1] = ram_ahead[1] | ({22{refill_hot_q[wave]}} & head1[wave][21:0]);
+      capture_ahead[0] = capture_ahead[0] | ({22{capture_hot_q[wave]}} & head0[wave][21:0]);
+      capture_ahead[1] = capture_ahead[1] | ({22{capture_hot_q[wave]}} & head1[wave][21:0]);
+    end
+    if (from_ram) begin
+      bus_legal = legal_alone(ram_pair);
+      bus_dep0 = reads_result(ram_pair[63:0], ram_ahead[0][21:0]);
+      bus_dep1 = reads_result(ram_pair[63:0], ram_ahead[1][21:0]);
+    end else begin
+      bus_legal = legal_alone(capture_data_q);
+      bus_dep0 = reads_result(capture_data_q[63:0], capture_ahead[0][21:0]);
+      bus_dep1 = reads_result(capture_data_q[63:0], capture_ahead[1][21:0]);
+    end
+  end
+
+  // forward candidates whose lanes cover each head's, for the next cycle
+  function automatic logic [1:0] lanes_within(logic [31:0] exec, logic [1:0][31:0] masks);
+    logic [1:0] result;
+    for (int late = 0; late < 2; late++) begin
+      result[late] = (exec & ~masks[late]) == 32'd0;
+    end
+    return result;
+  endfunction
+
+  logic [1:0]              bus_covered;
+  logic [WAVES-1:0][1:0]   head_forwards_q;
+
+  assign bus_covered = from_ram ? lanes_within(ram_data[EXEC_LSB +: 32], forward_mask)
+                                : lanes_within(capture_data_q[EXEC_LSB +: 32], forward_mask);
+
+  logic [WAVES-1:0][1:0] covered_stay;
+  logic [WAVES-1:0][1:0] covered_take;
+
+  always_comb begin
+    for (int wave = 0; wave < WAVES; wave++) begin
+      covered_stay[wave] = lanes_within(head0[wave][EXEC_LSB +: 32], forward_mask);
+      covered_take[wave] = lanes_within(head1[wave][EXEC_LSB +: 32], forward_mask);
+      for (int late = 0; late < 2; late++) begin
+        stay_forwards[wave][late] = forward_wave[late][wave] && covered_stay[wave][late];
+        take_forwards[wave][late] = forward_wave[late][wave] && covered_take[wave][late];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      refill_hot_q <= '0;
-    end else begin
-      refill_hot_q <= reading;
+    for (int wave = 0; wave < WAVES; wave++) begin
+      if (taken[wave] ? head1_steer_q[wave] : head0_steer_q[wave]) begin
+        head_forwards_q[wave] <= taken[wave] ? take_forwards[wave] : stay_forwards[wave];
+      end else begin
+        head_forwards_q[wave] <= {2{land_wave[wave]}} & land_forwards;
+      end
     end
   end
 
-  // every captured pair is written to its wave's ring, and a bypassed copy is skipped by the read pointer
+  assign head_forwards = head_forwards_q;
+
+  // lowest set bit, in groups of four
+  function automatic logic [WAVES-1:0] lowest(logic [WAVES-1:0] bits);
+    logic [WAVES/4-1:0] group_any;
+    logic [WAVES-1:0]   result;
+    for (int group = 0; group < WAVES / 4; group++) begin
+      group_any[group] = bits[4*group +: 4] != 4'd0;
+    end
+    for (int index = 0; index < WAVES; index++) begin
+      logic earlier;
+      earlier = 1'b0;
+      for (int lower = 4 * (index / 4); lower < index; lower++) begin
+        earlier = earlier | bits[lower];
+      end
+      for (int group = 0; group < index / 4; group++) begin
+        earlier = earlier | group_any[group];
+      end
+      result[index] = bits[index] && !earlier;
+    end
+    return result;
+  endfunction
+
+  // refill reads. The taken wave reads first so that one wave can issue every cycle. Otherwise a wave with
+  // room is read, and waves without a head go first: with a plain fixed order a high wave could stay
+  // without a head, and its oldest pair unselectable, while lower waves keep taking pairs.
+  logic [WAVES-1:0] refill_idle;
+  logic             idle_read;
+  logic             take_read;
+  logic [WAVES-1:0] reading;
+  logic             ram_read;
+  logic             ram_enable;
+  logic [6:0]       take_addr;
+  logic [6:0]       idle_addr;
+  logic [6:0]       ram_read_addr;
+  logic [WAVES-1:0] room;
+  logic [WAVES-1:0] dry;
+  logic [WAVES-1:0] pool;
+  logic [WAVES-1:0] idle_pick;
+
+  always_comb begin
+    for (int wave = 0; wave < WAVES; wave++) begin
+      room[wave] = stored_any[wave] && !refill_hot_q[wave] && head1_room_q[wave];
+      dry[wave] = room[wave] && !head0_valid_q[wave];
+    end
+    pool = dry != '0 ? dry : room;
+    idle_pick = lowest(pool);
+
+    // a held grant wastes the read
+    take_read = (grant & stored_any) != '0;
+    refill_idle = idle_pick & {WAVES{!take_read}};
+    idle_read = refill_idle != '0;
+    reading = idle_read ? refill_idle : taken & stored_any;
+    ram_read = idle_read || (taken & stored_any) != '0;
+    ram_enable = pool != '0 || select;
+    take_addr = '0;
+    idle_addr = '0;
+    for (int wave = 0; wave < WAVES; wave++) begin
+      take_addr = take_addr | ({7{grant[wave] && stored_any[wave]}} & {wave[3:0], read_ptr_q[wave][2:0]});
+      idle_addr = idle_addr | ({7{idle_pick[wave]}} & {wave[3:0], read_ptr_q[wave][2:0]});
+    end
+    ram_read_addr = take_addr | ({7{!take_read}} & idle_addr);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refill_hot_q <= '0;
+      refill_q <= 1'b0;
+    end else begin
+      refill_hot_q <= reading;
+      refill_q <= ram_read;
+    end
+  end
+
+  // every arrival is written to the ring; a bypassed copy is skipped by the read pointer
   sram_1r1w_128x64 u_queue_lo (
     .clk   (clk),
-    .ren   (ram_read),
+    .ren   (ram_enable),
     .raddr (ram_read_addr),
     .rdata (ram_data[63:0]),
     .wen   (capture_valid_q),
-    .waddr ({capture_wave_q, write_ptr_q[capture_wave_q]}),
-    .wdata (capture_data_q[63:0]),
+    .waddr ({capture_wave_q, write_ptr_q[capture_wave_q][2:0]}),
+    .wdata (capture_word[63:0]),
     .wmask ({64{1'b1}})
   );
 
   sram_1r1w_128x64 u_queue_hi (
     .clk   (clk),
-    .ren   (ram_read),
+    .ren   (ram_enable),
     .raddr (ram_read_addr),
     .rdata (ram_data[127:64]),
     .wen   (capture_valid_q),
-    .waddr ({capture_wave_q, write_ptr_q[capture_wave_q]}),
-    .wdata (capture_data_q[127:64]),
+    .waddr ({capture_wave_q, write_ptr_q[capture_wave_q][2:0]}),
+    .wdata (capture_word[127:64]),
     .wmask ({64{1'b1}})
   );
 
-  // pointers
+  // ring pointers with a wrap bit. stored_q is built from both outcomes of the read so that the late take
+  // only selects one.
+  logic [WAVES-1:0] stored_q;
+
+  assign stored_any = stored_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr_q <= '0;
@@ -127,103 +405,261 @@ module pair_buffer import vrf_pkg::*; (
       stored_q <= '0;
     end else begin
       for (int wave = 0; wave < WAVES; wave++) begin
-        write_ptr_q[wave] <= write_ptr_q[wave] + {2'd0, arriving[wave]};
-        read_ptr_q[wave] <= read_ptr_q[wave] + {2'd0, reading[wave] | bypass[wave]};
-        stored_q[wave] <= stored_q[wave] + {3'd0, arriving[wave] & !bypass[wave]} - {3'd0, reading[wave]};
+        logic [3:0] write_next;
+        logic       advance;
+        write_next = write_ptr_q[wave] + {3'd0, capture_hot_q[wave]};
+        advance = taken[wave] ? stored_q[wave] || bypass_taken[wave] : refill_idle[wave] || bypass_free[wave];
+        write_ptr_q[wave] <= write_next;
+        if (advance) begin
+          read_ptr_q[wave] <= read_ptr_q[wave] + 4'd1;
+        end
+        stored_q[wave] <= advance ? write_next != read_ptr_q[wave] + 4'd1 : write_next != read_ptr_q[wave];
       end
     end
   end
 
-  // heads fill in order: kept head 0, head 1, refill data, bypassed arrival
-  logic [WAVES-1:0]        load0;
-  logic [WAVES-1:0]        load1;
-  logic [WAVES-1:0][127:0] head0_d;
-  logic [WAVES-1:0][127:0] head1_d;
+  // head loads
+  logic [WAVES-1:0] load0;
+  logic [WAVES-1:0] load1;
 
   always_comb begin
     for (int wave = 0; wave < WAVES; wave++) begin
-      load0[wave] = !keep0[wave] && (head1_valid_q[wave] || landing[wave] || bypass[wave]);
-      if (head1_valid_q[wave]) begin
-        head0_d[wave] = head1_q[wave];
-      end else if (landing[wave]) begin
-        head0_d[wave] = ram_data;
-      end else begin
-        head0_d[wave] = capture_data_q;
-      end
+      load0[wave] = taken[wave] ? head1_valid_q[wave] || land[wave] : land[wave] && !head0_valid_q[wave];
+      load1[wave] = land[wave] && (taken[wave] ? head1_valid_q[wave] : head0_valid_q[wave]);
+    end
+  end
 
-      if (keep0[wave] || head1_valid_q[wave]) begin
-        load1[wave] = !(keep0[wave] && head1_valid_q[wave]) && (landing[wave] || bypass[wave]);
-      end else begin
-        load1[wave] = landing[wave] && bypass[wave];
+  // head1_full_q, head1_room_q and the steer flags are copies of the valid flags, kept apart to split the
+  // load of the head multiplexers from the refill picker and the readiness inputs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head0_valid_q <= '0;
+      head1_valid_q <= '0;
+      head1_full_q <= '0;
+      head1_room_q <= '0;
+      head0_steer_q <= '0;
+      head1_steer_q <= '0;
+    end else begin
+      for (int wave = 0; wave < WAVES; wave++) begin
+        logic [1:0] count;
+        count = {1'b0, head0_valid_q[wave] && !taken[wave]} + {1'b0, head1_valid_q[wave]} + {1'b0, land[wave]};
+        head0_valid_q[wave] <= count != 2'd0;
+        head1_valid_q[wave] <= count == 2'd2;
+        head1_full_q[wave] <= count == 2'd2;
+        head1_room_q[wave] <= count != 2'd2;
+        head0_steer_q[wave] <= count != 2'd0;
+        head1_steer_q[wave] <= count == 2'd2;
       end
-      if (landing[wave] && (keep0[wave] || head1_valid_q[wave])) begin
-        head1_d[wave] = ram_data;
-      end else begin
-        head1_d[wave] = capture_data_q;
+    end
+  end
+
+  // high stamp bits of the queue entries and heads
+  logic [WAVES-1:0][7:0][1:0] ring_stamp_q;
+  logic [1:0]                 read_stamp_q;
+  logic [WAVES-1:0][1:0]      head0_stamp_q;
+  logic [WAVES-1:0][1:0]      head1_stamp_q;
+  logic [1:0]                 bus_stamp;
+
+  always_ff @(posedge clk) begin
+    logic [1:0] take_stamp;
+    logic [1:0] idle_stamp;
+    for (int wave = 0; wave < WAVES; wave++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        if (capture_hot_q[wave] && write_ptr_q[wave][2:0] == slot[2:0]) begin
+          ring_stamp_q[wave][slot] <= capture_stamp_q[7:6];
+        end
+      end
+    end
+    take_stamp = '0;
+    idle_stamp = '0;
+    for (int wave = 0; wave < WAVES; wave++) begin
+      take_stamp = take_stamp | ({2{grant[wave]}} & ring_stamp_q[wave][read_ptr_q[wave][2:0]]);
+      idle_stamp = idle_stamp | ({2{idle_pick[wave]}} & ring_stamp_q[wave][read_ptr_q[wave][2:0]]);
+    end
+    read_stamp_q <= take_read ? take_stamp : idle_stamp;
+  end
+
+  assign bus_stamp = from_ram ? read_stamp_q : capture_stamp_q[7:6];
+
+  always_ff @(posedge clk) begin
+    for (int wave = 0; wave < WAVES; wave++) begin
+      if (load0[wave]) begin
+        head0_stamp_q[wave] <= head1_valid_q[wave] ? head1_stamp_q[wave] : bus_stamp;
+      end
+      if (load1[wave]) begin
+        head1_stamp_q[wave] <= bus_stamp;
+      end
+    end
+  end
+
+  // stamps for placing new heads; a bypassed arrival is the youngest and needs none
+  always_comb begin
+    refill_stamp_valid = from_ram;
+    refill_stamp = {read_stamp_q, ram_data[STAMP_LSB +: 6]};
+    for (int wave = 0; wave < WAVES; wave++) begin
+      head_stamp[wave] = {head0_stamp_q[wave], head0[wave][STAMP_LSB +: 6]};
+      next_known[wave] = head1_valid_q[wave] || from_ram;
+      next_stamp[wave] = head1_valid_q[wave] ? {head1_stamp_q[wave], head1[wave][STAMP_LSB +: 6]} : refill_stamp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int wave = 0; wave < WAVES; wave++) begin
+      if (load0[wave]) begin
+        head0_dep_q[wave] <= head1_valid_q[wave] ? head1_dep_q[wave] : bus_dep0;
+        head0_legal_q[wave] <= head1_valid_q[wave] ? head1_legal_q[wave] : bus_legal;
+      end
+      if (load1[wave]) begin
+        head1_dep_q[wave] <= taken[wave] ? bus_dep1 : bus_dep0;
+        head1_legal_q[wave] <= bus_legal;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head0_valid_q <= '0;
-      head1_valid_q <= '0;
+      head0_pending_q <= '0;
+      head1_pending_q <= '0;
     end else begin
       for (int wave = 0; wave < WAVES; wave++) begin
-        logic [2:0] count;
-        count = {2'd0, keep0[wave]} + {2'd0, head1_valid_q[wave]} + {2'd0, landing[wave]} + {2'd0, bypass[wave]};
-        head0_valid_q[wave] <= count != 3'd0;
-        head1_valid_q[wave] <= count > 3'd1;
+        if (load0[wave]) begin
+          head0_pending_q[wave] <= (head1_valid_q[wave] ? head1_pending_q[wave] : bus_pending) & ~pending_written;
+        end else begin
+          head0_pending_q[wave] <= head0_pending_q[wave] & ~pending_written;
+        end
+        if (load1[wave]) begin
+          head1_pending_q[wave] <= bus_pending & ~pending_written;
+        end else begin
+          head1_pending_q[wave] <= head1_pending_q[wave] & ~pending_written;
+        end
       end
     end
   end
 
-  // heads hold most of the time, so each is clock-gated as a whole
+  // heads, clock-gated
   for (genvar wave = 0; wave < WAVES; wave++) begin : g_head
-    gated_reg #(
-      .WIDTH (128)
-    ) u_head0 (
+    logic head0_clk;
+    logic head1_clk;
+
+    clock_gate u_head0_gate (
       .clk     (clk),
       .en      (load0[wave]),
-      .scan_en (scan_en),
-      .d       (head0_d[wave]),
-      .q       (head0_q[wave])
+      .test_en (scan_en),
+      .gclk    (head0_clk)
     );
 
-    gated_reg #(
-      .WIDTH (128)
-    ) u_head1 (
+    clock_gate u_head1_gate (
       .clk     (clk),
       .en      (load1[wave]),
-      .scan_en (scan_en),
-      .d       (head1_d[wave]),
-      .q       (head1_q[wave])
+      .test_en (scan_en),
+      .gclk    (head1_clk)
     );
-  end
 
-  // a wave without a head gets one; a wave that is selected is aged by the select itself
-  always_comb begin
-    for (int wave = 0; wave < WAVES; wave++) begin
-      head_new[wave] = !head0_valid_q[wave] && (landing[wave] || (arriving[wave] && stored_q[wave] == 4'd0));
+    logic [127:0] head0_q;
+    logic [127:0] head1_q;
+
+    always_ff @(posedge head0_clk) begin
+      head0_q <= head1_full_q[wave] ? head1[wave] : bus;
     end
+
+    always_ff @(posedge head1_clk) begin
+      head1_q <= bus;
+    end
+
+    assign head0[wave] = head0_q;
+    assign head1[wave] = head1_q;
   end
 
-  assign head_valid = head0_valid_q;
-  assign head_pair = head0_q;
+  // sources for the readiness judged a cycle ahead
+  function automatic logic [5:0] vector_sources(logic [127:0] word);
+    logic [1:0] op_valid;
+    logic [5:0] vector;
+    op_valid[0] = word[XOP_LSB +: 6] != 6'd0;
+    op_valid[1] = word[YOP_LSB +: 6] != 6'd0;
+    for (int src = 0; src < 6; src++) begin
+      vector[src] = op_valid[src / 3] && !word[XSRC_LSB + CODE_W*src + 5];
+    end
+    return vector;
+  endfunction
+
+  // landing pair sources, taken apart from the loaded landing bus
 
   always_comb begin
-    select_pair = '0;
-    for (int wave = 0; wave < WAVES; wave++) begin
-      if (grant[wave]) begin
-        select_pair = select_pair | head0_q[wave];
+    logic [1:0] op_valid;
+    op_valid[0] = capture_data_q[XOP_LSB +: 6] != 6'd0;
+    op_valid[1] = capture_data_q[YOP_LSB +: 6] != 6'd0;
+    land_vector = vector_sources(ram_data);
+    for (int src = 0; src < 6; src++) begin
+      land_regs[src] = ram_data[XSRC_LSB + CODE_W*src +: 5];
+      if (!from_ram) begin
+        land_vector[src] = op_valid[src / 3] && capture_data_q[XSRC_LSB + SRC_W*src + 5 +: 2] == SRC_VREG;
+        land_regs[src] = capture_data_q[XSRC_LSB + SRC_W*src +: 5];
       end
     end
   end
 
-  // a wave never holds more pairs than its credits
+  always_comb begin
+    for (int wave = 0; wave < WAVES; wave++) begin
+      stay_vector[wave] = vector_sources(head0[wave]);
+      take_vector[wave] = vector_sources(head1[wave]);
+      for (int src = 0; src < 6; src++) begin
+        stay_regs[wave][src] = head0[wave][XSRC_LSB + CODE_W*src +: 5];
+        take_regs[wave][src] = head1[wave][XSRC_LSB + CODE_W*src +: 5];
+      end
+    end
+    land_wave = from_ram ? refill_hot_q : capture_hot_q;
+    land_dep = bus_dep0;
+    for (int late = 0; late < 2; late++) begin
+      land_forwards[late] = (forward_wave[late] & land_wave) != '0 && bus_covered[late];
+    end
+  end
+
+  assign stay_full = head0_steer_q;
+  assign take_full = head1_steer_q;
+
+  // a wave that gets a head after being empty
+  assign head_new = (refill_hot_q | bypass_free) & ~head0_valid_q;
+  assign head_valid = head0_valid_q;
+
+  always_comb begin
+    for (int wave = 0; wave < WAVES; wave++) begin
+      head_pair[wave] = unpack(head0[wave]);
+    end
+  end
+  assign head_dep = head0_dep_q;
+
+  always_comb begin
+    for (int wave = 0; wave < WAVES; wave++) begin
+      head_pending[wave] = head0_pending_q[wave] != 2'd0;
+    end
+  end
+
+  // selected pair, still packed
+  always_comb begin
+    logic [127:0] word;
+    word = '0;
+    select_legal = 1'b0;
+    select_ops = '0;
+    for (int wave = 0; wave < WAVES; wave++) begin
+      logic [1:0] ops;
+      ops[0] = head0[wave][XOP_LSB +: 6] != 6'd0;
+      ops[1] = head0[wave][YOP_LSB +: 6] != 6'd0;
+      word = word | ({128{grant[wave]}} & head0[wave]);
+      select_legal = select_legal | (grant[wave] && head0_legal_q[wave]);
+      select_ops = select_ops | ({2{grant[wave]}} & ops);
+    end
+    select_word = word;
+  end
+
+  // checks
   for (genvar wave = 0; wave < WAVES; wave++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n) stored_q[wave] == (write_ptr_q[wave] != read_ptr_q[wave]));
     assert property (@(posedge clk) disable iff (!rst_n)
-      {2'd0, stored_q[wave]} + {4'd0, head0_valid_q[wave]} + {4'd0, head1_valid_q[wave]} + {4'd0, landing[wave]} <= 6'd8);
+      {2'd0, write_ptr_q[wave] - read_ptr_q[wave]} + {4'd0, head0_valid_q[wave]} + {4'd0, head1_valid_q[wave]}
+      + {4'd0, refill_hot_q[wave]} <= 6'd8);
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(refill_hot_q[wave] && head0_valid_q[wave] && head1_valid_q[wave] && !taken[wave]));
+    assert property (@(posedge clk) disable iff (!rst_n) !(head1_valid_q[wave] && !head0_valid_q[wave]));
   end
 
 endmodule

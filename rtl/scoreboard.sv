@@ -4,23 +4,32 @@ module scoreboard import vrf_pkg::*; (
   input  logic                                 no_forward,
 
   input  logic [WAVES-1:0]                     head_valid,
-  input  logic [WAVES-1:0][127:0]              head_pair,
+  input  logic [WAVES-1:0]                     head_dep,
+  input  logic [WAVES-1:0][1:0]                head_forwards,
+  input  logic [WAVES-1:0]                     stay_full,
+  input  logic [WAVES-1:0][5:0]                stay_vector,
+  input  logic [WAVES-1:0][5:0][4:0]           stay_regs,
+  input  logic [WAVES-1:0][1:0]                stay_forwards,
+  input  logic [WAVES-1:0]                     take_full,
+  input  logic [WAVES-1:0][5:0]                take_vector,
+  input  logic [WAVES-1:0][5:0][4:0]           take_regs,
+  input  logic [WAVES-1:0][1:0]                take_forwards,
+  input  logic [WAVES-1:0]                     land_wave,
+  input  logic [5:0]                           land_vector,
+  input  logic [5:0][4:0]                      land_regs,
+  input  logic                                 land_dep,
+  input  logic [1:0]                           land_forwards,
+  output logic [1:0][WAVES-1:0]                forward_wave,
+  output logic [1:0][31:0]                     forward_mask,
+  input  logic [WAVES-1:0]                     d_holds,
+
+  input  logic [WAVES-1:0]                     head_pending,
 
   input  logic                                 d_valid,
   input  logic [3:0]                           d_wave,
-  input  logic [WAVES-1:0]                     d_wave_onehot,
-  input  logic [127:0]                         d_pair,
-
-  input  logic [1:0]                           lr_valid,
-  input  logic [1:0][3:0]                      lr_wave,
-  input  logic [1:0][4:0]                      lr_reg,
-  input  logic                                 lr_accept,
-  input  logic [3:0]                           lr_accept_wave,
-  input  logic [4:0]                           lr_accept_reg,
-  input  logic                                 lr_write,
-  input  logic [3:0]                           lr_write_wave,
-  input  logic [4:0]                           lr_write_reg,
-
+  input  logic [1:0]                           d_ops,
+  input  logic [31:0]                          d_exec,
+  input  logic [7:0][4:0]                      d_regs,
   input  logic [1:0]                           issue_valid,
   input  logic [1:0][1:0]                      issue_delay,
   input  logic [1:0]                           issue_buffer,
@@ -28,57 +37,47 @@ module scoreboard import vrf_pkg::*; (
   input  logic                                 pair_done,
 
   output logic [WAVES-1:0]                     head_ready,
-  output logic [5:0]                           src_bank_ok,
-  output logic [5:0]                           src_forward,
-  output logic [5:0][3:0]                      src_forward_sel,
-  output logic [5:0]                           src_own_written,
+  input  logic [WAVES-1:0]                     grant,
+  input  logic [WAVES-1:0]                     taken,
+  output logic [1:0]                           select_forwards,
+  input  logic [1:0]                           d_forwards,
+  output logic [5:0]                           first_forward,
+  output logic [5:0][1:0]                      first_forward_sel,
+  output logic [5:0]                           next_ready,
+  output logic [5:0]                           next_forward,
+  output logic [5:0][1:0]                      next_forward_sel,
 
   output logic [INFLIGHT_DEPTH-1:0][1:0]       entry_valid,
-  output logic [INFLIGHT_DEPTH-1:0][1:0][3:0]  entry_wave,
+  output logic [INFLIGHT_DEPTH-1:0][3:0]       entry_wave,
   output logic [INFLIGHT_DEPTH-1:0][1:0][4:0]  entry_reg,
-  output logic [INFLIGHT_DEPTH-1:0][1:0][31:0] entry_mask,
+  output logic [INFLIGHT_DEPTH-1:0][31:0]      entry_mask,
   output logic [INFLIGHT_DEPTH-1:0][1:0][1:0]  entry_delay,
   output logic [INFLIGHT_DEPTH-1:0][1:0]       entry_buffer
 );
 
   localparam int DEPTH = INFLIGHT_DEPTH;
 
-  // ages of an entry whose result is in the input register in the crossbar cycle of a pair in S or in D
-  localparam int AGE_RESULT_S = FMA_LATENCY - 1;
-  localparam int AGE_RESULT_D = FMA_LATENCY;
+  // an entry of this age has its result in the input register in the crossbar cycle of a pair selected
+  // now, and is in the delayed register one age later
+  localparam int AGE_FORWARD = FMA_LATENCY - 1;
 
-  // an entry stops blocking bank reads of pairs in S at this age plus its write delay
+  // an entry of this age plus its write delay has its bank write readable for a pair selected next cycle
   localparam int AGE_EXIT = FMA_LATENCY;
-  localparam int AGE_WRITE = FMA_LATENCY + 1;
 
+  // in-flight list: one row per issue cycle, holding at most the X and Y ops of one pair
   logic [DEPTH-1:0][1:0]       valid_q;
-  logic [DEPTH-1:0][1:0][3:0]  wave_q;
+  logic [DEPTH-1:0][3:0]       wave_q;
+  logic [DEPTH-1:0][31:0]      mask_q;
   logic [DEPTH-1:0][1:0][4:0]  reg_q;
-  logic [DEPTH-1:0][1:0][31:0] mask_q;
   logic [DEPTH-1:0][1:0][1:0]  delay_q;
   logic [DEPTH-1:0][1:0]       buffer_q;
   logic [DEPTH-1:0][1:0]       youngest_q;
   logic [DEPTH-1:0][1:0]       own_q;
 
-  logic                        accept_q;
-  logic [3:0]                  accept_wave_q;
-  logic [4:0]                  accept_reg_q;
-  logic [WAVES-1:0][VREGS-1:0] busy_q;
-  logic [WAVES-1:0][VREGS-1:0] busy_set;
-  logic [WAVES-1:0][VREGS-1:0] busy_clear;
-  logic [WAVES-1:0][VREGS-1:0] busy_written;
-
   logic [1:0][4:0]             d_dst;
-  logic [1:0]                  d_op_valid;
-  logic [31:0]                 d_exec;
 
-  assign d_dst[0] = d_pair[XDST_LSB +: 5];
-  assign d_dst[1] = d_pair[YDST_LSB +: 5];
-  assign d_op_valid[0] = d_pair[XOP_LSB +: 6] != 6'd0;
-  assign d_op_valid[1] = d_pair[YOP_LSB +: 6] != 6'd0;
-  assign d_exec = d_pair[EXEC_LSB +: 32];
+  assign d_dst = d_regs[7:6];
 
-  // in-flight list
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= '0;
@@ -91,34 +90,18 @@ module scoreboard import vrf_pkg::*; (
   end
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 2; slot++) begin
-      wave_q[0][slot] <= d_wave;
-      reg_q[0][slot] <= d_dst[slot];
-      mask_q[0][slot] <= d_exec;
-      delay_q[0][slot] <= issue_delay[slot];
-      buffer_q[0][slot] <= issue_buffer[slot];
-    end
+    wave_q[0] <= d_wave;
+    mask_q[0] <= d_exec;
+    reg_q[0] <= d_dst;
+    delay_q[0] <= issue_delay;
+    buffer_q[0] <= issue_buffer;
     for (int age = 1; age < DEPTH; age++) begin
       wave_q[age] <= wave_q[age-1];
-      reg_q[age] <= reg_q[age-1];
       mask_q[age] <= mask_q[age-1];
+      reg_q[age] <= reg_q[age-1];
       delay_q[age] <= delay_q[age-1];
       buffer_q[age] <= buffer_q[age-1];
     end
-  end
-
-  // a load return takes effect a cycle after acceptance, still before any pair that depends on it can be selected
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      accept_q <= 1'b0;
-    end else begin
-      accept_q <= lr_accept;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    accept_wave_q <= lr_accept_wave;
-    accept_reg_q <= lr_accept_reg;
   end
 
   // an older writer of a register loses its youngest flag when a new writer issues
@@ -127,15 +110,8 @@ module scoreboard import vrf_pkg::*; (
   always_comb begin
     for (int age = 0; age < DEPTH; age++) begin
       for (int slot = 0; slot < 2; slot++) begin
-        superseded[age][slot] = 1'b0;
-        for (int op = 0; op < 2; op++) begin
-          if (issue_valid[op] && wave_q[age][slot] == d_wave && reg_q[age][slot] == d_dst[op]) begin
-            superseded[age][slot] = 1'b1;
-          end
-        end
-        if (accept_q && wave_q[age][slot] == accept_wave_q && reg_q[age][slot] == accept_reg_q) begin
-          superseded[age][slot] = 1'b1;
-        end
+        superseded[age][slot] = wave_q[age] == d_wave
+                             && ((issue_valid[0] && reg_q[age][slot] == d_dst[0]) || (issue_valid[1] && reg_q[age][slot] == d_dst[1]));
       end
     end
   end
@@ -161,40 +137,46 @@ module scoreboard import vrf_pkg::*; (
   assign entry_delay = delay_q;
   assign entry_buffer = buffer_q;
 
-  // busy registers
-  // set when a writer issues or a load return is accepted, cleared when the register's last write is readable
-  // by a pair selected next; a load return takes the register over from the results still in flight, and its
-  // write can be decided in the cycle its acceptance takes effect, so that clear wins
-  logic [BANKS-1:0]       exit_valid;
-  logic [BANKS-1:0][3:0]  exit_wave;
-  logic [BANKS-1:0][2:0]  exit_row;
+  // busy registers: set when a writer issues, cleared when the youngest writer's bank write becomes
+  // readable by a pair selected next; one write a bank closes per cycle, so one clear per bank
+  logic [WAVES-1:0][VREGS-1:0] busy_q;
+  logic [BANKS-1:0]            exit_valid;
+  logic [BANKS-1:0][3:0]       exit_wave;
+  logic [BANKS-1:0][2:0]       exit_row;
+  logic [WAVES-1:0]            set_wave;
+  logic [VREGS-1:0]            set_reg;
 
   always_comb begin
-    exit_valid = '0;
-    exit_wave = '0;
-    exit_row = '0;
-    for (int delay = 0; delay < 4; delay++) begin
-      for (int slot = 0; slot < 2; slot++) begin
-        if (valid_q[AGE_EXIT+delay][slot] && youngest_q[AGE_EXIT+delay][slot] && delay_q[AGE_EXIT+delay][slot] == delay[1:0]) begin
-          exit_valid[reg_q[AGE_EXIT+delay][slot][1:0]] = 1'b1;
-          exit_wave[reg_q[AGE_EXIT+delay][slot][1:0]] = wave_q[AGE_EXIT+delay][slot];
-          exit_row[reg_q[AGE_EXIT+delay][slot][1:0]] = reg_q[AGE_EXIT+delay][slot][4:2];
+    for (int bank = 0; bank < BANKS; bank++) begin
+      exit_valid[bank] = 1'b0;
+      exit_wave[bank] = '0;
+      exit_row[bank] = '0;
+      for (int delay = 0; delay < 4; delay++) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          logic here;
+          here = valid_q[AGE_EXIT+delay][slot] && youngest_q[AGE_EXIT+delay][slot]
+              && delay_q[AGE_EXIT+delay][slot] == delay[1:0] && reg_q[AGE_EXIT+delay][slot][1:0] == bank[1:0];
+          exit_valid[bank] = exit_valid[bank] | here;
+          exit_wave[bank] = exit_wave[bank] | ({4{here}} & wave_q[AGE_EXIT+delay]);
+          exit_row[bank] = exit_row[bank] | ({3{here}} & reg_q[AGE_EXIT+delay][slot][4:2]);
         end
       end
     end
+    for (int wave = 0; wave < WAVES; wave++) begin
+      set_wave[wave] = d_wave == wave[3:0];
+    end
+    for (int vreg = 0; vreg < VREGS; vreg++) begin
+      set_reg[vreg] = (issue_valid[0] && d_dst[0] == vreg[4:0]) || (issue_valid[1] && d_dst[1] == vreg[4:0]);
+    end
   end
+
+  logic [WAVES-1:0][VREGS-1:0] busy_left;
 
   always_comb begin
     for (int wave = 0; wave < WAVES; wave++) begin
       for (int vreg = 0; vreg < VREGS; vreg++) begin
-        busy_set[wave][vreg] = accept_q && accept_wave_q == wave[3:0] && accept_reg_q == vreg[4:0];
-        for (int op = 0; op < 2; op++) begin
-          if (issue_valid[op] && d_wave == wave[3:0] && d_dst[op] == vreg[4:0]) begin
-            busy_set[wave][vreg] = 1'b1;
-          end
-        end
-        busy_clear[wave][vreg] = exit_valid[vreg % BANKS] && exit_wave[vreg % BANKS] == wave[3:0] && exit_row[vreg % BANKS] == vreg[4:2];
-        busy_written[wave][vreg] = lr_write && lr_write_wave == wave[3:0] && lr_write_reg == vreg[4:0];
+        busy_left[wave][vreg] = busy_q[wave][vreg] && !(exit_valid[vreg % BANKS]
+          && exit_wave[vreg % BANKS] == wave[3:0] && exit_row[vreg % BANKS] == vreg[4:2]);
       end
     end
   end
@@ -203,142 +185,212 @@ module scoreboard import vrf_pkg::*; (
     if (!rst_n) begin
       busy_q <= '0;
     end else begin
-      busy_q <= ((busy_q & ~busy_clear) | busy_set) & ~busy_written;
+      for (int wave = 0; wave < WAVES; wave++) begin
+        busy_q[wave] <= busy_left[wave] | ({VREGS{set_wave[wave]}} & set_reg);
+      end
     end
   end
 
-  // the pair in D has not entered the list yet, so the head of its own wave waits if it reads one of its destinations
-  logic [127:0] d_wave_head;
-  logic         d_hazard;
+  // forward candidate rows for the next cycle (results as forward inputs four cycles ahead, and the
+  // delayed registers then). The destinations of the pair in D clear its own wave's candidates whether or
+  // not it issues, because the issue is known too late; a head that reads them waits for that pair anyway.
+  logic [1:0][1:0][VREGS-1:0] candidate_reg_q;
+  logic [VREGS-1:0]           d_writes;
+  logic [1:0][VREGS-1:0]      candidate_next;
 
-  always_comb begin
-    d_wave_head = '0;
-    for (int wave = 0; wave < WAVES; wave++) begin
-      if (d_wave_onehot[wave]) begin
-        d_wave_head = d_wave_head | head_pair[wave];
+  always_ff @(posedge clk) begin
+    for (int late = 0; late < 2; late++) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        for (int vreg = 0; vreg < VREGS; vreg++) begin
+          candidate_reg_q[late][slot][vreg] <= reg_q[AGE_FORWARD - 2 + late][slot] == vreg[4:0];
+        end
       end
     end
-    d_hazard = 1'b0;
+  end
+
+  always_comb begin
+    for (int vreg = 0; vreg < VREGS; vreg++) begin
+      d_writes[vreg] = d_valid && ((d_ops[0] && d_dst[0] == vreg[4:0]) || (d_ops[1] && d_dst[1] == vreg[4:0]));
+    end
+    for (int late = 0; late < 2; late++) begin
+      logic superseding;
+      superseding = wave_q[AGE_FORWARD - 1 + late] == d_wave;
+      for (int vreg = 0; vreg < VREGS; vreg++) begin
+        logic [1:0] here;
+        for (int slot = 0; slot < 2; slot++) begin
+          here[slot] = valid_q[AGE_FORWARD - 1 + late][slot] && youngest_q[AGE_FORWARD - 1 + late][slot]
+                    && candidate_reg_q[late][slot][vreg];
+        end
+        candidate_next[late][vreg] = here != 2'd0 && !(superseding && d_writes[vreg]);
+      end
+    end
+  end
+
+  // the waves of the candidates a cycle early, none under NO_FORWARD, and the masks the heads must lie
+  // within; the heads come back with both checked
+  always_comb begin
+    for (int late = 0; late < 2; late++) begin
+      for (int wave = 0; wave < WAVES; wave++) begin
+        forward_wave[late][wave] = !no_forward && wave_q[AGE_FORWARD - 1 + late] == wave[3:0];
+      end
+      forward_mask[late] = mask_q[AGE_FORWARD - 1 + late];
+    end
+  end
+
+  // one bit of a row of 32 registers, picked by register number as a flat and-or
+  function automatic logic pick(logic [VREGS-1:0] row, logic [4:0] vreg);
+    logic [BANKS-1:0] bank_hot;
+    logic [7:0]       line_hot;
+    logic [7:0]       line;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_hot[bank] = vreg[1:0] == bank[1:0];
+    end
+    for (int index = 0; index < 8; index++) begin
+      line_hot[index] = vreg[4:2] == index[2:0];
+      line[index] = (row[BANKS*index +: BANKS] & bank_hot) != '0;
+    end
+    return (line & line_hot) != 8'd0;
+  endfunction
+
+  function automatic logic sources_wait(logic [VREGS-1:0] waiting, logic [5:0] vector, logic [5:0][4:0] regs);
+    logic [5:0] busy_wait;
     for (int src = 0; src < 6; src++) begin
-      logic [6:0] field;
-      logic       op_valid;
-      field = d_wave_head[XSRC_LSB + SRC_W*src +: SRC_W];
-      op_valid = src < 3 ? d_wave_head[XOP_LSB +: 6] != 6'd0 : d_wave_head[YOP_LSB +: 6] != 6'd0;
-      for (int op = 0; op < 2; op++) begin
-        if (d_valid && d_op_valid[op] && op_valid && field[6:5] == SRC_VREG && field[4:0] == d_dst[op]) begin
-          d_hazard = 1'b1;
-        end
+      busy_wait[src] = vector[src] && pick(waiting, regs[src]);
+    end
+    return busy_wait != '0;
+  endfunction
+
+  // readiness for crossbar cycle S+4, judged a cycle ahead for the head each wave will then have. The busy
+  // bits used do not yet include the issue of the pair in D, so a head that reads its destinations is held
+  // by its dependence flag, or by a compare for the head that replaces a taken one.
+  function automatic logic [VREGS-1:0] waiting_row(logic [VREGS-1:0] busy, logic [1:0] forwards,
+                                                   logic [1:0][VREGS-1:0] candidates);
+    return busy & ~({VREGS{forwards[0]}} & candidates[0]) & ~({VREGS{forwards[1]}} & candidates[1]);
+  endfunction
+
+  logic [WAVES-1:0] ready_stay;
+  logic             ready_land;
+  logic             ready_take;
+  logic [WAVES-1:0] ready_q;
+
+  always_comb begin
+    logic [VREGS-1:0] land_busy;
+    land_busy = '0;
+    for (int wave = 0; wave < WAVES; wave++) begin
+      land_busy = land_busy | ({VREGS{land_wave[wave]}} & busy_left[wave]);
+    end
+    ready_land = !sources_wait(waiting_row(land_busy, land_forwards, candidate_next), land_vector, land_regs);
+    for (int wave = 0; wave < WAVES; wave++) begin
+      if (stay_full[wave]) begin
+        ready_stay[wave] = !sources_wait(waiting_row(busy_left[wave], stay_forwards[wave], candidate_next),
+                                         stay_vector[wave], stay_regs[wave]) && !(head_dep[wave] && d_holds[wave]);
+      end else begin
+        ready_stay[wave] = ready_land && !(land_dep && d_holds[wave]);
       end
     end
   end
 
-  // forward inputs in the crossbar cycle of a pair selected now
-  logic [3:0]       candidate_live;
-  logic [3:0][3:0]  candidate_wave;
-  logic [3:0][4:0]  candidate_reg;
-  logic [3:0][31:0] candidate_mask;
-
-  // a candidate whose register the pair in D writes again is no longer the youngest writer
-  logic [3:0] candidate_rewritten;
-
   always_comb begin
-    for (int cand = 0; cand < 4; cand++) begin
-      candidate_rewritten[cand] = 1'b0;
-      for (int op = 0; op < 2; op++) begin
-        if (d_valid && d_op_valid[op] && d_wave == candidate_wave[cand] && d_dst[op] == candidate_reg[cand]) begin
-          candidate_rewritten[cand] = 1'b1;
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
-      candidate_live[slot] = valid_q[AGE_RESULT_S][slot] & youngest_q[AGE_RESULT_S][slot] & ~no_forward;
-      candidate_wave[slot] = wave_q[AGE_RESULT_S][slot];
-      candidate_reg[slot] = reg_q[AGE_RESULT_S][slot];
-      candidate_mask[slot] = mask_q[AGE_RESULT_S][slot];
-      candidate_live[2+slot] = valid_q[AGE_RESULT_S+1][slot] & youngest_q[AGE_RESULT_S+1][slot] & ~no_forward;
-      candidate_wave[2+slot] = wave_q[AGE_RESULT_S+1][slot];
-      candidate_reg[2+slot] = reg_q[AGE_RESULT_S+1][slot];
-      candidate_mask[2+slot] = mask_q[AGE_RESULT_S+1][slot];
-    end
-  end
-
-  // a result forwards only to the head of its own wave, and only if that head's lanes lie within its mask
-  logic [3:0]            covered;
-  logic [WAVES-1:0][3:0] usable;
-  logic [WAVES-1:0][5:0] src_blocked;
-  logic [WAVES-1:0][1:0] dst_blocked;
-
-  always_comb begin
-    for (int cand = 0; cand < 4; cand++) begin
-      logic [31:0] exec;
-      exec = '0;
-      for (int head = 0; head < WAVES; head++) begin
-        if (candidate_wave[cand] == head[3:0]) begin
-          exec = exec | head_pair[head][EXEC_LSB +: 32];
-        end
-      end
-      covered[cand] = (exec & ~candidate_mask[cand]) == 32'd0;
-    end
-  end
-
-  always_comb begin
-    for (int head = 0; head < WAVES; head++) begin
-      for (int cand = 0; cand < 4; cand++) begin
-        usable[head][cand] = candidate_live[cand] && !candidate_rewritten[cand] && candidate_wave[cand] == head[3:0] && covered[cand];
-      end
-
+    logic [VREGS-1:0]  busy_row;
+    logic [1:0]        forwards;
+    logic              full;
+    logic [5:0]        vector;
+    logic [5:0][4:0]   regs;
+    logic              follows_d;
+    logic [5:0]        reads_d;
+    busy_row = '0;
+    forwards = '0;
+    full = 1'b0;
+    vector = '0;
+    regs = '0;
+    follows_d = 1'b0;
+    for (int wave = 0; wave < WAVES; wave++) begin
+      busy_row = busy_row | ({VREGS{grant[wave]}} & busy_left[wave]);
+      forwards = forwards | ({2{grant[wave]}} & take_forwards[wave]);
+      full = full | (grant[wave] && take_full[wave]);
+      vector = vector | ({6{grant[wave]}} & take_vector[wave]);
       for (int src = 0; src < 6; src++) begin
-        logic [6:0] field;
-        logic       op_valid;
-        logic       forward_hit;
-        field = head_pair[head][XSRC_LSB + SRC_W*src +: SRC_W];
-        op_valid = src < 3 ? head_pair[head][XOP_LSB +: 6] != 6'd0 : head_pair[head][YOP_LSB +: 6] != 6'd0;
-        forward_hit = 1'b0;
-        for (int cand = 0; cand < 4; cand++) begin
-          if (usable[head][cand] && candidate_reg[cand] == field[4:0]) begin
-            forward_hit = 1'b1;
-          end
-        end
-        src_blocked[head][src] = op_valid && field[6:5] == SRC_VREG && busy_q[head][field[4:0]] && !forward_hit;
+        regs[src] = regs[src] | ({5{grant[wave]}} & take_regs[wave][src]);
       end
+      follows_d = follows_d | (grant[wave] && d_holds[wave]);
+    end
+    if (!full) begin
+      vector = land_vector;
+      regs = land_regs;
+    end
+    for (int src = 0; src < 6; src++) begin
+      reads_d[src] = vector[src] && ((d_ops[0] && regs[src] == d_dst[0]) || (d_ops[1] && regs[src] == d_dst[1]));
+    end
+    ready_take = (full ? !sources_wait(waiting_row(busy_row, forwards, candidate_next), vector, regs) : ready_land)
+              && !(follows_d && reads_d != '0);
+  end
 
-      for (int op = 0; op < 2; op++) begin
-        logic [4:0] dst;
-        logic       op_valid;
-        dst = op == 0 ? head_pair[head][XDST_LSB +: 5] : head_pair[head][YDST_LSB +: 5];
-        op_valid = op == 0 ? head_pair[head][XOP_LSB +: 6] != 6'd0 : head_pair[head][YOP_LSB +: 6] != 6'd0;
-        dst_blocked[head][op] = 1'b0;
-        for (int entry = 0; entry < 2; entry++) begin
-          if (op_valid && lr_valid[entry] && lr_wave[entry] == head[3:0] && lr_reg[entry] == dst) begin
-            dst_blocked[head][op] = 1'b1;
-          end
-        end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= '0;
+    end else begin
+      for (int wave = 0; wave < WAVES; wave++) begin
+        ready_q[wave] <= taken[wave] ? ready_take : ready_stay[wave];
       end
-
-      head_ready[head] = head_valid[head] && src_blocked[head] == 6'd0 && dst_blocked[head] == 2'd0 && !(d_wave_onehot[head] && d_hazard);
     end
   end
 
-  // readiness of the sources of the pair in D, for its own crossbar cycle
-  // entries of the pair's own X are skipped, because Y reads the registers as they were before the pair
-  logic [DEPTH-1:0][1:0] wave_match;
+  assign head_ready = head_valid & ready_q & ~(head_dep & d_holds) & ~head_pending;
+
+  // forwards of the pair in D in its first crossbar cycle, the one the select judged. Its candidates are
+  // those of the select a cycle earlier, kept in registers of their own; an issue in between can only
+  // supersede a register of its own wave, which the select then held back from a pair that reads it.
+  // Whether each age may forward to the pair comes with it from the select.
+  logic [3:0]      first_live_q;
+  logic [3:0][4:0] first_reg_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_live_q <= '0;
+    end else begin
+      for (int cand = 0; cand < 4; cand++) begin
+        first_live_q[cand] <= valid_q[AGE_FORWARD + cand/2][cand%2] && youngest_q[AGE_FORWARD + cand/2][cand%2];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int cand = 0; cand < 4; cand++) begin
+      first_reg_q[cand] <= reg_q[AGE_FORWARD + cand/2][cand%2];
+    end
+  end
+
+  always_comb begin
+    select_forwards = '0;
+    for (int head = 0; head < WAVES; head++) begin
+      select_forwards = select_forwards | ({2{grant[head]}} & head_forwards[head]);
+    end
+    for (int src = 0; src < 6; src++) begin
+      logic [3:0] hit;
+      for (int cand = 0; cand < 4; cand++) begin
+        hit[cand] = d_forwards[cand/2] && first_live_q[cand] && first_reg_q[cand] == d_regs[src];
+      end
+      first_forward[src] = hit != 4'd0;
+      first_forward_sel[src] = {hit[2] | hit[3], hit[1] | hit[3]};
+    end
+  end
+
+  // readiness of the sources of the pair in D for its crossbar cycle one cycle from now, the cycle of a
+  // pair selected now; entries of the pair's own X are skipped, because Y reads the registers as they were
+  // before the pair
+  logic [DEPTH-1:0]      wave_match;
   logic [DEPTH-1:0][1:0] unwritten;
-  logic [1:0]            subset_result;
-  logic [1:0]            subset_delayed;
+  logic [1:0]            covered;
 
   always_comb begin
     for (int age = 0; age < DEPTH; age++) begin
+      wave_match[age] = wave_q[age] == d_wave;
       for (int slot = 0; slot < 2; slot++) begin
-        wave_match[age][slot] = valid_q[age][slot] && !own_q[age][slot] && wave_q[age][slot] == d_wave;
-        unwritten[age][slot] = age <= AGE_WRITE + int'(delay_q[age][slot]);
+        unwritten[age][slot] = age <= AGE_EXIT + int'(delay_q[age][slot]);
       end
     end
-    for (int slot = 0; slot < 2; slot++) begin
-      subset_result[slot] = (d_exec & ~mask_q[AGE_RESULT_D][slot]) == 32'd0;
-      subset_delayed[slot] = (d_exec & ~mask_q[AGE_RESULT_D+1][slot]) == 32'd0;
+    for (int late = 0; late < 2; late++) begin
+      covered[late] = (d_exec & ~mask_q[AGE_FORWARD + late]) == 32'd0;
     end
   end
 
@@ -350,38 +402,20 @@ module scoreboard import vrf_pkg::*; (
       logic                  younger_delayed;
       logic [1:0]            from_result;
       logic [1:0]            from_delayed;
-      vreg = d_pair[XSRC_LSB + SRC_W*src +: 5];
+      vreg = d_regs[src];
       for (int age = 0; age < DEPTH; age++) begin
         for (int slot = 0; slot < 2; slot++) begin
-          match[age][slot] = wave_match[age][slot] && reg_q[age][slot] == vreg;
+          match[age][slot] = valid_q[age][slot] && !own_q[age][slot] && wave_match[age] && reg_q[age][slot] == vreg;
         end
       end
-      younger_result = 1'b0;
-      for (int age = 0; age < AGE_RESULT_D; age++) begin
-        younger_result = younger_result | (|match[age]);
-      end
-      younger_delayed = younger_result | (|match[AGE_RESULT_D]);
-      from_result = match[AGE_RESULT_D] & subset_result & {2{!younger_result}};
-      from_delayed = match[AGE_RESULT_D+1] & subset_delayed & {2{!younger_delayed}};
-      src_forward[src] = !no_forward && (from_result != 2'd0 || from_delayed != 2'd0);
-      if (from_result[0]) begin
-        src_forward_sel[src] = XB_RES_X;
-      end else if (from_result[1]) begin
-        src_forward_sel[src] = XB_RES_Y;
-      end else if (from_delayed[0]) begin
-        src_forward_sel[src] = XB_DLY_X;
-      end else begin
-        src_forward_sel[src] = XB_DLY_Y;
-      end
-      src_bank_ok[src] = (match & unwritten) == '0;
-      src_own_written[src] = 1'b0;
-      for (int age = 0; age < DEPTH; age++) begin
-        for (int slot = 0; slot < 2; slot++) begin
-          if (valid_q[age][slot] && own_q[age][slot] && wave_q[age][slot] == d_wave && reg_q[age][slot] == vreg && !unwritten[age][slot]) begin
-            src_own_written[src] = 1'b1;
-          end
-        end
-      end
+      younger_result = match[AGE_FORWARD-1:0] != '0;
+      younger_delayed = match[AGE_FORWARD:0] != '0;
+      from_result = match[AGE_FORWARD] & {2{covered[0] && !younger_result}};
+      from_delayed = match[AGE_FORWARD+1] & {2{covered[1] && !younger_delayed}};
+      next_forward[src] = !no_forward && (from_result != 2'd0 || from_delayed != 2'd0);
+      next_forward_sel[src][1] = from_result == 2'd0;
+      next_forward_sel[src][0] = from_result[1] || from_delayed[1];
+      next_ready[src] = next_forward[src] || (match & unwritten) == '0;
     end
   end
 
@@ -392,7 +426,7 @@ module scoreboard import vrf_pkg::*; (
         for (genvar younger_slot = 0; younger_slot < 2; younger_slot++) begin : g_order_younger_slot
           assert property (@(posedge clk) disable iff (!rst_n)
             !(valid_q[older][older_slot] && valid_q[younger][younger_slot]
-              && wave_q[older][older_slot] == wave_q[younger][younger_slot]
+              && wave_q[older] == wave_q[younger]
               && reg_q[older][older_slot] == reg_q[younger][younger_slot])
             || older - int'(delay_q[older][older_slot]) > younger - int'(delay_q[younger][younger_slot]));
         end

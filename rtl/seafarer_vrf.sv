@@ -208,109 +208,187 @@ module seafarer_vrf import vrf_pkg::*; (
   // select stage
   logic [WAVES-1:0]         head_valid;
   logic [WAVES-1:0][127:0]  head_pair;
+  logic [WAVES-1:0]         head_dep;
+  logic [WAVES-1:0]         head_pending;
+  logic [WAVES-1:0][1:0]    head_forwards;
+  logic [WAVES-1:0]           stay_full;
+  logic [WAVES-1:0][5:0]      stay_vector;
+  logic [WAVES-1:0][5:0][4:0] stay_regs;
+  logic [WAVES-1:0][1:0]      stay_forwards;
+  logic [WAVES-1:0]           take_full;
+  logic [WAVES-1:0][5:0]      take_vector;
+  logic [WAVES-1:0][5:0][4:0] take_regs;
+  logic [WAVES-1:0][1:0]      take_forwards;
+  logic [WAVES-1:0]           land_wave;
+  logic [5:0]                 land_vector;
+  logic [5:0][4:0]            land_regs;
+  logic                       land_dep;
+  logic [1:0]                 land_forwards;
+  logic [1:0][WAVES-1:0]    forward_wave;
+  logic [1:0][31:0]         forward_mask;
+  logic [1:0][WAVES-1:0]    lr_pending_wave;
+  logic [1:0][4:0]          lr_pending_reg;
+  logic [1:0]               lr_pending_written;
   logic [WAVES-1:0]         head_new;
+  logic [WAVES-1:0][7:0]    head_stamp;
+  logic                     refill_stamp_valid;
+  logic [7:0]               refill_stamp;
+  logic [WAVES-1:0]         next_known;
+  logic [WAVES-1:0][7:0]    next_stamp;
   logic [WAVES-1:0]         head_ready;
   logic [WAVES-1:0]         head_hold;
   logic [WAVES-1:0]         grant;
+  logic [WAVES-1:0]         taken;
+  logic [WAVES-1:0]         d_holds;
   logic                     select;
-  logic [127:0]             select_pair;
+  logic [127:0]             select_word;
+  logic                     select_legal;
+  logic [1:0]               select_ops;
+  logic [1:0]               select_forwards;
+  logic [1:0]               d_forwards;
+  logic [5:0]               first_forward;
+  logic [5:0][1:0]          first_forward_sel;
   logic                     hold_event;
   logic                     idle_event;
 
   pair_buffer u_pair_buffer (
-    .clk         (core_clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .pair_valid  (pair_valid),
-    .pair_wave   (pair_wave),
-    .pair_data   (pair_data),
-    .grant       (grant),
-    .select      (select),
-    .head_valid  (head_valid),
-    .head_pair   (head_pair),
-    .head_new    (head_new),
-    .select_pair (select_pair)
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .pair_valid   (pair_valid),
+    .pair_wave    (pair_wave),
+    .pair_data    (pair_data),
+    .grant           (grant),
+    .taken           (taken),
+    .forward_wave    (forward_wave),
+    .forward_mask    (forward_mask),
+    .pending_wave    (lr_pending_wave),
+    .pending_reg     (lr_pending_reg),
+    .pending_written (lr_pending_written),
+    .head_valid   (head_valid),
+    .head_pair    (head_pair),
+    .head_dep     (head_dep),
+    .head_pending (head_pending),
+    .head_forwards (head_forwards),
+    .stay_full     (stay_full),
+    .stay_vector   (stay_vector),
+    .stay_regs     (stay_regs),
+    .stay_forwards (stay_forwards),
+    .take_full     (take_full),
+    .take_vector   (take_vector),
+    .take_regs     (take_regs),
+    .take_forwards (take_forwards),
+    .land_wave     (land_wave),
+    .land_vector   (land_vector),
+    .land_regs     (land_regs),
+    .land_dep      (land_dep),
+    .land_forwards (land_forwards),
+    .head_new     (head_new),
+    .head_stamp   (head_stamp),
+    .refill_stamp_valid (refill_stamp_valid),
+    .refill_stamp (refill_stamp),
+    .next_known  (next_known),
+    .next_stamp   (next_stamp),
+    .select_word  (select_word),
+    .select       (select),
+    .select_legal (select_legal),
+    .select_ops   (select_ops)
   );
 
   logic         d_valid;
   logic         d_free;
-  logic [3:0]       d_wave;
-  logic [WAVES-1:0] d_wave_onehot;
-  logic [127:0]     d_pair;
+  logic [3:0]   d_wave;
+  logic [31:0]  d_exec;
+  logic [1:0]   d_ops;
+  logic [7:0][4:0] d_regs;
 
   wave_select u_wave_select (
-    .clk        (core_clk),
-    .rst_n      (core_rst_n),
-    .head_valid (head_valid),
-    .head_ready (head_ready),
-    .head_hold  (head_hold),
-    .head_new   (head_new),
-    .d_valid    (d_valid),
-    .d_free     (d_free),
-    .grant      (grant),
-    .select     (select),
-    .hold_event (hold_event),
-    .idle_event (idle_event)
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .head_valid    (head_valid),
+    .head_ready    (head_ready),
+    .head_hold     (head_hold),
+    .head_new      (head_new),
+    .head_stamp    (head_stamp),
+    .refill_stamp_valid (refill_stamp_valid),
+    .refill_stamp  (refill_stamp),
+    .next_known   (next_known),
+    .next_stamp    (next_stamp),
+    .d_valid       (d_valid),
+    .d_free        (d_free),
+    .grant         (grant),
+    .taken         (taken),
+    .select        (select),
+    .hold_event    (hold_event),
+    .idle_event    (idle_event)
   );
 
   // readiness and in-flight writers
-  logic [1:0]                           lr_pending_valid;
-  logic [1:0][3:0]                      lr_pending_wave;
-  logic [1:0][4:0]                      lr_pending_reg;
-  logic                                 lr_written;
-  logic [3:0]                           lr_written_wave;
-  logic [4:0]                           lr_written_reg;
   logic [1:0]                           issue_valid;
   logic [1:0][1:0]                      issue_delay;
   logic [1:0]                           issue_buffer;
   logic                                 issue_own;
   logic                                 pair_done;
-  logic [5:0]                           src_bank_ok;
-  logic [5:0]                           src_forward;
-  logic [5:0][3:0]                      src_forward_sel;
-  logic [5:0]                           src_own_written;
+  logic [5:0]                           next_ready;
+  logic [5:0]                           next_forward;
+  logic [5:0][1:0]                      next_forward_sel;
   logic [INFLIGHT_DEPTH-1:0][1:0]       entry_valid;
-  logic [INFLIGHT_DEPTH-1:0][1:0][3:0]  entry_wave;
+  logic [INFLIGHT_DEPTH-1:0][3:0]       entry_wave;
   logic [INFLIGHT_DEPTH-1:0][1:0][4:0]  entry_reg;
-  logic [INFLIGHT_DEPTH-1:0][1:0][31:0] entry_mask;
+  logic [INFLIGHT_DEPTH-1:0][31:0]      entry_mask;
   logic [INFLIGHT_DEPTH-1:0][1:0][1:0]  entry_delay;
   logic [INFLIGHT_DEPTH-1:0][1:0]       entry_buffer;
 
   scoreboard u_scoreboard (
-    .clk             (core_clk),
-    .rst_n           (core_rst_n),
-    .no_forward      (core_mode[MODE_NO_FORWARD]),
-    .head_valid      (head_valid),
-    .head_pair       (head_pair),
-    .d_valid         (d_valid),
-    .d_wave          (d_wave),
-    .d_wave_onehot   (d_wave_onehot),
-    .d_pair          (d_pair),
-    .lr_valid        (lr_pending_valid),
-    .lr_wave         (lr_pending_wave),
-    .lr_reg          (lr_pending_reg),
-    .lr_accept       (lr_valid),
-    .lr_accept_wave  (lr_wave),
-    .lr_accept_reg   (lr_reg),
-    .lr_write        (lr_written),
-    .lr_write_wave   (lr_written_wave),
-    .lr_write_reg    (lr_written_reg),
-    .issue_valid     (issue_valid),
-    .issue_delay     (issue_delay),
-    .issue_buffer    (issue_buffer),
-    .issue_own       (issue_own),
-    .pair_done       (pair_done),
-    .head_ready      (head_ready),
-    .src_bank_ok     (src_bank_ok),
-    .src_forward     (src_forward),
-    .src_forward_sel (src_forward_sel),
-    .src_own_written (src_own_written),
-    .entry_valid     (entry_valid),
-    .entry_wave      (entry_wave),
-    .entry_reg       (entry_reg),
-    .entry_mask      (entry_mask),
-    .entry_delay     (entry_delay),
-    .entry_buffer    (entry_buffer)
+    .clk                (core_clk),
+    .rst_n              (core_rst_n),
+    .no_forward         (core_mode[MODE_NO_FORWARD]),
+    .head_valid         (head_valid),
+    .head_dep           (head_dep),
+    .d_holds            (d_holds),
+    .head_pending       (head_pending),
+    .head_forwards      (head_forwards),
+    .stay_full          (stay_full),
+    .stay_vector        (stay_vector),
+    .stay_regs          (stay_regs),
+    .stay_forwards      (stay_forwards),
+    .take_full          (take_full),
+    .take_vector        (take_vector),
+    .take_regs          (take_regs),
+    .take_forwards      (take_forwards),
+    .land_wave          (land_wave),
+    .land_vector        (land_vector),
+    .land_regs          (land_regs),
+    .land_dep           (land_dep),
+    .land_forwards      (land_forwards),
+    .forward_wave       (forward_wave),
+    .grant              (grant),
+    .taken              (taken),
+    .forward_mask       (forward_mask),
+    .d_valid            (d_valid),
+    .d_wave             (d_wave),
+    .d_ops              (d_ops),
+    .d_exec             (d_exec),
+    .d_regs             (d_regs),
+    .issue_valid        (issue_valid),
+    .issue_delay        (issue_delay),
+    .issue_buffer       (issue_buffer),
+    .issue_own          (issue_own),
+    .pair_done          (pair_done),
+    .head_ready         (head_ready),
+    .select_forwards    (select_forwards),
+    .d_forwards         (d_forwards),
+    .first_forward      (first_forward),
+    .first_forward_sel  (first_forward_sel),
+    .next_ready         (next_ready),
+    .next_forward       (next_forward),
+    .next_forward_sel   (next_forward_sel),
+    .entry_valid        (entry_valid),
+    .entry_wave         (entry_wave),
+    .entry_reg          (entry_reg),
+    .entry_mask         (entry_mask),
+    .entry_delay        (entry_delay),
+    .entry_buffer       (entry_buffer)
   );
 
   // decode stage
@@ -340,75 +418,80 @@ module seafarer_vrf import vrf_pkg::*; (
   logic [1:0]              lr_load;
   logic                    pair_event;
   logic                    split_event;
-  logic [2:0]              forward_count;
+  logic [5:0]              forward_slots;
   logic                    lr_write_event;
 
   issue_ctrl u_issue_ctrl (
-    .clk               (core_clk),
-    .rst_n             (core_rst_n),
-    .mode              (core_mode),
-    .start             (start),
-    .select            (select),
-    .grant             (grant),
-    .select_pair       (select_pair),
-    .head_pair         (head_pair),
-    .head_hold         (head_hold),
-    .d_valid           (d_valid),
-    .d_free            (d_free),
-    .d_wave            (d_wave),
-    .d_wave_onehot     (d_wave_onehot),
-    .d_pair            (d_pair),
-    .src_bank_ok       (src_bank_ok),
-    .src_forward       (src_forward),
-    .src_forward_sel   (src_forward_sel),
-    .src_own_written   (src_own_written),
-    .issue_valid       (issue_valid),
-    .issue_delay       (issue_delay),
-    .issue_buffer      (issue_buffer),
-    .issue_own         (issue_own),
-    .pair_done         (pair_done),
-    .entry_valid       (entry_valid),
-    .entry_wave        (entry_wave),
-    .entry_reg         (entry_reg),
-    .entry_mask        (entry_mask),
-    .entry_delay       (entry_delay),
-    .entry_buffer      (entry_buffer),
-    .lr_valid          (lr_valid),
-    .lr_wave           (lr_wave),
-    .lr_reg            (lr_reg),
-    .lr_mask           (lr_mask),
-    .lr_pending_valid  (lr_pending_valid),
-    .lr_pending_wave   (lr_pending_wave),
-    .lr_pending_reg    (lr_pending_reg),
-    .lr_written        (lr_written),
-    .lr_written_wave   (lr_written_wave),
-    .lr_written_reg    (lr_written_reg),
-    .rd_en             (rd_en),
-    .rd_row            (rd_row),
-    .xb_sel            (xb_sel),
-    .xb_load           (xb_load),
-    .xb_scalar         (xb_scalar),
-    .op_xvalid         (op_xvalid),
-    .op_yvalid         (op_yvalid),
-    .op_xop            (op_xop),
-    .op_yop            (op_yop),
-    .op_wave           (op_wave),
-    .op_mask           (op_mask),
-    .wr_en             (wr_en),
-    .wr_row            (wr_row),
-    .wr_src            (wr_src),
-    .wr_mask           (wr_mask),
-    .wb_load           (wb_load),
-    .wb_src            (wb_src),
-    .res_en            (res_en),
-    .lr_load           (lr_load),
-    .credit_pair_valid (credit_pair_valid),
-    .credit_pair_wave  (credit_pair_wave),
-    .credit_lr         (credit_lr),
-    .pair_event        (pair_event),
-    .split_event       (split_event),
-    .forward_count     (forward_count),
-    .lr_write_event    (lr_write_event)
+    .clk                (core_clk),
+    .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
+    .mode               (core_mode),
+    .start              (start),
+    .select             (select),
+    .grant              (grant),
+    .select_word        (select_word),
+    .select_legal       (select_legal),
+    .select_ops         (select_ops),
+    .select_forwards    (select_forwards),
+    .d_forwards         (d_forwards),
+    .first_forward      (first_forward),
+    .first_forward_sel  (first_forward_sel),
+    .head_pair          (head_pair),
+    .head_hold          (head_hold),
+    .d_valid            (d_valid),
+    .d_free             (d_free),
+    .d_wave             (d_wave),
+    .d_holds            (d_holds),
+    .d_exec             (d_exec),
+    .d_ops              (d_ops),
+    .d_regs             (d_regs),
+    .next_ready         (next_ready),
+    .next_forward       (next_forward),
+    .next_forward_sel   (next_forward_sel),
+    .issue_valid        (issue_valid),
+    .issue_delay        (issue_delay),
+    .issue_buffer       (issue_buffer),
+    .issue_own          (issue_own),
+    .pair_done          (pair_done),
+    .entry_valid        (entry_valid),
+    .entry_wave         (entry_wave),
+    .entry_reg          (entry_reg),
+    .entry_mask         (entry_mask),
+    .entry_delay        (entry_delay),
+    .entry_buffer       (entry_buffer),
+    .lr_valid           (lr_valid),
+    .lr_wave            (lr_wave),
+    .lr_reg             (lr_reg),
+    .lr_mask            (lr_mask),
+    .lr_pending_wave    (lr_pending_wave),
+    .lr_pending_reg     (lr_pending_reg),
+    .lr_pending_written (lr_pending_written),
+    .rd_en              (rd_en),
+    .rd_row             (rd_row),
+    .xb_sel             (xb_sel),
+    .xb_load            (xb_load),
+    .xb_scalar          (xb_scalar),
+    .op_xvalid          (op_xvalid),
+    .op_yvalid          (op_yvalid),
+    .op_xop             (op_xop),
+    .op_yop             (op_yop),
+    .op_wave            (op_wave),
+    .op_mask            (op_mask),
+    .wr_en              (wr_en),
+    .wr_row             (wr_row),
+    .wr_src             (wr_src),
+    .wr_mask            (wr_mask),
+    .wb_load            (wb_load),
+    .wb_src             (wb_src),
+    .res_en             (res_en),
+    .lr_load            (lr_load),
+    .credit_pair_valid  (credit_pair_valid),
+    .credit_pair_wave   (credit_pair_wave),
+    .credit_lr          (credit_lr),
+    .pair_event         (pair_event),
+    .split_event        (split_event),
+    .forward_slots      (forward_slots),
+    .lr_write_event     (lr_write_event)
   );
 
   perf_counters u_perf_counters (
@@ -417,7 +500,7 @@ module seafarer_vrf import vrf_pkg::*; (
     .count_enable   (core_mode[MODE_COUNT_EN]),
     .pair_event     (pair_event),
     .split_event    (split_event),
-    .forward_count  (forward_count),
+    .forward_slots  (forward_slots),
     .lr_write_event (lr_write_event),
     .hold_event     (hold_event),
     .idle_event     (idle_event),

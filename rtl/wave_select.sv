@@ -6,10 +6,16 @@ module wave_select import vrf_pkg::*; (
   input  logic [WAVES-1:0] head_ready,
   input  logic [WAVES-1:0] head_hold,
   input  logic [WAVES-1:0] head_new,
+  input  logic [WAVES-1:0][7:0] head_stamp,
+  input  logic             refill_stamp_valid,
+  input  logic [7:0]       refill_stamp,
+  input  logic [WAVES-1:0] next_known,
+  input  logic [WAVES-1:0][7:0] next_stamp,
   input  logic             d_valid,
   input  logic             d_free,
 
   output logic [WAVES-1:0] grant,
+  output logic [WAVES-1:0] taken,
   output logic             select,
   output logic             hold_event,
   output logic             idle_event
@@ -21,21 +27,35 @@ module wave_select import vrf_pkg::*; (
     return first * WAVES - first * (first + 1) / 2 + second - first - 1;
   endfunction
 
-  // one bit per pair of waves i < j, set when head i became its wave's head before head j
+  // stamps count modulo 256, so the earlier of two has the sign bit of the difference set
+  function automatic logic arrived_first(logic [7:0] first, logic [7:0] second);
+    return first[7] ^ second[7] ^ (first[6:0] < second[6:0]);
+  endfunction
+
+  // age matrix, one bit per pair i < j, set when head i arrived first. New heads are placed by stamp
+  // compare: a refill into an empty wave as it lands, and the head that replaces a taken one in its first
+  // cycle from the stamp kept at the take, which keeps the compare out of the grant. A bypassed arrival is
+  // the youngest.
   logic [PAIRS-1:0]            older_q;
+  logic [WAVES-1:0]            taken_q;
+  logic [7:0]                  taken_stamp_q;
+  logic                        taken_known_q;
   logic [WAVES-1:0][WAVES-1:0] older;
   logic [WAVES-1:0]            eligible;
-
-  // the wave selected in the previous cycle counts as the youngest until the matrix has taken it in
-  logic [WAVES-1:0] taken_q;
+  logic [WAVES-1:0]            taken_first;
 
   always_comb begin
+    for (int wave = 0; wave < WAVES; wave++) begin
+      taken_first[wave] = taken_known_q && arrived_first(taken_stamp_q, head_stamp[wave]);
+    end
     for (int first = 0; first < WAVES; first++) begin
       for (int second = 0; second < WAVES; second++) begin
         if (first == second) begin
           older[first][second] = 1'b0;
-        end else if (taken_q[second] || taken_q[first]) begin
-          older[first][second] = taken_q[second];
+        end else if (taken_q[first]) begin
+          older[first][second] = taken_first[second];
+        end else if (taken_q[second]) begin
+          older[first][second] = !taken_first[first];
         end else if (first < second) begin
           older[first][second] = older_q[pair_index(first, second)];
         end else begin
@@ -45,7 +65,29 @@ module wave_select import vrf_pkg::*; (
     end
   end
 
-  assign eligible = head_valid & head_ready & ~head_hold;
+  logic [WAVES-1:0] new_first;
+  logic [PAIRS-1:0] older_next;
+
+  always_comb begin
+    for (int wave = 0; wave < WAVES; wave++) begin
+      new_first[wave] = refill_stamp_valid && arrived_first(refill_stamp, head_stamp[wave]);
+    end
+    for (int first = 0; first < WAVES; first++) begin
+      for (int second = first + 1; second < WAVES; second++) begin
+        if (head_new[first]) begin
+          older_next[pair_index(first, second)] = new_first[second];
+        end else if (head_new[second]) begin
+          older_next[pair_index(first, second)] = !new_first[first];
+        end else begin
+          older_next[pair_index(first, second)] = older[first][second];
+        end
+      end
+    end
+  end
+
+  // oldest ready head. A hold on it cancels the select for the cycle rather than passing to a younger head;
+  // the grant alone steers the pair into D, which drops it when not taken.
+  assign eligible = head_valid & head_ready & {WAVES{d_free}};
 
   always_comb begin
     for (int head = 0; head < WAVES; head++) begin
@@ -58,33 +100,36 @@ module wave_select import vrf_pkg::*; (
     end
   end
 
-  assign select = d_free && grant != '0;
-
-  // a wave that was selected or that gets a new head after being empty becomes the youngest,
-  // and of two such waves the lower one is older
-  logic [WAVES-1:0] renewed;
-
-  assign renewed = taken_q | head_new;
+  assign taken = grant & ~head_hold;
+  assign select = taken != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      taken_q <= '0;
       older_q <= '1;
+      taken_q <= '0;
     end else begin
-      taken_q <= {WAVES{select}} & grant;
-      for (int first = 0; first < WAVES; first++) begin
-        for (int second = first + 1; second < WAVES; second++) begin
-          if (renewed[second]) begin
-            older_q[pair_index(first, second)] <= 1'b1;
-          end else if (renewed[first]) begin
-            older_q[pair_index(first, second)] <= 1'b0;
-          end
-        end
-      end
+      older_q <= older_next;
+      taken_q <= taken;
     end
   end
 
-  assign hold_event = d_free && (head_valid & head_ready & head_hold) != '0;
+  always_ff @(posedge clk) begin
+    logic [7:0] stamp;
+    logic       known;
+    stamp = '0;
+    known = 1'b0;
+    for (int wave = 0; wave < WAVES; wave++) begin
+      stamp = stamp | ({8{grant[wave]}} & next_stamp[wave]);
+      known = known | (grant[wave] && next_known[wave]);
+    end
+    taken_stamp_q <= stamp;
+    taken_known_q <= known;
+  end
+
+  // events
+  assign hold_event = (grant & head_hold) != '0;
   assign idle_event = !select && !d_valid;
+
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant));
 
 endmodule
