@@ -8,3 +8,9 @@ proc hook_after_load {} {
 proc options_repair_design {} {
   return -case_ports
 }
+
+# the tree builder spends skew on timing unless it is bounded, and takes its slew aim
+# from the libraries unless given one
+proc options_clock_tree_synthesis {} {
+  return [list -max_skew $::clock_max_skew -max_slew $::clock_max_slew]
+}

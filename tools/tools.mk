@@ -43,3 +43,10 @@ sed -e "s|@TOP@|$(2)|" -e "s|@LIBS@|$(call quoted_list,$(LIBS_SS))|" -e "s|@CLOC
 $(if $(word 2,$(3)),echo "control_rule: off" >> $(1)/job.yaml)
 cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }
 endef
+
+# simulation: $(1) file list, $(2) bench module, $(3) log. Netlists run from X on the
+# cells' functions alone, without their timing.
+define run_sim
+$(SIM_TOOL) sim -nospecify --threads $(THREADS) -f $(1) --top $(2) > $(3) 2>&1 \
+  || { tail -20 $(3); exit 1; }
+endef
