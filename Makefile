@@ -18,8 +18,10 @@ export SC_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1
 export MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export MACRO_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
 export LIBS_SS := $(call kit_libs,SS) $(MACRO_LIB)
+export LIBS_TT := $(call kit_libs,TT) $(MACRO_LIB)
 export LIBS_FF := $(call kit_libs,FF) $(MACRO_LIB)
 export RC_FILE := $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 export TRACKS_FILE := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export SDC_HELPER_DIR := /opt/signoff
 
@@ -36,41 +38,52 @@ vrf_part_CLOCKS := clk
 vrf_part_RESETS := rst_n
 vrf_part_BOXES :=
 vrf_part_SDC ?= constraints/vrf_part_func.sdc
+vrf_part_TEST_SDCS ?= constraints/vrf_part_shift.sdc constraints/vrf_part_capture.sdc
 
 seafarer_vrf_RTL = $(shell $(PYTHON) flow/scripts/rtl_files.py seafarer_vrf rtl vrf_part)
 seafarer_vrf_CLOCKS := clk hclk test_clk
 seafarer_vrf_RESETS := rst_n hresetn
 seafarer_vrf_BOXES := vrf_part
 seafarer_vrf_SDC ?= constraints/seafarer_vrf_func.sdc
-seafarer_vrf_BLOCK_LEFS := $(BUILD)/vrf_part/views/vrf_part.lef
-seafarer_vrf_BLOCK_LIBS := $(BUILD)/vrf_part/views/vrf_part_ss.lib
+seafarer_vrf_TEST_SDCS ?= constraints/seafarer_vrf_shift.sdc constraints/seafarer_vrf_capture.sdc
+PART_VIEWS := $(BUILD)/vrf_part/views
+level_views = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,ss tt ff,$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+seafarer_vrf_BLOCK_LEFS := $(PART_VIEWS)/vrf_part.lef
+seafarer_vrf_BLOCK_LIBS_SS := $(PART_VIEWS)/vrf_part_ss.lib
+seafarer_vrf_BLOCK_LIBS_TT := $(PART_VIEWS)/vrf_part_tt.lib
+seafarer_vrf_BLOCK_LIBS_FF := $(PART_VIEWS)/vrf_part_ff.lib
+seafarer_vrf_BLOCK_LIBS := $(seafarer_vrf_BLOCK_LIBS_SS) $(seafarer_vrf_BLOCK_LIBS_TT) $(seafarer_vrf_BLOCK_LIBS_FF)
 seafarer_vrf_BLOCK_CHAINS := $(BUILD)/vrf_part/5_stitch/chains.map
 
 STAMP = $(PYTHON) flow/scripts/stamp.py
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
-kit_settings = PLATFORM_DIR=$(PLATFORM_DIR) "DONT_USE=$(DONT_USE)" "LIBS_SS=$(notdir $(LIBS_SS))" "LIBS_FF=$(notdir $(LIBS_FF))"
+kit_settings = PLATFORM_DIR=$(PLATFORM_DIR) "DONT_USE=$(DONT_USE)" "LIBS_SS=$(notdir $(LIBS_SS))" "LIBS_TT=$(notdir $(LIBS_TT))" \
+  "LIBS_FF=$(notdir $(LIBS_FF))"
 
 # one layout stage: $(1) level, $(2) script, $(3) stage folder, $(4) database it starts from,
 # $(5) log name if not the script's
 define run_stage
-start=$$(date +%s); LEVEL=$(1) STAGE_DIR=$(3) INPUT_DB=$(4) SDC_FILE=$($(1)_SDC) \
-  BLOCK_LEFS="$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$($(1)_BLOCK_LIBS)" BLOCK_CHAINS="$($(1)_BLOCK_CHAINS)" \
+start=$$(date +%s); LEVEL=$(1) STAGE_DIR=$(3) INPUT_DB=$(4) SDC_FILE=$($(1)_SDC) TEST_SDC_FILES="$($(1)_TEST_SDCS)" \
+  BLOCK_LEFS="$($(1)_BLOCK_LEFS)" BLOCK_CHAINS="$($(1)_BLOCK_CHAINS)" BLOCK_LIBS_SS="$($(1)_BLOCK_LIBS_SS)" \
+  BLOCK_LIBS_TT="$($(1)_BLOCK_LIBS_TT)" BLOCK_LIBS_FF="$($(1)_BLOCK_LIBS_FF)" \
   $(call run_pnr,flow/$(2).tcl,$(3)/$(or $(5),$(2)).log) \
   && echo "$$(( $$(date +%s) - start )) s" > $(3)/$(or $(5),$(2)).seconds
 endef
 
-.PHONY: all synth floorplan place views ci-flow check-floorplan check-floorplan-top images clean FORCE
+.PHONY: all synth floorplan place route final views handoff ci-flow check-floorplan check-floorplan-top images clean FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
 
-all: place
+all: handoff images
 
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_synth/netlist.v)
 floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/2_floorplan/floorplan.odb)
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_place/place.odb)
-views: $(BUILD)/vrf_part/views/vrf_part.lef $(BUILD)/vrf_part/views/vrf_part_ff.lib
-images: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_place/place.png)
+views: $(call level_views,vrf_part)
+images: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_place/place.png $(BUILD)/$(level)/9_final/final.png)
+route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/8_route/route.odb)
+final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_final/final.gds)
 
 # synthesis
 $(BUILD)/%/1_synth/inputs.sig: FORCE
@@ -108,7 +121,7 @@ $(BUILD)/%/4_gplace/gplace.odb: $(BUILD)/%/4_gplace/inputs.sig
 $(BUILD)/%/5_stitch/inputs.sig: $(BUILD)/%/4_gplace/gplace.odb $$($$*_BLOCK_CHAINS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) flow/scan_stitch.tcl $(FLOW_LIB) flow/$*/setup.tcl -- $(kit_settings)
 
-$(BUILD)/%/5_stitch/stitch.odb: $(BUILD)/%/5_stitch/inputs.sig
+$(BUILD)/%/5_stitch/stitch.odb $(BUILD)/%/5_stitch/chains.map: $(BUILD)/%/5_stitch/inputs.sig
 	$(call run_stage,$*,scan_stitch,$(@D),$(BUILD)/$*/4_gplace/gplace.odb)
 
 # repair and detailed placement
@@ -119,28 +132,109 @@ $(BUILD)/%/6_place/inputs.sig: $(BUILD)/%/5_stitch/stitch.odb $$($$*_BLOCK_LIBS)
 $(BUILD)/%/6_place/place.odb: $(BUILD)/%/6_place/inputs.sig
 	$(call run_stage,$*,place,$(@D),$(BUILD)/$*/5_stitch/stitch.odb)
 
-# abstract and timing views of the placed partition, one corner a session. Their constraints
-# leave out the driving cell, which would be counted into every arc, and the bound on rst_n,
-# which would drop the reset check from the model and leave the top nothing to time at the
-# partition pins.
-$(BUILD)/vrf_part/views/views.sdc: FORCE
-	@mkdir -p $(@D)
-	@grep -v -e set_driving_cell -e 'set_max_delay.*get_ports rst_n' $(vrf_part_SDC) > $@.tmp
-	@cmp -s $@.tmp $@ && rm $@.tmp || mv $@.tmp $@
+# clock tree with the early macro branch, then setup and hold repair at SS and FF
+$(BUILD)/%/7_cts/inputs.sig: $(BUILD)/%/6_place/place.odb $$($$*_BLOCK_LIBS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $($*_SDC) $($*_TEST_SDCS) flow/clock_tree.tcl $(FLOW_LIB) $(PNR_HOOKS) \
+	  flow/$*/setup.tcl flow/$*/clock.tcl -- $(kit_settings)
 
-$(BUILD)/vrf_part/views/inputs.sig: $(BUILD)/vrf_part/6_place/place.odb $(BUILD)/vrf_part/views/views.sdc FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) flow/views.tcl $(FLOW_LIB) -- $(kit_settings)
+$(BUILD)/%/7_cts/cts.odb: $(BUILD)/%/7_cts/inputs.sig
+	$(call run_stage,$*,clock_tree,$(@D),$(BUILD)/$*/6_place/place.odb)
 
-$(BUILD)/vrf_part/views/vrf_part.lef $(BUILD)/vrf_part/views/vrf_part_ss.lib &: $(BUILD)/vrf_part/views/inputs.sig
-	export CORNER=SS VIEW_SDC=$(@D)/views.sdc; $(call run_stage,vrf_part,views,$(@D),$(BUILD)/vrf_part/6_place/place.odb,views_ss)
+# global route, with repair on the routed wires; any overflow stops here
+$(BUILD)/%/8_route/groute.sig: $(BUILD)/%/7_cts/cts.odb $$($$*_BLOCK_LIBS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $($*_SDC) $($*_TEST_SDCS) flow/global_route.tcl $(FLOW_LIB) $(PNR_HOOKS) \
+	  flow/$*/setup.tcl flow/$*/clock.tcl -- $(kit_settings)
 
-$(BUILD)/vrf_part/views/vrf_part_ff.lib: $(BUILD)/vrf_part/views/vrf_part_ss.lib
-	export CORNER=FF VIEW_SDC=$(@D)/views.sdc; $(call run_stage,vrf_part,views,$(@D),$(BUILD)/vrf_part/6_place/place.odb,views_ff)
+$(BUILD)/%/8_route/groute.odb: $(BUILD)/%/8_route/groute.sig
+	$(call run_stage,$*,global_route,$(@D),$(BUILD)/$*/7_cts/cts.odb)
+
+# detailed route; any violation the router leaves stops here
+$(BUILD)/%/8_route/route.sig: $(BUILD)/%/8_route/groute.odb FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/detailed_route.tcl $(FLOW_LIB) $(PNR_HOOKS) \
+	  flow/$*/setup.tcl -- $(kit_settings)
+
+$(BUILD)/%/8_route/route.odb: $(BUILD)/%/8_route/route.sig
+	$(call run_stage,$*,detailed_route,$(@D),$(BUILD)/$*/8_route/groute.odb)
+
+# fill, the final database, DEF and netlist, and the extracted parasitics
+$(BUILD)/%/9_final/inputs.sig: $(BUILD)/%/8_route/route.odb $$($$*_BLOCK_LIBS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $($*_SDC) $($*_TEST_SDCS) flow/final.tcl $(FLOW_LIB) $(PNR_HOOKS) \
+	  flow/$*/setup.tcl flow/$*/clock.tcl -- $(kit_settings) RCX_RULES=$(RCX_RULES)
+
+$(BUILD)/%/9_final/final.odb $(BUILD)/%/9_final/final.v $(BUILD)/%/9_final/final.spef: $(BUILD)/%/9_final/inputs.sig
+	$(call run_stage,$*,final,$(@D),$(BUILD)/$*/8_route/route.odb)
+
+# GDS: the routed DEF with the kit's cell layouts and those of hardened blocks, cells
+# kept as instances; the register file macro has no layout
+GDS_TECHNOLOGY := $(PLATFORM_DIR)/KLayout/asap7.lyt
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeregfile_.*
+vrf_part_BLOCK_GDS :=
+seafarer_vrf_BLOCK_GDS := $(BUILD)/vrf_part/9_final/final.gds
+
+$(BUILD)/%/9_final/final.gds: $(BUILD)/%/9_final/final.odb $$($$*_BLOCK_GDS) flow/scripts/merge_gds.py
+	$(PYTHON) flow/scripts/merge_gds.py --def $(@D)/final.def --top $* --technology $(GDS_TECHNOLOGY) \
+	  --lefs $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $($*_BLOCK_LEFS) --gds $(KIT_GDS) $($*_BLOCK_GDS) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' -o $@.tmp > $(@D)/gds.log 2>&1 || { tail $(@D)/gds.log; exit 1; }
+	mv $@.tmp $@
+	@cat $(@D)/gds.log
+
+# Abstract and timing views of a routed level, one corner a session, on its extracted
+# parasitics. Their constraints leave out the driving cell, which would be counted into every
+# arc, and the bound on rst_n, which would drop the reset check from the model and leave the
+# level above nothing to time at the pin. The partition's views place it in the top; the
+# top's are handed over.
+define view_rules
+$(BUILD)/$(1)/views/views.sdc: FORCE
+	@mkdir -p $$(@D)
+	@grep -v -e set_driving_cell -e 'set_max_delay.*get_ports rst_n' $$($(1)_SDC) > $$@.tmp
+	@cmp -s $$@.tmp $$@ && rm $$@.tmp || mv $$@.tmp $$@
+
+$(BUILD)/$(1)/views/inputs.sig: $(BUILD)/$(1)/9_final/final.odb $(BUILD)/$(1)/views/views.sdc $$($(1)_BLOCK_LIBS) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) flow/views.tcl $$(FLOW_LIB) flow/$(1)/clock.tcl -- $$(kit_settings)
+
+$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_ss.lib &: $(BUILD)/$(1)/views/inputs.sig
+	$$(call view_stage,$(1),SS)
+
+$(BUILD)/$(1)/views/$(1)_tt.lib: $(BUILD)/$(1)/views/$(1)_ss.lib
+	$$(call view_stage,$(1),TT)
+
+$(BUILD)/$(1)/views/$(1)_ff.lib: $(BUILD)/$(1)/views/$(1)_tt.lib
+	$$(call view_stage,$(1),FF)
+endef
+
+view_stage = export CORNER=$(2) VIEW_SDC=$(BUILD)/$(1)/views/views.sdc SPEF_FILE=$(BUILD)/$(1)/9_final/final.spef; \
+  $(call run_stage,$(1),views,$(BUILD)/$(1)/views,$(BUILD)/$(1)/9_final/final.odb,views_$(2))
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 # pictures, drawn by OpenROAD from the DEF
+draw_layout = DEF_FILE=$(1) IMAGE_FILE=$(2) BLOCK_LEFS="$($(3)_BLOCK_LEFS)" QT_QPA_PLATFORM=offscreen \
+  openroad -no_splash -exit flow/image.tcl > $(dir $(2))image.log 2>&1 || { tail $(dir $(2))image.log; exit 1; }
+
 $(BUILD)/%/6_place/place.png: $(BUILD)/%/6_place/place.odb
-	DEF_FILE=$(@D)/place.def IMAGE_FILE=$@ BLOCK_LEFS="$($*_BLOCK_LEFS)" QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/image.tcl > $(@D)/image.log 2>&1 || { tail $(@D)/image.log; exit 1; }
+	$(call draw_layout,$(@D)/place.def,$@,$*)
+
+$(BUILD)/%/9_final/final.png: $(BUILD)/%/9_final/final.odb
+	$(call draw_layout,$(@D)/final.def,$@,$*)
+
+# hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+MODES := func shift capture
+handoff_files = $(BUILD)/$(1)/9_final/final.gds $(BUILD)/$(1)/9_final/final.v $(BUILD)/$(1)/9_final/final.spef \
+  $(call level_views,$(1)) $(BUILD)/$(1)/5_stitch/chains.map $(foreach mode,$(MODES),constraints/$(1)_$(mode).sdc)
+
+handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	for level in $(LEVELS); do \
+	  for kind in gds v spef; do cp $(BUILD)/$$level/9_final/final.$$kind $(HANDOFF)/$$level.$$kind || exit 1; done; \
+	  cp $(BUILD)/$$level/5_stitch/chains.map $(HANDOFF)/$${level}_chains.map || exit 1; \
+	done
+	cp $(foreach level,$(LEVELS),$(call level_views,$(level)) $(foreach mode,$(MODES),constraints/$(level)_$(mode).sdc)) $(HANDOFF)/
+	ls -l $(HANDOFF)
+
+# the global router's congestion as a map over the die, from the last global route
+congestion-%:
+	$(PYTHON) flow/scripts/congestion_map.py $(BUILD)/$*/8_route/congestion.rpt --def $(BUILD)/$*/7_cts/cts.def
 
 # equivalence of the placed netlist with the RTL
 $(BUILD)/%/equiv/pass: $(BUILD)/%/6_place/place.odb
@@ -164,7 +258,99 @@ check-floorplan-top: $(BUILD)/seafarer_vrf/6_place/place.odb
 ci-flow: check-floorplan $(BUILD)/vrf_part/equiv/pass
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(HANDOFF)
 
 print-%:
 	@echo $($*)
+
+# the project's own checks. They read what the flow has built and never start it, so a missing
+# netlist, map or database stops them with a message. The CHECK_ files move to the routed
+# results once these exist.
+CHECKS_DIR ?= $(BUILD)/checks
+CHECK_CLOCKS ?= ideal
+CHECK_DB_vrf_part ?= $(BUILD)/vrf_part/6_place/place.odb
+CHECK_DB_seafarer_vrf ?= $(BUILD)/seafarer_vrf/6_place/place.odb
+CHECK_DEF_vrf_part ?= $(BUILD)/vrf_part/6_place/place.def
+CHECK_DEF_seafarer_vrf ?= $(BUILD)/seafarer_vrf/6_place/place.def
+CHECK_NETLIST_vrf_part ?= $(BUILD)/vrf_part/6_place/netlist.v
+CHECK_NETLIST_seafarer_vrf ?= $(BUILD)/seafarer_vrf/6_place/netlist.v
+CHECK_SPEF_vrf_part ?= $(CHECKS_DIR)/parasitics/vrf_part.spef
+CHECK_SPEF_seafarer_vrf ?= $(CHECKS_DIR)/parasitics/seafarer_vrf.spef
+SCAN_MAP ?= $(BUILD)/seafarer_vrf/5_stitch/chains.map
+SCAN_FAULT ?=
+RESET_X_PATCH ?=
+
+.PHONY: checks check-scan-shift check-reset-x check-cells check-stagger check-flat-timing
+
+checks: check-scan-shift check-reset-x check-cells check-stagger check-flat-timing
+
+# the kit models one threshold flavour of each cell, and the others differ in name alone
+KIT_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) \
+  $(PLATFORM_DIR)/verilog/stdcell/empty.v
+
+$(CHECKS_DIR)/kit_cells.v: $(KIT_MODELS)
+	@mkdir -p $(@D)
+	{ cat $^; for vt in L SL; do sed -e '/^primitive/,/^endprimitive/d' \
+	  -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $^; done; } > $@
+
+# scan shift through all 16 chains
+check-scan-shift: $(CHECKS_DIR)/kit_cells.v
+	$(PYTHON) flow/scripts/scan_shift.py prepare --map $(SCAN_MAP) --out $(CHECKS_DIR)/scan_shift \
+	  --sources $< models/fakeregfile_128x64.v $(CHECK_NETLIST_vrf_part) $(CHECK_NETLIST_seafarer_vrf) \
+	  flow/scripts/scan_shift_tb.sv $(if $(SCAN_FAULT),--fault $(SCAN_FAULT))
+	$(call run_sim,$(CHECKS_DIR)/scan_shift/files.f,scan_shift_tb,$(CHECKS_DIR)/scan_shift/sim.log)
+	$(PYTHON) flow/scripts/scan_shift.py judge --map $(SCAN_MAP) --log $(CHECKS_DIR)/scan_shift/sim.log
+
+# control outputs after reset, on the RTL and on the synthesized netlists
+RESET_X_RTL = $(shell $(PYTHON) flow/scripts/rtl_files.py seafarer_vrf rtl)
+RESET_X_NETLISTS := $(BUILD)/vrf_part/1_synth/netlist.v $(BUILD)/seafarer_vrf/1_synth/netlist.v
+
+check-reset-x: $(CHECKS_DIR)/kit_cells.v
+	$(PYTHON) flow/scripts/reset_x.py prepare --out $(CHECKS_DIR)/reset_x/rtl \
+	  --sources $< models/fakeregfile_128x64.v $(RESET_X_RTL) flow/scripts/reset_x_tb.sv \
+	  $(if $(RESET_X_PATCH),--patch $(RESET_X_PATCH))
+	$(call run_sim,$(CHECKS_DIR)/reset_x/rtl/files.f,reset_x_tb,$(CHECKS_DIR)/reset_x/rtl/sim.log)
+	$(PYTHON) flow/scripts/reset_x.py judge --log $(CHECKS_DIR)/reset_x/rtl/sim.log
+	$(PYTHON) flow/scripts/reset_x.py prepare --out $(CHECKS_DIR)/reset_x/netlist \
+	  --sources $< models/fakeregfile_128x64.v $(RESET_X_NETLISTS) flow/scripts/reset_x_tb.sv
+	$(call run_sim,$(CHECKS_DIR)/reset_x/netlist/files.f,reset_x_tb,$(CHECKS_DIR)/reset_x/netlist/sim.log)
+	$(PYTHON) flow/scripts/reset_x.py judge --log $(CHECKS_DIR)/reset_x/netlist/sim.log
+
+# utilization and channel widths are read from the floorplan check, whose other rules are
+# judged elsewhere, so its exit status is ignored. SLVT share and hold-buffer area cover all levels.
+check-cells:
+	@mkdir -p $(CHECKS_DIR)/cells
+	-$(FLOORPLAN_CHECK) $(seafarer_vrf_BLOCK_LEFS) --level seafarer_vrf --def $(CHECK_DEF_seafarer_vrf) \
+	  --settings flow/seafarer_vrf/setup.tcl --chains $(SCAN_MAP) --partition-def $(CHECK_DEF_vrf_part) \
+	  > $(CHECKS_DIR)/cells/floorplan.txt 2>&1
+	$(PYTHON) flow/scripts/check_cells.py --top-def $(CHECK_DEF_seafarer_vrf) --partition-def $(CHECK_DEF_vrf_part) \
+	  --lefs $(SC_LEFS) $(MACRO_LEFS) $(seafarer_vrf_BLOCK_LEFS) --floorplan-report $(CHECKS_DIR)/cells/floorplan.txt
+
+# parasitics estimated from a placed database, until extracted ones take their place
+$(CHECKS_DIR)/parasitics/%.spef: FORCE
+	@mkdir -p $(@D)
+	LEVEL=$* INPUT_DB=$(CHECK_DB_$*) BLOCK_LIBS_SS="$($*_BLOCK_LIBS_SS)" SPEF_FILE=$@ \
+	  $(call run_pnr,flow/scripts/estimate_parasitics.tcl,$(@D)/$*.log)
+
+CHECK_SPEFS = $(CHECK_SPEF_vrf_part) $(CHECK_SPEF_seafarer_vrf)
+flat_inputs = CLOCKS=$(CHECK_CLOCKS) TOP_NETLIST=$(CHECK_NETLIST_seafarer_vrf) PART_NETLIST=$(CHECK_NETLIST_vrf_part) \
+  TOP_SPEF=$(CHECK_SPEF_seafarer_vrf) PART_SPEF=$(CHECK_SPEF_vrf_part)
+
+# launch separation of the scan groups and hold into the scan inputs, in shift mode
+check-stagger: $(filter $(CHECKS_DIR)/parasitics/%,$(CHECK_SPEFS))
+	@mkdir -p $(CHECKS_DIR)/stagger
+	for corner in SS FF; do \
+	  CORNER=$$corner MODE_SDC=constraints/seafarer_vrf_shift.sdc REPORT_FILE=$(CHECKS_DIR)/stagger/$$corner.txt \
+	  $(flat_inputs) $(call run_pnr,flow/scripts/stagger_report.tcl,$(CHECKS_DIR)/stagger/$$corner.log); \
+	done
+	$(PYTHON) flow/scripts/check_stagger.py $(CHECKS_DIR)/stagger/SS.txt $(CHECKS_DIR)/stagger/FF.txt
+
+# both levels timed as one design in every mode at both corners
+check-flat-timing: $(filter $(CHECKS_DIR)/parasitics/%,$(CHECK_SPEFS))
+	@mkdir -p $(CHECKS_DIR)/flat
+	for mode in func shift capture; do for corner in SS FF; do \
+	  MODE=$$mode CORNER=$$corner MODE_SDC=constraints/seafarer_vrf_$$mode.sdc \
+	  REPORT_FILE=$(CHECKS_DIR)/flat/$${mode}_$$corner.txt $(flat_inputs) \
+	  $(call run_pnr,flow/scripts/flat_timing.tcl,$(CHECKS_DIR)/flat/$${mode}_$$corner.log); \
+	done; done
+	$(PYTHON) flow/scripts/flat_timing.py $(CHECKS_DIR)/flat

@@ -24,8 +24,8 @@ set macros [insts_of_master $macro_master]
 set macro_width [microns [[[lindex $macros 0] getMaster] getWidth]]
 set macro_height [microns [[[lindex $macros 0] getMaster] getHeight]]
 set macro_y [expr {floor(($core_y1 - $macro_height) / $macro_grid) * $macro_grid}]
-set left_x [expr {round(($middle - $macro_channel / 2 - $macro_width) / $x_grid) * $x_grid}]
-set right_x [expr {$left_x + $macro_width + $macro_channel}]
+set left_x [expr {round(($middle - $macro_channel / 2 - $macro_width) / $macro_track_pitch) * $macro_track_pitch}]
+set right_x [expr {floor(($left_x + 2 * $macro_width + $macro_channel) / $macro_track_pitch + 1e-6) * $macro_track_pitch - $macro_width}]
 set names [lsort [lmap inst $macros {$inst getName}]]
 place_macro_at [$block findInst [lindex $names 0]] $left_x $macro_y MY
 place_macro_at [$block findInst [lindex $names 1]] $right_x $macro_y R0
@@ -107,4 +107,9 @@ add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -of
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+
+# The core's M7 straps are 10.8 um apart and can miss a macro 8.36 um wide, so each macro
+# carries a pair of its own, joined to the M8 mesh above.
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.096 -pitch 4.0 -offset 3.0 -number_of_straps 1
+add_pdn_connect -grid macros -layers {M7 M8}
 pdngen

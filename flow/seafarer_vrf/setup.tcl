@@ -1,13 +1,15 @@
 # die and core; the partitions' edges and the macros sit on multiples of 0.144 um in x
-# and 2.16 um in y, where the tracks of M3 to M6 and the rows of both levels line up
-set die_area {0 0 517.536 172.26}
-set core_area {0.864 0.54 516.672 171.72}
-set x_grid 0.144
+# and 2.16 um in y, where the tracks of M3 to M6 and the rows of both levels line up. The
+# pair-buffer macros stand at the north edge of the strip and block M2 to M4 across most
+# of its height, so the strip keeps about 22 um of rows under them for the horizontal wires
+# from the issue logic to the far partitions.
+set die_area {0 0 495.072 174.42}
+set core_area {0.864 0.54 494.208 173.88}
 
 # partitions in a row above the strip of south port buffers
 set partition_master vrf_part
 set partition_origin {0.864 4.32}
-set partition_pitch 130.464
+set partition_pitch 125.28
 set partition_halo 0.54
 set row_min_width 7.0
 
@@ -17,6 +19,10 @@ set macro_grid 2.16
 set macro_halo 0.54
 set macro_channel 11.232
 set macro_orientations {R0 MY}
+
+# each macro's back edge on a multiple of 0.144 um, as in the partition, where other
+# positions left violations at the macro pins that the router could not mend
+set macro_track_pitch 0.144
 
 # routing and placement
 set signal_layers M2-M7
@@ -29,6 +35,15 @@ set place_density 0.55
 set port_buffer_cell BUFx2_ASAP7_75t_L
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# repair after the tree, with the kit's delay cells for hold as in the partition
+set setup_margin 10
+set hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# global routing keeps its full capacity on every layer
+set routing_adjustments {}
 
 # power grid: M7 straps join the partitions' M6 pins, under an M8 and M9 mesh that the
 # bumps feed at a 50 um pitch

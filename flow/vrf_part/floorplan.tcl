@@ -2,7 +2,8 @@ initialize_floorplan -die_area $die_area -core_area $core_area -site asap7sc7p5t
 source $::env(TRACKS_FILE)
 
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
-set column_pitch [expr {($core_x1 - $core_x0) / $columns}]
+set column_pitch [expr {floor(($core_x1 - $core_x0) / $columns / $macro_track_pitch) * $macro_track_pitch}]
+set column_x0 [expr {ceil($core_x0 / $macro_track_pitch - 1e-6) * $macro_track_pitch}]
 
 # macros: bank b of lane pair p is u_bank<b>_col<p>. Banks 0 and 1 face each other in
 # the upper pair, banks 2 and 3 below them, and the backs of neighbouring columns abut.
@@ -15,7 +16,7 @@ foreach inst $macros {
   if {![regexp {u_bank([0-9])_col([0-9])} [$inst getName] -> bank column]} {
     flow_error "macro [$inst getName] is not a bank macro"
   }
-  set left [expr {$core_x0 + $column * $column_pitch}]
+  set left [expr {$column_x0 + $column * $column_pitch}]
   set right [expr {$left + $column_pitch - $macro_width}]
   set y [expr {$bank < 2 ? $upper_y : $lower_y}]
   if {$bank % 2 == 0} {
@@ -25,7 +26,7 @@ foreach inst $macros {
   }
 }
 
-set channel_x0 [expr {$core_x0 + $macro_width}]
+set channel_x0 [expr {$column_x0 + $macro_width}]
 set channel_width [expr {$column_pitch - 2 * $macro_width}]
 
 # south edge: each lane's operand and result bits under its own column, bit by bit with the

@@ -1,6 +1,7 @@
-# die and core
-set die_area {0 0 124.416 129.6}
-set core_area {1.08 1.08 123.336 128.52}
+# die and core. The width gives four lane-pair columns of 28.8 um, and the height leaves
+# the top's north strip room for the wires that pass under its pair-buffer macros.
+set die_area {0 0 117.504 112.32}
+set core_area {1.08 1.08 116.424 111.24}
 set columns 4
 
 # macros: four per lane pair, facing pairs with their pins toward the column's channel.
@@ -10,6 +11,12 @@ set macro_master fakeregfile_128x64
 set macro_grid 2.16
 set macro_halo 1.0
 set macro_orientations {R0 MY}
+
+# Each macro's back edge, the one away from its pins, sits on a multiple of 0.144 um, where
+# the M3 and M5 tracks repeat, and column pitches keep that multiple. At other positions the
+# router put vias onto some pins whose M4 enclosure broke spacing to the macro's own
+# supply bars, and left hundreds of violations that it could not mend.
+set macro_track_pitch 0.144
 
 # routing and placement
 set signal_layers M2-M6
@@ -21,6 +28,17 @@ set place_density 0.62
 set port_buffer_cell BUFx2_ASAP7_75t_L
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Repair after the tree keeps a hold margin for flat timing at the top, where a partition's
+# hold reads a few picoseconds worse than in the partition alone. The kit's delay cells,
+# which synthesis may not use, pad hold at half the area of buffers.
+set setup_margin 10
+set hold_margin 8
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# global routing keeps its full capacity on every layer
+set routing_adjustments {}
 
 # power grid
 set supply_pin_layer M6
