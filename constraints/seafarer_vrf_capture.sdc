@@ -17,10 +17,9 @@ create_generated_clock -name scan_clk_p0 -source [get_ports test_clk] -divide_by
 set_clock_uncertainty -setup 150 [get_clocks scan_clk_*]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk_*]
 
-# capture mode: every flop on its group clock and reset synchronizers bypassed
+# capture mode: every flop on its group clock and reset synchronizers bypassed. scan_en stays free, so that
+# its edges into the scan flops, the group gates and the rotation are timed.
 set_case_analysis 1 [get_ports test_mode]
-# scan_en is low for the capture pulse, so scan flops take their functional inputs
-set_case_analysis 0 [get_ports scan_en]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -40,12 +39,11 @@ set tester [at_mean_arrival test_clk]
 set group [at_mean_arrival scan_clk_top]
 
 # north edge
-set core_period 1176.5
 set_input_delay {*}$group -max 530 [get_ports pair_*]
 set_input_delay {*}$group -min 0 [get_ports pair_*]
 set_input_delay {*}$group -max 640 [get_ports lr_*]
 set_input_delay {*}$group -min 0 [get_ports lr_*]
-set_output_delay {*}$group -max [expr {$core_period / 2}] [get_ports credit_*]
+set_output_delay {*}$group -max 530 [get_ports credit_*]
 set_output_delay {*}$group -min 0 [get_ports credit_*]
 
 # south edge
@@ -68,6 +66,8 @@ set_input_delay {*}$tester -min 0 [get_ports {scan_in scan_en}]
 set_output_delay {*}$tester -max 2000 [get_ports scan_out]
 set_output_delay {*}$tester -min 0 [get_ports scan_out]
 
+# the partitions' timing model checks rst_n at its pin, which needs a clocked start to be timed
+set_input_delay {*}$tester 0 [get_ports rst_n]
 # the synchronizers are bypassed in test mode, so the resets reach the flops directly, within one test_clk period
 set_max_delay -ignore_clock_latency $test_period -from [get_ports {rst_n hresetn}]
 # the tester moves the resets only while the group clocks are stopped, so they have no hold check

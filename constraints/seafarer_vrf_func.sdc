@@ -39,7 +39,7 @@ set_input_delay {*}$core -max 530 [get_ports pair_*]
 set_input_delay {*}$core -min 0 [get_ports pair_*]
 set_input_delay {*}$core -max 640 [get_ports lr_*]
 set_input_delay {*}$core -min 0 [get_ports lr_*]
-set_output_delay {*}$core -max [expr {$period / 2}] [get_ports credit_*]
+set_output_delay {*}$core -max 530 [get_ports credit_*]
 set_output_delay {*}$core -min 0 [get_ports credit_*]
 
 # south edge
@@ -56,12 +56,19 @@ set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 1000 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
-# west edge, scan chains idle
-set_input_delay {*}$core -max [expr {$period / 2}] [get_ports scan_in]
-set_input_delay {*}$core -min 0 [get_ports scan_in]
-set_output_delay {*}$core -max [expr {$period / 2}] [get_ports scan_out]
+# west edge, scan chains
+set latch_open [expr {$period / 2}]
+set sending_share 200
+set receiving_share 330
+set channel [expr {$period - $latch_open - $sending_share - $receiving_share}]
+set_input_delay {*}$core -max [expr {$latch_open + $sending_share}] [get_ports scan_in]
+# scan_in comes from a lockup latch that opens on the falling edge, so it never moves before that edge
+set_input_delay {*}$core -min $latch_open [get_ports scan_in]
+set_output_delay {*}$core -max [expr {$channel + $receiving_share}] [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]
 
+# the partitions' timing model checks rst_n at its pin, which needs a clocked start to be timed
+set_input_delay {*}$core 0 [get_ports rst_n]
 # rst_n reaches only reset synchronizers here, in the top and in each partition
 set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
 # each synchronizer takes the asserting edge at any time, so the raw reset has no hold check

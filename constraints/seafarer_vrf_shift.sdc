@@ -38,12 +38,11 @@ set tester [at_mean_arrival test_clk]
 set group [at_mean_arrival scan_clk_top]
 
 # north edge
-set core_period 1176.5
 set_input_delay {*}$group -max 530 [get_ports pair_*]
 set_input_delay {*}$group -min 0 [get_ports pair_*]
 set_input_delay {*}$group -max 640 [get_ports lr_*]
 set_input_delay {*}$group -min 0 [get_ports lr_*]
-set_output_delay {*}$group -max [expr {$core_period / 2}] [get_ports credit_*]
+set_output_delay {*}$group -max 530 [get_ports credit_*]
 set_output_delay {*}$group -min 0 [get_ports credit_*]
 
 # south edge
@@ -66,6 +65,8 @@ set_input_delay {*}$tester -min 0 [get_ports {scan_in scan_en}]
 set_output_delay {*}$tester -max 2000 [get_ports scan_out]
 set_output_delay {*}$tester -min 0 [get_ports scan_out]
 
+# the partitions' timing model checks rst_n at its pin, which needs a clocked start to be timed
+set_input_delay {*}$tester 0 [get_ports rst_n]
 # the synchronizers are bypassed in test mode, so the resets reach the flops directly, within one test_clk period
 set_max_delay -ignore_clock_latency $test_period -from [get_ports {rst_n hresetn}]
 # the tester moves the resets only while the group clocks are stopped, so they have no hold check

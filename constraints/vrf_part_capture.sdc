@@ -5,10 +5,9 @@ create_clock -name clk -period $period -waveform [list 0 $pulse] [get_ports clk]
 set_clock_uncertainty -setup 150 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
-# capture mode: clk is this partition's scan group clock, which follows test_clk, and scan flops take their functional input
+# capture mode: clk is this partition's scan group clock, which follows test_clk. scan_en stays free, so that
+# its edges into the scan flops are timed.
 set_case_analysis 1 [get_ports test_mode]
-# scan_en is low for the capture pulse
-set_case_analysis 0 [get_ports scan_en]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -44,6 +43,12 @@ set_input_delay {*}$outside -max [expr {$top_edge + 590 + $port_buffer}] [get_po
 set_input_delay {*}$outside -min 0 [get_ports {res_x res_y}]
 set_output_delay {*}$outside -max [expr {$top_edge + 470 + $port_buffer}] [get_ports opnd_*]
 set_output_delay {*}$outside -min 0 [get_ports opnd_*]
+
+# scan enable, from the tester through the top's buffer tree
+set tester_budget 2000
+set top_tree 1250
+set_input_delay {*}$outside -max [expr {$top_edge + $tester_budget + $top_tree}] [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # scan chains between neighbouring groups
 set feeder_fall $pulse

@@ -40,10 +40,16 @@ set_input_delay {*}$outside -min 0 [get_ports {res_x res_y}]
 set_output_delay {*}$outside -max [expr {470 + $port_buffer}] [get_ports opnd_*]
 set_output_delay {*}$outside -min 0 [get_ports opnd_*]
 
-# scan chains, idle in this mode
-set_input_delay {*}$outside -max [expr {$period / 2}] [get_ports scan_in]
-set_input_delay {*}$outside -min 0 [get_ports scan_in]
-set_output_delay {*}$outside -max [expr {$period / 2}] [get_ports scan_out]
+# scan chains between neighbouring levels
+set feeder_fall [expr {$period / 2}]
+set receiver_edge $period
+set sending_share 200
+set receiving_share 330
+set channel [expr {$receiver_edge - $feeder_fall - $sending_share - $receiving_share}]
+set_input_delay {*}$outside -max [expr {$feeder_fall + $sending_share + $channel}] [get_ports scan_in]
+# scan_in comes from a lockup latch that opens on the falling edge, so it never moves before that edge
+set_input_delay {*}$outside -min $feeder_fall [get_ports scan_in]
+set_output_delay {*}$outside -max [expr {$period - $receiver_edge + $channel + $receiving_share}] [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
 
 # rst_n only reaches the reset synchronizer here, whose release is timed inside the partition

@@ -102,17 +102,17 @@ uncertainty_ns = [0.010, 0.150]
 
 [[timing.port]]
 name = ["credit_*"]
-output_ns = [0.0, 0.588]
+output_ns = [0.0, 0.530]
 
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func"]
-input_ns = [0.0, 0.588]
+input_ns = [0.58825, 0.78825]
 
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_ns = [0.0, 0.588]
+output_ns = [0.0, 0.38825]
 
 [[timing.port]]
 name = ["pair_*"]
@@ -141,5 +141,29 @@ input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
 [power]
-sources.VDD = [["M9", 25.0, 25.0], ["M9", 25.0, 75.0], ["M9", 25.0, 125.0], ["M9", 125.0, 25.0], ["M9", 125.0, 75.0], ["M9", 125.0, 125.0], ["M9", 225.0, 25.0], ["M9", 225.0, 75.0], ["M9", 225.0, 125.0], ["M9", 325.0, 25.0], ["M9", 325.0, 75.0], ["M9", 325.0, 125.0], ["M9", 425.0, 25.0], ["M9", 425.0, 75.0], ["M9", 425.0, 125.0]]
-sources.VSS = [["M9", 75.0, 25.0], ["M9", 75.0, 75.0], ["M9", 75.0, 125.0], ["M9", 175.0, 25.0], ["M9", 175.0, 75.0], ["M9", 175.0, 125.0], ["M9", 275.0, 25.0], ["M9", 275.0, 75.0], ["M9", 275.0, 125.0], ["M9", 375.0, 25.0], ["M9", 375.0, 75.0], ["M9", 375.0, 125.0], ["M9", 475.0, 25.0], ["M9", 475.0, 75.0], ["M9", 475.0, 125.0]]
+# bumps on the M9 straps, 50 um apart on each rail, with the VSS rows 25 um off the VDD rows so that the
+# rails alternate
+sources.VDD = [
+  ["M9", 38.364, 14.37], ["M9", 38.364, 64.37], ["M9", 38.364, 114.37], ["M9", 38.364, 164.37],
+  ["M9", 88.364, 14.37], ["M9", 88.364, 64.37], ["M9", 88.364, 114.37], ["M9", 88.364, 164.37],
+  ["M9", 138.364, 14.37], ["M9", 138.364, 64.37], ["M9", 138.364, 114.37], ["M9", 138.364, 164.37],
+  ["M9", 188.364, 14.37], ["M9", 188.364, 64.37], ["M9", 188.364, 114.37], ["M9", 188.364, 164.37],
+  ["M9", 238.364, 14.37], ["M9", 238.364, 64.37], ["M9", 238.364, 114.37], ["M9", 238.364, 164.37],
+  ["M9", 288.364, 14.37], ["M9", 288.364, 64.37], ["M9", 288.364, 114.37], ["M9", 288.364, 164.37],
+  ["M9", 338.364, 14.37], ["M9", 338.364, 64.37], ["M9", 338.364, 114.37], ["M9", 338.364, 164.37],
+  ["M9", 388.364, 14.37], ["M9", 388.364, 64.37], ["M9", 388.364, 114.37], ["M9", 388.364, 164.37],
+  ["M9", 438.364, 14.37], ["M9", 438.364, 64.37], ["M9", 438.364, 114.37], ["M9", 438.364, 164.37],
+  ["M9", 488.364, 14.37], ["M9", 488.364, 64.37], ["M9", 488.364, 114.37], ["M9", 488.364, 164.37]
+]
+sources.VSS = [
+  ["M9", 13.364, 39.37], ["M9", 13.364, 89.37], ["M9", 13.364, 139.37],
+  ["M9", 63.364, 39.37], ["M9", 63.364, 89.37], ["M9", 63.364, 139.37],
+  ["M9", 113.364, 39.37], ["M9", 113.364, 89.37], ["M9", 113.364, 139.37],
+  ["M9", 163.364, 39.37], ["M9", 163.364, 89.37], ["M9", 163.364, 139.37],
+  ["M9", 213.364, 39.37], ["M9", 213.364, 89.37], ["M9", 213.364, 139.37],
+  ["M9", 263.364, 39.37], ["M9", 263.364, 89.37], ["M9", 263.364, 139.37],
+  ["M9", 313.364, 39.37], ["M9", 313.364, 89.37], ["M9", 313.364, 139.37],
+  ["M9", 363.364, 39.37], ["M9", 363.364, 89.37], ["M9", 363.364, 139.37],
+  ["M9", 413.364, 39.37], ["M9", 413.364, 89.37], ["M9", 413.364, 139.37],
+  ["M9", 463.364, 39.37], ["M9", 463.364, 89.37], ["M9", 463.364, 139.37]
+]

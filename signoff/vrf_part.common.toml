@@ -49,14 +49,24 @@ modes = ["shift", "capture"]
 reason = "in test mode reset_sync passes rst_n straight to the flops, and the tester changes it only while the group clocks are stopped"
 
 [[timing.port]]
-name = ["rd_*", "xb_*", "op_*", "wr_*", "wb_*", "res_en", "lr_load", "scan_in"]
+name = ["rd_*", "xb_*", "op_*", "wr_*", "wb_*", "res_en", "lr_load"]
 modes = ["func"]
 input_ns = [0.0, 0.588]
 
 [[timing.port]]
-name = ["ready", "scan_out"]
+name = ["ready"]
 modes = ["func"]
 output_ns = [0.0, 0.588]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.58825, 0.8465]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.38825]
 
 [[timing.port]]
 name = ["rd_*", "xb_*", "op_*", "wr_*", "wb_*", "res_en", "lr_load"]
@@ -127,6 +137,11 @@ input_ns = [0.0, 4.0]
 name = ["scan_out"]
 modes = ["capture"]
 output_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["capture"]
+input_ns = [0.0, 3.25]
 
 [[timing.port]]
 name = ["*"]
