@@ -217,6 +217,12 @@ $(BUILD)/%/6_place/place.png: $(BUILD)/%/6_place/place.odb
 $(BUILD)/%/9_final/final.png: $(BUILD)/%/9_final/final.odb
 	$(call draw_layout,$(@D)/final.def,$@,$*)
 
+# the small picture in the README, committed with this rule as its generator
+readme-image: $(BUILD)/vrf_part/9_final/final.odb
+	@mkdir -p doc/images
+	IMAGE_RESOLUTION=0.25 $(call draw_layout,$(BUILD)/vrf_part/9_final/final.def,doc/images/vrf_part_routed.png,vrf_part)
+	rm -f doc/images/image.log
+
 # hand-off views of both levels
 HANDOFF := $(BUILD)/handoff
 MODES := func shift capture
@@ -354,3 +360,28 @@ check-flat-timing: $(filter $(CHECKS_DIR)/parasitics/%,$(CHECK_SPEFS))
 	  $(call run_pnr,flow/scripts/flat_timing.tcl,$(CHECKS_DIR)/flat/$${mode}_$$corner.log); \
 	done; done
 	$(PYTHON) flow/scripts/flat_timing.py $(CHECKS_DIR)/flat
+
+# run-time macro view for power: internal power and leakage removed, since sign-off adds the
+# specification's figure to each instance
+$(BUILD)/macro/fakeregfile_128x64.lib: $(MACRO_LIB) signoff/strip_macro_power.py
+	@mkdir -p $(@D)
+	$(PYTHON) signoff/strip_macro_power.py $< $@
+
+# continuous integration, the README's test command
+SIGNOFF ?= signoff
+CI_DIR ?= $(BUILD)/ci
+CI_JOBS ?= $(THREADS)
+signoff_only = $(SIGNOFF) run signoff/$(1).toml -j $(CI_JOBS) --out $(CI_DIR)/$(1)_$(2)
+
+.PHONY: ci
+ci: $(BUILD)/macro/fakeregfile_128x64.lib
+	$(PYTHON) flow/scripts/run_steps.py --keep-going --log-dir $(CI_DIR)/logs \
+	  "lock=$(SIGNOFF) lock" \
+	  "function_vrf_part=$(call signoff_only,vrf_part,function) --only lock,design,bench,mutants" \
+	  "function_seafarer_vrf=$(call signoff_only,seafarer_vrf,function) --only lock,design,bench,mutants" \
+	  "model=$(PYTHON) -m pytest -q -p no:cacheprovider model" \
+	  "flow_vrf_part=$(MAKE) ci-flow" \
+	  "early_vrf_part=$(call signoff_only,vrf_part,early) --early $(BUILD)/vrf_part/6_place/place.def" \
+	  "views_vrf_part=$(MAKE) views" \
+	  "synth_seafarer_vrf=$(MAKE) $(BUILD)/seafarer_vrf/1_synth/netlist.v" \
+	  "early_seafarer_vrf=$(call signoff_only,seafarer_vrf,early) --early $(BUILD)/seafarer_vrf/1_synth/netlist.v"

@@ -1,0 +1,91 @@
+Runs
+====
+
+One row per run that decided something. Slacks are in ps at SS for setup and at FF for hold (SS for hold
+where only SS was loaded), cell area is standard cells without macros, and overflow and DRC count global
+route overflow and router violations. A record of each run is linked in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 9 8 12 8 9 8 8 7 9 13
+
+   * - Date
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area um2
+     - Record
+   * - 2026-12-20
+     - fbd862a
+     - vrf_part
+     - placement
+     - -125.5
+     - -2,006
+     - +15.5
+     - n/a
+     - n/a
+     - 3,910
+     - 2026-12-20-01
+   * - 2026-12-20
+     - fbd862a
+     - seafarer_vrf
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,921
+     - 2026-12-20-02
+   * - 2026-12-20
+     - fbd862a
+     - seafarer_vrf
+     - placement
+     - -131.2
+     - -3,851
+     - +15.1
+     - n/a
+     - n/a
+     - 8,643
+     - 2026-12-20-03
+   * - 2026-12-20
+     - 720e357
+     - vrf_part
+     - GDS
+     - +52.7
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 4,113
+     - 2026-12-20-04
+   * - 2026-12-20
+     - 720e357
+     - seafarer_vrf
+     - global route
+     - -300.1
+     - n/a
+     - -52.8
+     - 0
+     - n/a
+     - n/a
+     - 2026-12-20-05
+   * - 2026-12-20
+     - 720e357
+     - seafarer_vrf
+     - clock tree
+     - -87.6
+     - -738
+     - -2.6
+     - 131
+     - n/a
+     - n/a
+     - 2026-12-20-05
+
+Bench runs are recorded in 2026-12-20-06 (select order). The area of the top's synthesis row includes its two
+macros. Figures marked n/a were not produced by that run.
