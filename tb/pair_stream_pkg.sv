@@ -348,6 +348,72 @@ package pair_stream_pkg;
       add(wave, pair, 1'b1);
     endfunction
 
+    // The dependent also reads another register of the producer's bank. While the producer's result is a
+    // forward input that register is the bank's only read and the pair leaves whole; later it splits.
+    // Shape 0 has both reads in X, 1 the forwarded source in X and the other in Y, 2 the reverse, and 3 the
+    // other register in X and Y as well.
+    function void forward_clash_case(input int wave, input int filler_cycles, input int relation, input int shape);
+      pair_t pair;
+      int producer_bank;
+      int producer_dst;
+      int other;
+      int filler_bank [2];
+      logic [31:0] producer_mask;
+      logic [31:0] dependent_mask;
+      logic [6:0] forwarded;
+
+      producer_bank = below(BANKS);
+      producer_dst = 16 + 4 * below(4) + producer_bank;
+      other = 4 * below(4) + producer_bank;
+      filler_bank[0] = (producer_bank + 1 + below(3)) % BANKS;
+      filler_bank[1] = (filler_bank[0] + 1) % BANKS == producer_bank ? (filler_bank[0] + 2) % BANKS
+                                                                       : (filler_bank[0] + 1) % BANKS;
+
+      producer_mask = next() | 32'h8000_0003;
+      case (relation)
+        0: dependent_mask = producer_mask;
+        1: dependent_mask = producer_mask & (next() | 32'h8000_0000);
+        default: dependent_mask = ~producer_mask | 32'h0000_0001;
+      endcase
+
+      blockers(wave, filler_bank[0], filler_bank[1]);
+
+      pair = blank();
+      set_x(pair, vector_source(4 * below(4) + filler_bank[1]), scalar_source(), no_source(), producer_dst);
+      pair.exec = producer_mask;
+      add(wave, pair, 1'b1);
+
+      for (int remaining = filler_cycles; remaining > 0; remaining -= 3) begin
+        int bank;
+        bank = filler_bank[below(2)];
+        pair = blank();
+        set_x(pair, vector_source(bank), remaining > 1 ? vector_source(bank + 4) : scalar_source(),
+              remaining > 2 ? vector_source(bank + 8) : no_source(), 16 + 4 * below(4) + filler_bank[0]);
+        add(wave, pair, 1'b1);
+      end
+
+      forwarded = vector_source(producer_dst);
+      pair = blank();
+      case (shape)
+        0: set_x(pair, forwarded, vector_source(other), scalar_source(), 16 + 4 * below(4) + filler_bank[0]);
+        1: begin
+          set_x(pair, forwarded, scalar_source(), no_source(), 16 + 4 * below(4) + filler_bank[0]);
+          set_y(pair, vector_source(other), no_source(), scalar_source(), 16 + 4 * below(4) + filler_bank[1]);
+        end
+        2: begin
+          set_x(pair, scalar_source(), vector_source(other), no_source(), 16 + 4 * below(4) + filler_bank[0]);
+          set_y(pair, forwarded, scalar_source(), no_source(), 16 + 4 * below(4) + filler_bank[1]);
+        end
+        default: begin
+          set_x(pair, vector_source(other), forwarded, no_source(), 16 + 4 * below(4) + filler_bank[0]);
+          set_y(pair, scalar_source(), vector_source(other), vector_source(filler_bank[1]),
+                16 + 4 * below(4) + filler_bank[1]);
+        end
+      endcase
+      pair.exec = dependent_mask;
+      add(wave, pair, 1'b1);
+    endfunction
+
     // six pairs with random destination banks, mostly two in one bank
     function void random_bank_writers(input int wave);
       int xbank [$];

@@ -49,6 +49,7 @@ package reference_pkg;
     logic [31:0] record_known [RING][6];
     bit record_x_left [RING];
     bit record_y_left [RING];
+    int record_cycles [RING][2];
     int unsigned record_x_cycle [RING];
     int unsigned record_y_cycle [RING];
     bit record_split_all [RING];
@@ -71,7 +72,8 @@ package reference_pkg;
     bit trace;
     bit arrival_order;
     int unsigned serial_sent;
-    int unsigned serial_next;
+    int in_order [$];
+    int wave_selected [WAVES];
 
     int errors;
     int pairs_recorded;
@@ -80,8 +82,11 @@ package reference_pkg;
     int pairs_completed;
     int expected_splits;
     int expected_forwards;
+    int freed_by_forward;
     int ops_checked;
     int timed_checked;
+    int hold_cycles;
+    int predicted_hold;
     int lanes_checked;
     int unsigned completion_cycle [$];
 
@@ -96,9 +101,9 @@ package reference_pkg;
       retain = 1'b1;
       arrival_order = 1'b0;
       serial_sent = 0;
-      serial_next = 0;
       ops_checked = 0;
       timed_checked = 0;
+      hold_cycles = 0;
       lanes_checked = 0;
       for (int wave = 0; wave < WAVES; wave++) begin
         for (int register_index = 0; register_index < VREGS; register_index++) begin
@@ -136,6 +141,8 @@ package reference_pkg;
         for (int bank = 0; bank < BANKS; bank++) pending_results[index][bank] = 0;
       end
       for (int bank = 0; bank < BANKS; bank++) arrivals_now[bank] = 0;
+      in_order.delete();
+      for (int wave = 0; wave < WAVES; wave++) wave_selected[wave] = -1000;
       split_open = 1'b0;
       split_record = 0;
       last_event = 0;
@@ -145,6 +152,7 @@ package reference_pkg;
       pairs_completed = 0;
       expected_splits = 0;
       expected_forwards = 0;
+      freed_by_forward = 0;
       completion_cycle.delete();
     endfunction
 
@@ -162,10 +170,10 @@ package reference_pkg;
       end
     endfunction
 
-    // While every pair is ready and no hold can occur, pairs must leave in the order in which they arrived.
+    // While every pair is ready and no hold can occur, the select takes the head that arrived first.
     function void check_arrival_order(input bit enable);
       arrival_order = enable;
-      serial_next = serial_sent;
+      in_order.delete();
     endfunction
 
     function bit idle();
@@ -231,6 +239,7 @@ package reference_pkg;
       record_in_order[index] = arrival_order;
       record_serial[index] = serial_sent;
       serial_sent++;
+      if (arrival_order) in_order.push_back(index);
 
       for (int slot = 0; slot < 6; slot++) begin
         logic [6:0] source;
@@ -321,6 +330,45 @@ package reference_pkg;
       return forwardable ? int'(result_cycle) : int'(result_cycle) + 2;
     endfunction
 
+    // a source that is a forward input in the crossbar cycle reads no bank
+    function bit forwarded_at(input int index, input logic [6:0] source, input int crossbar_cycle);
+      bit forwardable;
+      int unsigned result_cycle;
+      void'(ready_cycle(index, source, forwardable, result_cycle));
+      return forwardable && (crossbar_cycle == int'(result_cycle) || crossbar_cycle == int'(result_cycle) + 1);
+    endfunction
+
+    // two registers of one bank still to be read in the crossbar cycle make the pair illegal there
+    function bit bank_clash(input int index, input int crossbar_cycle, input bit count_forwarded = 1'b0);
+      pair_t pair;
+      logic [31:0] seen;
+      int reads [BANKS];
+      pair = record_pair[index];
+      seen = '0;
+      for (int bank = 0; bank < BANKS; bank++) reads[bank] = 0;
+      for (int slot = 0; slot < 6; slot++) begin
+        logic [6:0] source;
+        source = source_of(pair, slot);
+        if (op_of(pair, slot / 3) == 6'd0 || !is_vector(source) || seen[source[4:0]]) continue;
+        if (!count_forwarded && forwarded_at(index, source, crossbar_cycle)) continue;
+        seen[source[4:0]] = 1'b1;
+        reads[source[1:0]]++;
+      end
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (reads[bank] > 1) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // crossbar cycles of an op that left in the current cycle
+    function int op_cycles(input int index, input int side, input bit whole, input bit split);
+      int cycles;
+      cycles = read_cycles(record_pair[index], side);
+      if (whole || cycles == 1) return 1;
+      if (split) return cycles;
+      return bank_clash(index, int'(cycle) - 1) ? cycles : 1;
+    endfunction
+
     // the select judges both ops at the pair's first crossbar cycle, so the X of a split pair also waits for
     // Y's sources. Only the second half is judged for its own cycle.
     function int predicted_cycle(input int index, input int side, input int unsigned base, input bit both,
@@ -334,6 +382,7 @@ package reference_pkg;
 
       pair = record_pair[index];
       ready = 0;
+      predicted_hold = 0;
       for (int slot = 0; slot < 6; slot++) begin
         logic [6:0] source;
         bit forwardable;
@@ -348,6 +397,13 @@ package reference_pkg;
         if (source_ready > ready) ready = source_ready;
       end
       cycles = read_cycles(pair, side);
+      if (cycles > 1 && (both || pair.xop == 6'd0)) begin
+        int first;
+        first = ready > int'(base) ? ready : int'(base);
+        if (!bank_clash(index, first) && !(record_split_all[index] && pair.xop != 6'd0 && pair.yop != 6'd0)) begin
+          cycles = 1;
+        end
+      end
       if (cycles > 1) begin
         if (ready > int'(base)) return UNKNOWN;
         return int'(base) + cycles;
@@ -369,7 +425,10 @@ package reference_pkg;
         for (int bank = 0; bank < BANKS; bank++) begin
           if (unwritten[bank] + arrivals[bank] - 1 > 1) buffered += unwritten[bank] + arrivals[bank] - 2;
         end
-        if (buffered <= WBUF_ENTRIES) return candidate;
+        if (buffered <= WBUF_ENTRIES) begin
+          predicted_hold = candidate - predicted;
+          return candidate;
+        end
         for (int bank = 0; bank < BANKS; bank++) begin
           if (unwritten[bank] > 0) unwritten[bank]--;
         end
@@ -407,8 +466,8 @@ package reference_pkg;
       end
 
       // crossbar cycles
-      base = (side == 1 && !whole) ? record_x_cycle[index] : last_event;
-      cycles = whole ? 1 : read_cycles(pair, side);
+      base = (side == 1 && !whole && pair.xop != 6'd0) ? record_x_cycle[index] : last_event;
+      cycles = record_cycles[index][side];
       if (cycle < base + cycles) begin
         fail($sformatf("wave %0d %s left %0d cycles after the op before it and needs %0d crossbar cycles", wave, name,
                        cycle - base, cycles));
@@ -419,16 +478,21 @@ package reference_pkg;
         logic [6:0] source;
         bit forwardable;
         int unsigned result_cycle;
+        int unsigned read_cycle;
         int ready;
         source = source_of(pair, 3 * side + operand);
         if (!is_vector(source)) continue;
         ready = ready_cycle(index, source, forwardable, result_cycle);
         if (ready == UNKNOWN || result_cycle == 0) continue;
-        if (cycle - 1 < result_cycle) begin
+
+        // a multi-cycle op is taken to read its groups in consecutive cycles
+        read_cycle = cycle - cycles;
+        if (cycles > 1) read_cycle += source_group(pair, 3 * side + operand);
+        if (read_cycle < result_cycle) begin
           fail($sformatf("wave %0d %s read v%0d in cycle %0d, before its producer's result arrived in %0d", wave,
-                         name, source[4:0], cycle - 1, result_cycle));
+                         name, source[4:0], read_cycle, result_cycle));
         end
-        else if (cycle - 1 <= result_cycle + 1) begin
+        else if (read_cycle <= result_cycle + 1) begin
           if (!forwardable) begin
             fail($sformatf("wave %0d %s took v%0d from a forward input that its exec mask or the mode excludes", wave,
                            name, source[4:0]));
@@ -443,7 +507,8 @@ package reference_pkg;
         predicted = predicted_cycle(index, side, base, side == 0, whole || op_of(pair, 1 - side) == 6'd0);
         if (predicted != UNKNOWN) begin
           timed_checked++;
-          if (int'(cycle) != predicted) begin
+          if (int'(cycle) == predicted) hold_cycles += predicted_hold;
+          else begin
             fail($sformatf("wave %0d %s left in cycle %0d, the issue rules give %0d (op before it in %0d)", wave, name,
                            cycle, predicted, base));
           end
@@ -496,9 +561,9 @@ package reference_pkg;
           settled_after[wave][dst_of(pair, side)] = writer.cycle + RESULT_SETTLED;
         end
       end
-      if ((pair.xop != 6'd0 && pair.yop != 6'd0 && (!pair_legal(pair) || record_split_all[index]))
-          || (pair.yop == 6'd0 && read_cycles(pair, 0) > 1)
-          || (pair.xop == 6'd0 && read_cycles(pair, 1) > 1)) begin
+      if ((pair.xop != 6'd0 && pair.yop != 6'd0 && record_x_cycle[index] != record_y_cycle[index])
+          || (pair.yop == 6'd0 && record_cycles[index][0] > 1)
+          || (pair.xop == 6'd0 && record_cycles[index][1] > 1)) begin
         expected_splits++;
       end
       pairs_completed++;
@@ -563,25 +628,54 @@ package reference_pkg;
         else y_now = 1'b1;
       end
 
-      // whole or split
+      // whole or split, judged for the crossbar cycle that X used
       whole = x_now && y_now;
-      if (whole && (!pair_legal(pair) || (record_mode_known[index] && record_split_all[index]))) begin
-        fail($sformatf("wave %0d pair left whole though it must split", wave));
+      if (whole && bank_clash(index, int'(cycle) - 1)) begin
+        fail($sformatf("wave %0d pair left whole with two registers of one bank to read", wave));
       end
-      if (x_now && !y_now && pair.yop != 6'd0 && pair_legal(pair) && record_mode_known[index]
-          && !record_split_all[index]) begin
+      if (whole && record_mode_known[index] && record_split_all[index]) begin
+        fail($sformatf("wave %0d pair left whole under SPLIT_ALL", wave));
+      end
+      if (x_now && !y_now && pair.yop != 6'd0 && !bank_clash(index, int'(cycle) - 1) && record_mode_known[index]
+          && mode_known && !record_split_all[index]) begin
         fail($sformatf("wave %0d legal pair split", wave));
+      end
+      if (x_now) record_cycles[index][0] = op_cycles(index, 0, whole, pair.yop != 6'd0);
+      if (y_now) record_cycles[index][1] = op_cycles(index, 1, whole, pair.xop != 6'd0);
+      if ((whole || (x_now && pair.yop == 6'd0 && record_cycles[index][0] == 1)
+           || (y_now && pair.xop == 6'd0 && record_cycles[index][1] == 1))
+          && bank_clash(index, int'(cycle) - 1, 1'b1)) begin
+        freed_by_forward++;
       end
 
       if (trace) begin
         $display("[%0t] cycle %0d: wave %0d %s%s left, sent in %0d", $realtime, cycle, wave, x_now ? "X" : "",
                  y_now ? "Y" : "", record_sent[index]);
       end
-      if (record_in_order[index] && (x_now || pair.xop == 6'd0)) begin
-        if (record_serial[index] != serial_next) begin
-          fail($sformatf("wave %0d pair sent in cycle %0d left ahead of an older ready pair", wave, record_sent[index]));
+
+      // An older pair is surely at its head when its wave's last pair was selected two cycles before, because
+      // the refill read is addressed from the select, and when it was sent four cycles before.
+      if (x_now || pair.xop == 6'd0) begin
+        int selected;
+        selected = int'(cycle) - record_cycles[index][x_now ? 0 : 1] - 4;
+        if (record_in_order[index]) begin
+          int passed;
+          passed = -1;
+          for (int position = in_order.size() - 1; position >= 0; position--) begin
+            int older;
+            older = in_order[position];
+            if (older == index) in_order.delete(position);
+            else if (record_serial[older] < record_serial[index] && wave_queue[record_wave[older]][0] == older
+                     && wave_selected[record_wave[older]] <= selected - 2 && int'(record_sent[older]) <= selected - 4) begin
+              passed = older;
+            end
+          end
+          if (passed >= 0) begin
+            fail($sformatf("wave %0d pair sent in cycle %0d was selected in %0d ahead of wave %0d's pair sent in %0d",
+                           wave, record_sent[index], selected, record_wave[passed], record_sent[passed]));
+          end
         end
-        serial_next = record_serial[index] + 1;
+        wave_selected[wave] = selected;
       end
       if (x_now) check_op(index, 0, whole, south);
       if (y_now) check_op(index, 1, whole, south);

@@ -173,25 +173,25 @@ package seafarer_tb_pkg;
     return cycles;
   endfunction
 
-  // legal pair
-  function automatic bit pair_legal(input pair_t pair);
-    for (int bank = 0; bank < BANKS; bank++) begin
-      logic [31:0] seen;
-      int count;
-      seen = '0;
-      count = 0;
-      for (int slot = 0; slot < 6; slot++) begin
-        logic [6:0] source;
-        source = source_of(pair, slot);
-        if (op_of(pair, slot / 3) != 6'd0 && is_vector(source) && source[1:0] == 2'(bank)
-            && !seen[source[4:0]]) begin
-          seen[source[4:0]] = 1'b1;
-          count++;
-        end
+  // read group of a source: the n-th distinct register of a bank within its op is read in the op's n-th cycle
+  function automatic int source_group(input pair_t pair, input int slot);
+    logic [6:0] source;
+    logic [31:0] seen;
+    int group;
+    source = source_of(pair, slot);
+    seen = '0;
+    group = 0;
+    for (int earlier = 3 * (slot / 3); earlier <= slot; earlier++) begin
+      logic [6:0] other;
+      other = source_of(pair, earlier);
+      if (!is_vector(other) || other[1:0] != source[1:0]) continue;
+      if (other[4:0] == source[4:0]) return group;
+      if (!seen[other[4:0]]) begin
+        seen[other[4:0]] = 1'b1;
+        group++;
       end
-      if (count > 1) return 1'b0;
     end
-    return 1'b1;
+    return group;
   endfunction
 
 endpackage

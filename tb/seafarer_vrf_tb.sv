@@ -345,6 +345,33 @@ module seafarer_vrf_tb;
     expect_counter(ADDR_PAIRS, u_checker.model.pairs_completed + u_checker.model.empty_pairs - uncounted, name);
   endtask
 
+  // every counter, read while the block is idle and counting has been on since the last core reset
+  task automatic check_counters();
+    logic [31:0] cycles;
+    logic [31:0] idle;
+    int elapsed;
+    expect_pair_count("CNT_PAIRS");
+    expect_counter(ADDR_SPLITS, u_checker.model.expected_splits, "CNT_SPLITS");
+    expect_counter(ADDR_FORWARDS, u_checker.model.expected_forwards, "CNT_FORWARDS");
+    expect_counter(ADDR_LR_WRITES, u_checker.model.loads_recorded, "CNT_LR_WRITES");
+
+    // the snapshot is taken a few core cycles before the read completes, and counting starts as the
+    // synchronized reset ends
+    read_counter(ADDR_CYCLES, cycles);
+    elapsed = int'(u_checker.cycle - u_checker.release_cycle);
+    if (int'(cycles) > elapsed - 2 || int'(cycles) < elapsed - 16) begin
+      fail($sformatf("CNT_CYCLES reads %0d, %0d cycles after the core reset ended", cycles, elapsed));
+    end
+
+    // every pair selected takes a cycle that is not idle
+    read_counter(ADDR_IDLE, idle);
+    elapsed = int'(u_checker.cycle - u_checker.release_cycle);
+    if (int'(idle) + u_checker.model.pairs_completed + u_checker.model.empty_pairs > elapsed) begin
+      fail($sformatf("CNT_IDLE reads %0d with %0d pairs in %0d cycles", idle,
+                     u_checker.model.pairs_completed + u_checker.model.empty_pairs, elapsed));
+    end
+  endtask
+
   task automatic wait_core_up(input int limit = 200);
     logic [31:0] status;
     bit error;
@@ -388,23 +415,36 @@ module seafarer_vrf_tb;
     $display("FIGURE workload_to_ns %.1f", real'(u_checker.model.completion_cycle[last]) * clk_period);
     if (rate < 0.95) fail($sformatf("pair rate %.3f is under 0.95", rate));
     stream.sweep('1);
+    drain();
+    check_counters();
   endtask
 
   task automatic run_one_wave();
-    int wave;
+    int order [$];
     int count;
-    int first;
-    real rate;
-    wave = stream.below(WAVES);
-    count = 400;
-    stream.init_wave(wave);
-    stream.random_pairs(WAVES'(1) << wave, count, 8, 1'b0, 1'b1);
+    real lowest;
+    count = 64;
+    lowest = 1.0;
+    for (int wave = 0; wave < WAVES; wave++) order.insert(stream.below(wave + 1), wave);
+
+    // each wave alone in turn, so that the head refill of every wave is measured
+    foreach (order[position]) begin
+      int wave;
+      int first;
+      real rate;
+      wave = order[position];
+      first = u_checker.model.pairs_completed + VREGS / 2 + count / 10;
+      stream.init_wave(wave);
+      stream.random_pairs(WAVES'(1) << wave, count, 8, 1'b0, 1'b1);
+      drain();
+      rate = u_checker.model.rate(first, first + count * 8 / 10);
+      if (rate < lowest) lowest = rate;
+      if (rate < 0.95) fail($sformatf("wave %0d alone issued %.3f pairs per cycle", wave, rate));
+    end
+    $display("FIGURE one_wave_rate %.3f", lowest);
+    stream.sweep('1);
     drain();
-    first = VREGS / 2 + count / 10;
-    rate = u_checker.model.rate(first, first + count * 8 / 10);
-    $display("FIGURE one_wave_rate %.3f", rate);
-    if (rate < 0.95) fail($sformatf("one-wave pair rate %.3f is under 0.95", rate));
-    stream.sweep(WAVES'(1) << wave);
+    check_counters();
   endtask
 
   task automatic run_splits();
@@ -459,10 +499,13 @@ module seafarer_vrf_tb;
     if (splits !== 32'(u_checker.model.expected_splits)) fail("split counter differs from the split pairs sent");
     expect_pair_count("CNT_PAIRS with empty pairs");
     stream.sweep(16'h1204);
+    drain();
+    check_counters();
   endtask
 
   task automatic run_forward();
     int wave;
+    int freed_before;
     int relation [$];
     int fillers [$];
     wave = 0;
@@ -496,13 +539,32 @@ module seafarer_vrf_tb;
       wait_wave(wave);
       wave = (wave + 1) % 4;
     end
+
+    // a bank clash with a forwarded source only, while forwarding lasts and after it
+    freed_before = u_checker.model.freed_by_forward;
+    for (int shape = 0; shape < 4; shape++) begin
+      for (int variant = 0; variant < 5; variant++) begin
+        int offset;
+        offset = variant == 1 ? 6 : variant == 2 ? 7 : variant == 3 ? 6 : 0;
+        stream.forward_clash_case(wave, offset, variant == 3 ? 1 : variant == 4 ? 2 : 0, shape);
+        wait_wave(wave);
+        wave = (wave + 1) % 4;
+      end
+    end
+    if (u_checker.model.freed_by_forward - freed_before != 12) begin
+      fail($sformatf("%0d pairs left whole through a forwarded source, expected 12",
+                     u_checker.model.freed_by_forward - freed_before));
+    end
     drain();
     stream.sweep(16'h000F);
+    drain();
+    check_counters();
   endtask
 
   task automatic run_wbuf();
     logic [31:0] held_before;
     logic [31:0] held_after;
+    int holds;
     stream.init_waves(16'h04F0);
     drain();
 
@@ -520,24 +582,67 @@ module seafarer_vrf_tb;
       fail($sformatf("write-buffer hold counter moved by %0d for the four-pair case, expected 1",
                      held_after - held_before));
     end
-    stream.bank_writers(10, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0});
-    wait_wave(10);
-    stream.bank_writers(10, '{0, 0, 0, 1, 1, 0}, '{0, 1, 0, 1, 1, 0});
-    wait_wave(10);
-    stream.bank_writers(10, '{2, 3, 2, 3, 2, 3}, '{2, 3, 2, 3, 2, 3});
-    wait_wave(10);
-    for (int batch = 0; batch < 10; batch++) begin
+
+    // runs of six in every bank and in pairs of banks, then at random, with the held cycles counted
+    held_before = held_after;
+    holds = u_checker.model.hold_cycles;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int other;
+      other = (bank + 1 + stream.below(3)) % BANKS;
+      stream.bank_writers(10, '{bank, bank, bank, bank, bank, bank}, '{bank, bank, bank, bank, bank, bank});
+      wait_wave(10);
+      stream.bank_writers(10, '{bank, bank, bank, other, other, bank}, '{bank, other, bank, other, other, bank});
+      wait_wave(10);
+      stream.bank_writers(10, '{bank, other, bank, other, bank, other}, '{bank, other, bank, other, bank, other});
+      wait_wave(10);
+    end
+    for (int batch = 0; batch < 30; batch++) begin
       stream.random_bank_writers(10);
       wait_wave(10);
     end
+    tick(16);
+    read_counter(ADDR_HOLD_WBUF, held_after);
+    $display("write-buffer hold: %0d cycles counted by the block, %0d by the rules", held_after - held_before,
+             u_checker.model.hold_cycles - holds);
+    if (held_after - held_before != 32'(u_checker.model.hold_cycles - holds)) begin
+      fail($sformatf("write-buffer hold counter moved by %0d, and the issue rules hold pairs for %0d cycles",
+                     held_after - held_before, u_checker.model.hold_cycles - holds));
+    end
     drain();
     stream.sweep(16'h04F0);
+    drain();
+    check_counters();
   endtask
 
-  task automatic run_lr_order();
+  // the last load return goes into a bank that a write stream keeps busy, and must be written within the
+  // eight-cycle hold and the results already on their way
+  task automatic starved_load(input int bank, input int quiet_bank);
     int sent_before;
     int unsigned sent_cycle;
     int waited;
+    sent_before = u_sequencer.loads_sent;
+    if (quiet_bank >= 0) stream.add_load(bank, quiet_bank + 4 * stream.below(8), stream.mask(50));
+    stream.add_load(bank, bank + 4 * stream.below(8), 32'hFFFF_FFFF);
+    release_stream();
+    waited = 0;
+    while (u_sequencer.loads_sent != sent_before + (quiet_bank >= 0 ? 2 : 1) && waited < 50) begin
+      tick();
+      waited++;
+    end
+    sent_cycle = u_sequencer.last_load_cycle;
+    waited = 0;
+    while (u_sequencer.lr_credits != LR_CREDITS && waited < 200) begin
+      tick();
+      waited++;
+    end
+    $display("load return into bank %0d under a full write stream, %0d in the buffer: credit back %0d cycles after it was sent",
+             bank, quiet_bank >= 0 ? 2 : 1, u_sequencer.last_lr_credit_cycle - sent_cycle);
+    if (u_sequencer.last_lr_credit_cycle - sent_cycle > 40 || waited >= 200) begin
+      fail($sformatf("load return starved by writes to bank %0d", bank));
+    end
+  endtask
+
+  task automatic run_lr_order();
 
     stream.init_waves(16'h003F);
     drain();
@@ -554,34 +659,21 @@ module seafarer_vrf_tb;
     expect_counter(ADDR_LR_WRITES, u_checker.model.loads_recorded, "CNT_LR_WRITES");
     expect_pair_count("CNT_PAIRS with empty pairs");
 
-    // a load return into a bank that is written in every cycle, for each bank
+    // a load return into a bank that is written in every cycle, for each bank, first alone and then behind
+    // a load return into a quiet bank, so that it waits in either entry of the buffer
     for (int bank = 0; bank < BANKS; bank++) begin
-      stream.bank_stream(8, 72, bank);
+      stream.bank_stream(8, 150, bank);
       release_stream();
       tick(20);
-      sent_before = u_sequencer.loads_sent;
-      stream.add_load(bank, bank + 4 * stream.below(8), 32'hFFFF_FFFF);
-      release_stream();
-      waited = 0;
-      while (u_sequencer.loads_sent == sent_before && waited < 50) begin
-        tick();
-        waited++;
-      end
-      sent_cycle = u_sequencer.last_load_cycle;
-      waited = 0;
-      while (u_sequencer.lr_credits != LR_CREDITS && waited < 200) begin
-        tick();
-        waited++;
-      end
-      $display("load return into bank %0d under a full write stream: credit back %0d cycles after it was sent", bank,
-               u_sequencer.last_lr_credit_cycle - sent_cycle);
-      if (u_sequencer.last_lr_credit_cycle - sent_cycle > 40 || waited >= 200) begin
-        fail($sformatf("load return starved by writes to bank %0d", bank));
-      end
+      starved_load(bank, -1);
+      tick(20);
+      starved_load(bank, (bank + 2) % BANKS);
       drain();
     end
     drain();
     stream.sweep(16'h003F);
+    drain();
+    check_counters();
   endtask
 
   task automatic run_ahb();
