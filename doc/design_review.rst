@@ -7,13 +7,17 @@ budgets. Each worked concrete cases through the plan and reported only faults th
 was changed for every finding below. A second review added two cases, SR-1 and SR-2. The Seafarer-VRF
 Specification and the Seafarer-VRF Interface describe the design after these changes.
 
-The testbench's ten runs have been made on the RTL of commit 40c3897, in Verilator and in the four-state
-simulator. Nine pass, and ``splits`` fails on the select order alone. That RTL and the testbench's own split
-check predate two rules that are now settled, that forwarded sources read no bank and that the select ranks
-heads by the arrival of their pairs. Every bench result below must therefore be repeated on the revised RTL.
-Both levels have been synthesized and placed at SS with ideal clocks, and the project's floorplan, cell and
-scan shift checks have run on that placed design. No level has had a clock tree or routing, and sign-off has
-run only its early checks, so every row that depends on a routed design has not run.
+All ten testbench runs pass on the RTL of commit e57fda5, in Verilator and in the four-state simulator. The
+``splits`` run had failed on select order until the select ranked heads by the arrival of their pairs (run
+Bench: older ready pairs passed over). The partition has been routed and meets setup and hold in every mode
+with no router violations (run Partition: clock tree, routing and GDS). Sign-off's own timing of that
+partition misses in capture, where ``scan_en`` reaches a clock gate's enable 73.1 ps late at SS. The top has been placed but not
+routed (runs Top: global routing does not close, and Both levels placed with the revised top), so every row
+that needs the routed top has not run. No whole sign-off run has been made at either level.
+
+Mutant testing catches every mutant of the partition. At the top it catches 76.7% over all modules (23 of
+30) against the required 85%. The survivors are in ``part_fanout``, ``scoreboard``, ``pair_buffer``,
+``write_schedule``, the partition's reset of ``wr_en_q`` and the test bypass of ``reset_sync``.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +36,8 @@ run only its early checks, so every row that depends on a routed design has not 
      - Legality counts reads only. A result whose bank is taken is written later from the delayed register
        or a two-entry write buffer, and the select holds back only when that buffer would overflow.
      - ``workload``, ``one_wave``, ``wbuf``
-     - All three pass. ``workload`` and ``one_wave`` give 1.000 pairs per cycle.
+     - All three pass. ``workload`` and ``one_wave`` give 1.000 pairs per cycle (run Bench: older ready
+       pairs passed over).
    * - DR-2
      - serious
      - A result forwarded only in its arrival cycle, and a read on the edge of its write returns old data.
@@ -40,7 +45,7 @@ run only its early checks, so every row that depends on a routed design has not 
      - Results are kept one more cycle and forward in W and W+1 through a 9:1 crossbar. The scoreboard knows
        each result's forward cycles and write edge.
      - ``forward``
-     - Passes, with 171 issue cycles checked.
+     - Passes.
    * - DR-3
      - serious
      - With a partial exec mask nothing forwarded, and a divergent dependent chain left at W+3 instead of
@@ -56,7 +61,7 @@ run only its early checks, so every row that depends on a routed design has not 
        Destinations are checked against pending registers, and a load-return write waits behind any
        in-flight result for its register.
      - ``lr_order``, and an assertion in the RTL that the writes of one register close in issue order
-     - ``lr_order`` passes, with 110 load returns checked by value.
+     - ``lr_order`` passes.
    * - DR-5
      - serious
      - With two heads refilled from a registered address, one wave alone issued two pairs in three cycles.
@@ -71,7 +76,7 @@ run only its early checks, so every row that depends on a routed design has not 
      - The senders start with no credits, and the block grants them once every synchronized reset has
        ended. The AHB slave inserts wait states until its own reset has ended.
      - ``core_reset``, ``fabric_reset``, and the idle credit check at the end of every run
-     - Both runs pass, and so does the idle credit check in the nine runs that pass.
+     - Both runs pass, and so does the idle credit check in all ten runs.
    * - DR-7
      - serious
      - A core reset alone put the core's mode back to its default while AHB still read the written mode. A
@@ -89,26 +94,27 @@ run only its early checks, so every row that depends on a routed design has not 
      - The partition scan budgets follow from the latch timing, the top's last latches are placed at the
        west edge, and the group clock pulses are modelled 2.5 ns high.
      - Sign-off ``slack`` and ``sdc`` checks on the scan ports in shift and capture, at both levels
-     - Sign-off has not run. After placement ``scan_out`` missed by 125.5 ps in the partition and 131.2 ps
-       in the top under half-period functional budgets (runs Partition: first synthesis and placement and
-       Top: first placement).
+     - Met on the routed partition in func, shift and capture (run Partition: clock tree, routing and GDS).
+       Not run at the top, which is not routed. The placed top keeps 1.9 ps at SS from ``scan_in`` to
+       ``u_part0``.
    * - DR-9
      - serious
      - Every block port needs a buffer, and the partitions sat flush with the south edge, leaving their
        8,296 south ports without one.
      - A strip of top rows about 4 µm tall along the south edge holds a buffer for each south port.
      - Sign-off ``electrical`` check at the top
-     - Not run. The placed top has a buffer on each of its 9,633 port bits (run Top: first synthesis and die
-       size).
+     - Not run, because the top is not routed. Each south port buffer sits in the strip directly under the
+       partition pin that it serves.
    * - DR-10
      - serious
      - The 30 µm north strip was shorter than the 33.6 µm pair-buffer macro, and turning the macro would put
        its M4 pins along M4's own direction.
      - The die grows to about 476 x 159 µm with a 38 µm north strip, and the macros stand upright. The die
-       was later sized from the first synthesis to 517.536 x 172.26 µm with a 37.8 µm strip.
+       is now 495.072 x 174.42 µm with a 57.24 µm strip, which leaves room for routing under the macros.
      - The floorplan check in CI, and the sign-off ``placement`` and ``macros`` checks
-     - The floorplan check passes on the placed design of the run Top: first placement, with both macros
-       upright. The sign-off checks have not run on a routed design.
+     - The floorplan check passes on the placed design of the run Both levels placed with the revised top,
+       with both macros upright and facing. The sign-off checks have not run, because the top is not
+       routed.
    * - DR-11
      - serious
      - The macro Liberty charges 1.345 pJ per edge of both clocks, 4.6 mW a macro at 850 MHz and three
@@ -117,13 +123,14 @@ run only its early checks, so every row that depends on a routed design has not 
        functional workload and 0.1 mW in the shift workload. IR figures are marked as estimates.
      - Sign-off ``power`` and ``ir`` checks in both workload configurations, with the macro power shown in
        the run record
-     - Not run, because nothing has been routed.
+     - Not run. The top is not routed, and sign-off has not made a whole run on the routed partition.
    * - DR-12
      - serious
      - Any LANES below 8 gives at most L/8 pairs per cycle, so the rate goal could not be met.
      - The rate counts pairs per issue slot of 8/L cycles, and 8 lanes are expected.
      - ``workload`` (its pair rate recorded with LANES), and the sign-off ``goals`` check
-     - ``workload`` gives ``FIGURE pair_rate`` 1.000 at LANES 8. The ``goals`` check has not run.
+     - ``workload`` gives ``FIGURE pair_rate`` 1.000 at LANES 8 on the RTL of commit e57fda5. The
+       ``goals`` check has not run.
    * - DR-13
      - serious
      - The top was estimated at 3,500 flops, but its heads alone hold 4,096. With the rest it is about 7,000
@@ -132,30 +139,32 @@ run only its early checks, so every row that depends on a routed design has not 
        synthesis.
      - First-synthesis cell counts in the run table and the die derived from them, and the sign-off
        ``size`` check
-     - Measured. The partition has 20,533 cells (run Partition: first synthesis and placement) and the top
-       38,486, 2.6 times the requirements' estimate (run Top: first synthesis and die size). The die sized
-       from them places at 49.0%. The ``size`` check has not run.
+     - Measured. The partition synthesizes to 20,027 cells and the top to 39,345, 2.6 times the
+       requirements' estimate, and the top places at 53,121 (run Both levels placed with the revised top).
+       The routed partition has 28,323 cells (run Partition: clock tree, routing and GDS). The block places
+       at 48.7%. The ``size`` check has not run.
    * - DR-14
      - minor
      - An early macro clock of 60 ps set at SS is only about 30 ps at FF, which leaves no hold margin at
        the macro inputs.
      - The early branch is set to 60 ps at FF, about 120 ps at SS.
      - Sign-off ``slack`` check of hold at FF at the macro inputs, and the project's hold-buffer area script
-     - Not run, because no clock tree has been built.
+     - The routed partition meets hold at FF, with the macro branch 57 to 85 ps ahead of the registers and
+       hold buffers at 5.72% of the cell area (run Partition: clock tree, routing and GDS). Not run at the
+       top, which is not routed.
    * - DR-15
      - minor
      - With a half-period budget on the partition's load-return data, the top's share of the 640 ps input
        delay was negative.
      - The top registers the load-return data at the north edge, and the partition takes it a cycle later.
      - Sign-off ``slack`` and ``sdc`` checks on ``lr_*`` at the top
-     - Not run.
+     - Not run, because the top is not routed.
    * - DR-16
      - minor
      - Setup uncertainty on the 25 ns group clocks was taken as 3% of the test clock, 0.15 ns.
      - It is 3% of each clock's own period, 0.75 ns on the group clocks.
      - Sign-off ``sdc`` check in shift mode
-     - Passes in the early sign-off runs on the placed databases of both levels. Not run on a routed
-       design.
+     - Passes in the early sign-off run on the top's synthesized netlist. Not run on the routed top.
    * - DR-17
      - minor
      - A split Y judged as if issued with X used a forward that had passed, and judged afresh it waited for
@@ -163,14 +172,15 @@ run only its early checks, so every row that depends on a routed design has not 
      - The pair is judged when X is selected, and Y for its own crossbar cycle, without its own X's
        destination.
      - ``splits``, ``forward``
-     - ``forward`` passes. The split cases of ``splits`` pass, but the run fails on the select order.
+     - Both pass.
    * - DR-18
      - minor
      - Without a restart, the shift rotation lost a bit at a group boundary after a capture.
      - The rotation restarts at the top group whenever ``scan_en`` is low.
      - ``shift``, and the scan shift simulation through all 16 chains on the final netlist
-     - ``shift`` passes. The scan shift simulation passes through all 16 chains of the placed design of the
-       run Top: first placement, with a capture between loads. It has not run on a final netlist.
+     - ``shift`` passes. The scan shift simulation passed through all 16 chains of the placed design of
+       the run Top: first placement, with a capture between loads. It has not run on a final netlist,
+       because the top is not routed.
    * - SR-1
      - serious
      - Pairs A0 to A3 of one wave each write two registers of bank 0 and are selected in consecutive
@@ -188,10 +198,6 @@ run only its early checks, so every row that depends on a routed design has not 
        leaves the old mode in force in the fabric and in the core.
      - ``core_reset``
      - Passes.
-
-The ``splits`` run fails because 133 pairs leave ahead of an older ready pair. The select of RTL 40c3897
-ranks a head by the cycle in which it became a head, where the settled rule ranks it by the arrival of its
-pair. Every value and every other check of that run passes.
 
 One point was noted and not changed. The locked cell ceilings of 48,000 for the partition and 30,000 for the
 top are twice each level's estimate from the requirements on purpose. They stop a runaway synthesis, while

@@ -3,7 +3,7 @@ Seafarer-VRF Integration Notes
 
 Seafarer-VRF is placed once in every SIMD. It sits between the sequencer and load unit to its north and the
 FMA pipes of its four lane partitions to its south, with the fabric's AHB-Lite bus and the test pins on its
-west edge. The block is a hard macro of 517.536 x 172.26 µm with its own clock trees and power grid. Its
+west edge. The block is a hard macro of 495.072 x 174.42 µm with its own clock trees and power grid. Its
 ports, registers and their behaviour are given in the Seafarer-VRF Interface, and the design and the
 derivation of its outline in the Seafarer-VRF Specification.
 
@@ -104,18 +104,37 @@ BUFx2_ASAP7_75t_R. Outputs drive 5 fF, or 10 fF on the west edge.
      - 1.0 ns input and output delay
      - ``hclk``
    * - west
-     - ``scan_in``, ``scan_out``, and ``scan_en`` in capture
+     - ``scan_in`` and ``scan_out`` in the test modes, ``scan_en`` in capture
      - both
      - 2.0 ns input and output delay
      - ``test_clk``
+   * - west
+     - ``scan_in`` in functional mode
+     - in
+     - 788.25 ps maximum, 588.25 ps minimum input delay
+     - ``clk``
+   * - west
+     - ``scan_out`` in functional mode
+     - out
+     - 388.25 ps output delay
+     - ``clk``
    * - north, west
      - ``rst_n``, ``hresetn``, ``test_mode``
      - in
      - Asynchronous or static
      -
 
-The south ports of partition k lie under partition k's own lanes, and the load-return pins of partition k's
-lanes lie above it. The pair pins are at the centre of the north edge.
+Minimum delays are zero where the table gives none. The south ports of partition k lie under partition k's
+own lanes, and the load-return pins of partition k's lanes lie above it. The pair pins are at the centre of
+the north edge.
+
+The chains carry no data in functional mode, but their wires still form timed paths on ``clk``. A chain bit
+leaves a lockup latch when the latch opens on the falling edge, 588.25 ps after the rising edge, and the next
+scan flop takes it on the following rising edge. Each link therefore has half a period, and the level outside
+the block takes part of it. The sender of ``scan_in`` has 200 ps after its falling edge, for its latch, buffer
+and wire. The receiver of ``scan_out`` has 388.25 ps before the rising edge, which covers 58.25 ps of wire
+and 330 ps for its buffer, wire, hold delay and setup. The minimum input delay of ``scan_in`` is half a
+period, because a latch cannot change its output before its falling edge.
 
 Test mode
 ---------
@@ -143,11 +162,19 @@ Test mode
      - not specified
      - Chain outputs, changing on the falling ``test_clk`` edge after the top group's edge
 
+Shift mode holds ``scan_en`` at 1 and functional mode holds it at 0. In capture mode it is timed like a
+data input. The tester changes ``scan_en`` no later than 2.0 ns after a ``test_clk`` edge, and the block
+takes the new value at the enables of its scan flops, at its group clock gates and at the rotation by the
+next edge. When ``scan_en`` falls, every scan group takes the next edge, which is
+the capture edge. When it rises, the first shift edge belongs to the top group, and the rotation continues
+from there. The partition's timing models are written in functional mode and carry no check on
+``scan_en``, so a flat timing run is needed to see the whole path from the pin to a partition's flops.
+
 There are 16 chains, balanced within 5% in length. Each runs from ``scan_in[n]`` through the partitions p0 to
 p3 and the top to ``scan_out[n]``, and each bit moves one cell every five ``test_clk`` edges, so that no two
 scan groups launch on the same edge in shift. The edge order is given in the Seafarer-VRF Interface, section
-Test mode. In the placed design (run Top: first placement) the chains hold 1,686 to 1,691 scan flops, so a
-full load takes 5 x 1,691 ``test_clk`` periods, about 42 µs.
+Test mode. In the placed design (run Both levels placed with the revised top) the chains hold 1,728 to 1,733
+scan flops, so a full load takes 5 x 1,733 ``test_clk`` periods, about 43 µs.
 
 The chain map lists each chain in shift order from ``scan_in`` to ``scan_out``. For every scan cell it gives
 the level, the instance, the group clock and the polarity of the stored bit relative to ``scan_in``, because
@@ -179,7 +206,7 @@ Delivered views
    * - LEF abstract
      - Outline, pins, obstructions and supply pins of the block and of ``vrf_part``
    * - Liberty
-     - Timing models of the block and of ``vrf_part`` at SS and FF
+     - Timing models of the block and of ``vrf_part`` at SS, TT and FF
    * - Netlist
      - Gate-level Verilog of each level, with scan
    * - SPEF
@@ -191,9 +218,11 @@ Delivered views
    * - IR reports
      - Static drop in the functional and the shift workload
 
-No view has been built from a routed design yet. The flow builds abstract and timing models of ``vrf_part``
-from its placed database for the top's own use, and these are not hand-off views. Figures in the views that
-rest on the macro's typical-only timing view or on the estimated macro power are estimates.
+The views of ``vrf_part`` have been built from its routed database: the LEF abstract and Liberty timing
+models at SS, TT and FF, with the parasitics extracted from its layout (run Partition: clock tree, routing
+and GDS). Its GDS leaves the register file macro empty, because the macro has no layout. The block's own
+views have not been built, because the top has not been routed. Figures in the views that rest on the
+macro's typical-only timing view or on the estimated macro power are estimates.
 
 Known deviations
 ----------------

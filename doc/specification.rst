@@ -310,8 +310,8 @@ Scan flops replace the plain flops after the floorplan and are stitched by locat
 The two flops of each ``reset_sync`` have no scan twin and stay plain. The ASAP7 scan flop (SDFH) has only an
 inverted output, so the chains invert. The RTL declares the scan ports and ties ``scan_out`` to 0.
 
-In the placed design of the run Top: first placement, the 16 chains hold 1,686 to 1,691 flops, 0.3% apart
-against the 5% limit.
+In the placed design of the run Both levels placed with the revised top, the 16 chains hold 1,728 to 1,733
+flops, 0.29% apart against the 5% limit.
 
 Interfaces and budgets
 ----------------------
@@ -328,15 +328,15 @@ the Seafarer-VRF Integration Notes, section Port budgets.
 Floorplan and clocking
 ----------------------
 
-The die is a 3:1 rectangle of 517.536 x 172.26 µm, sized from the first synthesis for 48% utilization,
-counted as all standard cells of every level plus all 66 macros over the core. The four partitions, each
-124.416 x 129.6 µm, sit in a row 4.32 µm above the south edge with channels of 6.048 µm between them.
-Below them a strip of top rows holds the buffers of the south ports. The top takes a strip 37.8 µm tall
-along the north edge. Its logic and both pair-buffer macros sit at the centre, next to the pair pins, and the
-load-return pins and registers for partition k lie above partition k. The AHB and test pins are on the west
-edge. Section Sizes and margins derives these figures.
+The die is 495.072 x 174.42 µm (2.84:1), sized for 48% utilization, counted as all standard cells of every
+level plus all 66 macros over the core. The four partitions, each 117.504 x 112.32 µm, sit in a row 4.32 µm
+above the south edge with channels of 7.776 µm between them. Below them a strip of top rows holds the
+buffers of the south ports. The top takes a strip 57.24 µm tall along the north edge. Its logic and both
+pair-buffer macros sit at the centre, next to the pair pins, with the macros against the north edge and
+21.6 µm of rows under them. The load-return pins and registers for partition k lie above partition k. The
+AHB and test pins are on the west edge. Section Sizes and margins derives these figures.
 
-Inside a partition data flows from north to south. Each lane pair is a column 30.56 µm wide that holds its
+Inside a partition data flows from north to south. Each lane pair is a column 28.8 µm wide that holds its
 four macros, one per bank, as two facing pairs with their pin edges toward a logic channel. Below the macros
 are the column's part of the crossbar, its slot registers and its south pins. Control from the top enters at
 the middle of the partition's north edge and is registered once per column, because each select drives 256
@@ -366,9 +366,9 @@ estimates.
 Sizes and margins
 -----------------
 
-The cell counts and the outline below are measured, and each names the run record that it comes from. No
-level has had a clock tree or routing yet, so the timing margins are planned estimates, apart from the
-placement figures under Timing after placement.
+The cell counts and the outline below are measured, and each names the run record that it comes from. The
+partition has been routed and both levels placed, but the top has not been routed. Timing margins are
+planned estimates except for the figures under Timing from layout.
 
 Cell counts
 ~~~~~~~~~~~
@@ -380,34 +380,34 @@ Cell counts
    * - Level
      - Requirements estimate
      - Plan estimate
-     - First synthesis
-     - As placed
+     - Synthesis
+     - Layout
    * - ``vrf_part``
      - 24,000
      - 20,000 (3,800 flops)
-     - 20,533 (4,632 registers)
-     - 25,776
+     - 20,027
+     - 28,323 routed
    * - ``seafarer_vrf``, own cells
      - 15,000
      - 22,000 (7,000 flops)
-     - 38,486 (8,591 registers)
-     - 64,469
+     - 39,345 (9,184 registers)
+     - 53,121 placed
    * - Block
      - 111,000
      - 110,000
      -
-     - 167,573
+     - 166,413
 
-The partition's counts come from the run Partition: first synthesis and placement. The top's synthesized
-count comes from the run Top: first synthesis and die size, for the RTL of commit 40c3897, and its placed
-count from the database of the run Top: first placement, in which 9,633 cells are port buffers. The block
-count takes the partition four times and leaves out tap and filler cells.
+Both synthesized counts are for the RTL of commit e57fda5 and come from the run Both levels placed with the
+revised top, as does the top's placed count. The partition's routed count comes from the run Partition: clock
+tree, routing and GDS. The block count takes the routed partition four times and the placed top once, and
+leaves out tap and filler cells.
 
-The partition synthesized 3% over the plan's estimate and under the requirements', and placement added port
-buffers and repair to bring it 7% over the requirements' figure. The top came in at 2.6 times the
-requirements' estimate and 1.75 times the plan's, and the largest groups in its synthesis were the AO32
-multiplexers of the pair heads and the flops. As placed, the block is 1.5 times the requirements' 111,000
-cells, and about 49,000 of the 56,600 cells over that figure are in the top.
+The partition synthesized at the plan's estimate and under the requirements'. Port buffers, repair, the clock
+tree and hold buffers bring the routed partition 18% over the requirements' 24,000. The top came in at 2.6
+times the requirements' estimate and 1.8 times the plan's. In its first synthesis the largest groups were
+the AO32 multiplexers of the pair heads and the flops (run Top: first synthesis and die size). The block as laid out is 1.5 times the requirements'
+111,000 cells, and about 38,100 of the 55,400 cells over that figure are in the top.
 
 Die outline
 ~~~~~~~~~~~
@@ -422,60 +422,78 @@ Die outline
    * - 66 macros of 8.36 x 33.6 µm
      - 18,539
      - macro LEF
-   * - Four placed partitions with their taps, 4 x 3,996
-     - 15,984
+   * - Four placed partitions with their taps, 4 x 3,883
+     - 15,532
      - measured
-   * - Top cells with a buffer on each port bit, scan and repair
-     - 8,737
+   * - Placed top cells with their taps, including a buffer on each of 9,633 port bits
+     - 7,567
      - measured
    * - Total
-     - 43,260
+     - 41,638
      -
 
-The measured rows are from the run Top: first synthesis and die size. At 48% the contents need a core of
-90,100 µm², and a 3:1 rectangle of that area is about 520 x 173 µm. The row of partitions sets the width. Four
-partitions of 124.416 µm and three channels of 6.048 µm make a core 515.808 µm wide. The height is the south
-strip of 3.78 µm (14 rows), the partitions' 129.6 µm and the north strip's 37.8 µm, 171.18 µm in all. Every
-edge sits on a multiple of 0.144 µm in x and 2.16 µm in y, where the M3 to M6 tracks and the rows of both
-levels meet, and on that grid the core comes to 88,296 µm² and the block to 49.0%. Margins of 0.864 µm at the
-sides and 0.54 µm at the top and bottom give the die of 517.536 x 172.26 µm, 3.00:1.
+The measured rows come from the project's floorplan check on the placed design of the run Both levels placed
+with the revised top.
 
-The project's floorplan check on the database of the run Top: first placement measures the block at 49.0%
-(8,709 µm² of top cells, 4 x 3,996 µm² of partition cells and 18,539 µm² of macros over 88,296 µm²). The
-plan's first outline of 476 x 159 µm, with partitions of 114 x 117 µm, assumed 17,700 µm² of cells and was
-too small once the top came in at over twice its estimate.
+The row of partitions sets the width. A partition holds four lane-pair columns of 28.8 µm inside margins of
+1.08 µm, which makes it 117.504 µm wide, and four partitions with three channels of 7.776 µm make a core
+493.344 µm wide. The height is the south strip of 3.78 µm (14 rows), the partitions' 112.32 µm and the north
+strip's 57.24 µm, 173.34 µm in all. Margins of 0.864 µm at the sides and 0.54 µm at the top and bottom give
+the die of 495.072 x 174.42 µm. The core is 85,516 µm², and the contents above fill 48.7% of it. The
+floorplan check accepts 48% within 1.5 points and an aspect ratio from 2.8 to 3.2.
 
-The density is not even. A partition holds 4,494 µm² of macros and 3,996 µm² of cells in a core of
-122.256 x 127.44 µm, which is 54.5%. The north strip holds the two pair-buffer macros and the top's cells
-other than the south port buffers, about 8,700 µm² in 19,500 µm², or 44%. The channels keep no rows.
+The die is less than the 3:1 of the requirements because the north strip needs room under its macros. At
+3:1 the die would be 165 µm tall, which leaves about 13 µm under the macros and a block at 51%. Global
+routing of the top overflowed with 15.1 µm under them and reached zero overflow with 19.4 µm (run Top:
+global routing does not close).
+
+The partitions' edges, the column pitch and the back edge of every macro lie on multiples of 0.144 µm in x,
+where the M3 and M5 tracks repeat, and on multiples of 2.16 µm in y, where the M4 tracks and the rows of both
+levels meet. At other x offsets the router put vias onto macro pins whose M4 enclosure broke spacing to the
+macro's own supply bars, and left hundreds of violations that it could not mend (run Partition: clock tree,
+routing and GDS).
+
+The plan's first outline of 476 x 159 µm, with partitions of 114 x 117 µm, assumed 17,700 µm² of cells and
+was too small once the top came in at over twice its estimate.
+
+The density is not even. A partition holds 4,494 µm² of macros and 3,883 µm² of placed cells in a core of
+115.344 x 110.16 µm, which is 65.9%, and 67.7% once routed with 4,113 µm² of cells. The north strip holds
+the two pair-buffer macros and the top's cells other than the south port buffers, about 7,500 µm² in
+28,200 µm², or 27%. The channels keep no rows.
 
 North strip
 ~~~~~~~~~~~
 
 The pair-buffer macro is 8.36 µm wide and 33.6 µm tall, with its pins on M4 along its west edge. M4 runs
-horizontally, so the macro must stand upright with that edge vertical. Turned by 90 degrees it would fit a
-strip 30 µm tall, but its M4 pins would then lie along a horizontal edge, parallel to their own tracks, and
-could not be reached. Upright it needs 33.6 µm, and the strip of 37.8 µm leaves about 2 µm above and below
-for the halo and the rows at its ends.
+horizontally, so the macro must stand upright with that edge vertical. Turned by 90 degrees its M4 pins
+would lie along a horizontal edge, parallel to their own tracks, and could not be reached.
+
+The two macros stand side by side at the middle of the strip, from 138.24 µm to 171.84 µm in y, and block M2
+to M4 over their height. About 928 nets from the issue logic at the centre to the far partitions cross
+their span. With 2.2 µm of rows under the macros global routing overflowed by 41,432, peaking at 695% beside
+them, and with 15.1 µm by 470 (run Top: global routing does not close). The strip of 57.24 µm leaves 21.6 µm
+between the partitions' north edge and the macros.
 
 South strip
 ~~~~~~~~~~~
 
 The four partitions have 8,296 south ports, and each needs a buffer in the top. At 0.073 µm² per buffer that
 is about 606 µm². The strip between the core's south edge and the partitions is 3.78 µm tall, and the
-partitions' halo of 0.54 µm leaves 3.24 µm (12 rows) for the buffers. That is 1,670 µm² over the whole
-width, so the strip is 36% full and keeps each buffer under the lanes that it serves.
+partitions' halo of 0.54 µm leaves 3.24 µm (12 rows) for the buffers. That is 1,598 µm² over the whole
+width, so the strip is 38% full. Each south port is placed directly under the partition pin that it serves,
+so that its net crosses the strip vertically. While the two were not aligned, the south nets ran along the
+strip and global routing overflowed there by 250,000 to 730,000 (run Top: global routing does not close).
 
 Columns and channels
 ~~~~~~~~~~~~~~~~~~~~
 
 Four macros side by side would need 33.4 µm, more than a column, so each column stacks two facing pairs. A
-facing pair takes 16.72 µm, and the column of 30.56 µm leaves a logic channel of 13.8 µm between the two
-macros (run Top: first synthesis and die size). Four columns fill the partition's core width of 122.256 µm.
-The two pairs take 67.2 µm of the core's 127.44 µm height and leave about 60 µm for the crossbar, slot and
-result registers. The channels between partitions are 6.048 µm, within the 8 µm limit. The partitions do not
-connect to each other and every connection from the top enters a partition from the north, so the channels
-carry wires alone and keep no rows.
+facing pair takes 16.72 µm, and the column of 28.8 µm leaves a logic channel of 12.08 µm between the two
+macros. The column pitch is the largest multiple of 0.144 µm that fits four columns into the partition's
+core width of 115.344 µm. The two pairs take 67.2 µm at the top of the core's 110.16 µm height and leave
+about 40 µm for the crossbar, slot and result registers. The channels between partitions are 7.776 µm,
+within the 8 µm limit. The partitions do not connect to each other and every connection from the top enters
+a partition from the north, so the channels carry wires alone and keep no rows.
 
 South pins and layers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -483,8 +501,8 @@ South pins and layers
 A partition has 2,074 south ports: 1,562 operand outputs (two valids, two 6-bit op codes, a 4-bit wave, an
 8-bit mask and six 256-bit slots) and 512 result inputs. Pins on a horizontal edge need vertical layers, and
 the partition's are M3, at a 36 nm pitch, and M5, at 48 nm. Across the partition's core width, M5 has
-2,547 tracks, and the pins alone would take 81% of them. Split about evenly, the pins take
-31% of the 3,396 M3 tracks and 41% of the M5 tracks.
+2,403 tracks, and the pins alone would take 86% of them. Split about evenly, the pins take
+32% of the 3,204 M3 tracks and 43% of the M5 tracks.
 
 Stage E slack
 ~~~~~~~~~~~~~
@@ -499,41 +517,62 @@ Early macro clock
 
 Every macro input needs 50 ps of hold at every corner. Fixing that with buffers would take two hold buffers
 on each of about 9,500 macro inputs, about 1,110 µm² of HB1xp67. The allowance is 8% of the cell area. For the
-24,700 µm² of cells placed so far (run Top: first synthesis and die size) that is about 1,980 µm², so the
-buffers alone would use 56% of it. The macro clock pins therefore take an early branch of the tree instead.
+23,100 µm² of cells of the placed block (run Both levels placed with the revised top) that is about
+1,850 µm², so the buffers alone would use 60% of it. The macro clock pins therefore take an early branch of the tree instead.
 It is set to 60 ps at FF, where hold is hardest, which gives about 120 ps at SS because clock insertion delay
 roughly doubles between the corners. The early clock takes the same 120 ps from stage R and from the write
-path at SS, and both keep over 700 ps of slack.
+path at SS, and both keep over 700 ps of slack. In the routed partition the macro branch leads the registers
+by 57 to 85 ps at FF and 69 to 97 ps at SS, and hold buffers take 5.72% of the cell area (run Partition:
+clock tree, routing and GDS).
 
-Timing after placement
-~~~~~~~~~~~~~~~~~~~~~~
-
-Both levels have been placed and timed at SS with ideal clocks and placement parasitics, before any clock
-tree.
+Timing from layout
+~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 18 18 12 36
+   :widths: 16 20 16 16 32
 
    * - Level
+     - Stage
      - Setup WNS
-     - Worst register path
      - Hold WNS
      - Run
    * - ``vrf_part``
-     - -125.5 ps (``scan_out``)
-     - +319 ps
-     - +15.5 ps
-     - Partition: first synthesis and placement
+     - routed, func
+     - +52.7 ps SS, +102.5 ps FF
+     - +29.9 ps SS, +7.9 ps FF
+     - Partition: clock tree, routing and GDS
+   * - ``vrf_part``
+     - routed, shift
+     - +1,371 ps SS
+     - +7.9 ps FF
+     - Partition: clock tree, routing and GDS
+   * - ``vrf_part``
+     - routed, capture
+     - +625 ps SS
+     - +7.9 ps FF
+     - Partition: clock tree, routing and GDS
    * - ``seafarer_vrf``
-     - -131.2 ps (``scan_out``)
-     - -39.9 ps
-     - +15.1 ps
-     - Top: first placement
+     - placed
+     - +37.3 ps SS
+     - +15.1 ps SS
+     - Both levels placed with the revised top
+   * - ``seafarer_vrf``
+     - clock tree
+     - -87.6 ps SS
+     - -2.6 ps FF
+     - Top: global routing does not close
 
-The scan outputs missed because the functional constraints gave them half the period after the lockup
-latch's falling-edge launch, which is the case of review finding DR-8. The top's worst register path is the
-loop from stage D back into the pair heads, about 30 logic levels in one cycle.
+The routed partition has no total negative slack in any mode and no router violations. Its scan ports meet
+the functional budgets that follow from the lockup latch. Sign-off's own timing of that partition misses in
+capture, where ``scan_en`` reaches a clock gate's enable 73.1 ps late at SS through a chain of 13 buffers,
+and a scan flop's enable 5.5 ps early at FF.
+
+The placed top meets setup at SS once the RTL cut the loop from stage D back into the pair heads. Its clock
+tree on the final die misses setup and hold, and the first global route there leaves 131 overflow in the
+gcell columns of the M7 strap pairs at the macros' edges. On the placed top, ``scan_in`` to ``u_part0``
+keeps only 1.9 ps at SS, because the ``scan_in`` port buffers sit above the partitions, 108 µm from their
+pins.
 
 Stagger separation
 ~~~~~~~~~~~~~~~~~~
