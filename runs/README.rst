@@ -87,5 +87,28 @@ route overflow and router violations. A record of each run is linked in the last
      - n/a
      - 2026-12-20-05
 
+   * - 2026-12-20
+     - 5976d61
+     - seafarer_vrf
+     - placement
+     - +37.3
+     - 0
+     - +15.1
+     - n/a
+     - n/a
+     - 7,477
+     - 2026-12-20-07
+   * - 2026-12-20
+     - 5976d61
+     - vrf_part
+     - whole sign-off
+     - -43.9
+     - n/a
+     - -6.5
+     - n/a
+     - 0
+     - 4,113
+     - 2026-12-20-08
+
 Bench runs are recorded in 2026-12-20-06 (select order). The area of the top's synthesis row includes its two
 macros. Figures marked n/a were not produced by that run.

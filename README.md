@@ -8,8 +8,10 @@ control; four hardened partitions (`vrf_part`, eight lanes each) hold the banks 
 crossbar. The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-**The block is not signed off.** The partition is routed to GDS with its views; the top stops after global
-routing. Open items and their figures are listed in [signoff/pending](signoff/pending).
+**The block is not signed off.** The partition is routed to GDS with its views, and its first whole sign-off
+run fails on slew at 53 pins, on IR drop and on scan_en timing in capture mode (run 2026-12-20-08). The top
+stops after global routing. Open items and their figures are listed in [signoff/pending](signoff/pending),
+and every run that decided something is in [runs/](runs/README.rst).
 
 ![vrf_part, routed](doc/images/vrf_part_routed.png)
 
@@ -23,16 +25,16 @@ pins along the bottom edge.*
 | issue rate, conflict-free stream (16 waves) | at least 0.95 pairs per cycle | 1.000 | bench `workload`, RTL e57fda5 |
 | issue rate, one wave alone | at least 0.95 | 1.000 | bench `one_wave`, RTL e57fda5 |
 | illegal pairs split | every one | every one (split counter equals the bench's count) | bench `splits`, RTL e57fda5 |
-| core clock | 850 MHz (1.1765 ns) at SS 0.63 V 100 C | partition met, setup +52.7 ps SS, hold +7.9 ps FF; top not routed | runs 2026-12-20-04 and -05 |
+| core clock | 850 MHz (1.1765 ns) at SS 0.63 V 100 C | partition routed: setup +52.7 ps SS, hold +7.9 ps FF; top placed: setup +37.3 ps SS; top not routed | runs 2026-12-20-04, -05, -07 |
 | partition cells | 24,000 (estimate) | 20,027 synthesized, 28,323 routed | run 2026-12-20-04 |
-| top cells of its own | 15,000 (estimate) | 38,124 synthesized | RTL e57fda5 |
-| utilization | 48% | 48.7% placed (block) | floorplan check, run 2026-12-20-05 |
+| top cells of its own | 15,000 (estimate) | 39,345 synthesized, 53,121 placed | run 2026-12-20-07 |
+| utilization | 48% | 48.7% placed (block) | floorplan check, run 2026-12-20-07 |
 | channels between partitions | at most 8 um | 7.776 um | floorplan check |
-| SLVT share | at most 32% of cells | 8.4% (placed) | cell-mix check, placed design |
+| SLVT share | at most 32% of cells | 8.4% (placed, before the tree's SLVT buffers) | cell-mix check on the first placement |
 | hold buffers | under 8% of cell area | partition 5.72%; top 15.99% at its best route | runs -04 and -05 |
-| scan chains balanced | within 5% | 1,686 to 1,691 flops (0.3%) | scan shift simulation, placed design |
+| scan chains balanced | within 5% | 1,728 to 1,733 flops (0.29%) | floorplan check, run 2026-12-20-07 |
 | stagger between groups | at least 0.5 ns at SS and FF | not measured on a clock tree yet | |
-| static IR drop | at most 3% at 1.25x power, each workload | not measured | |
+| static IR drop | at most 3% at 1.25x power on each rail, each workload (0.9% of it in a partition) | partition 2.31% (VSS) at its functional workload power; top and shift workload not measured | run 2026-12-20-08 |
 
 The requirements' cell estimates were far below the design: the top's pair heads alone are 4,096 flops. The
 die was sized from the first synthesis (doc/specification.rst, section Sizes and margins).
