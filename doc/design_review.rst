@@ -13,11 +13,12 @@ Bench: older ready pairs passed over). The partition has been routed and meets s
 with no router violations (run Partition: clock tree, routing and GDS). Sign-off's own timing of that
 partition misses in capture, where ``scan_en`` reaches a clock gate's enable 73.1 ps late at SS. The top has been placed but not
 routed (runs Top: global routing does not close, and Both levels placed with the revised top), so every row
-that needs the routed top has not run. No whole sign-off run has been made at either level.
+that needs the routed top has not run. The partition's first whole sign-off run is recorded in the run
+record Partition: first whole sign-off run; the top has had none.
 
-Mutant testing catches every mutant of the partition. At the top it catches 76.7% over all modules (23 of
-30) against the required 85%. The survivors are in ``part_fanout``, ``scoreboard``, ``pair_buffer``,
-``write_schedule``, the partition's reset of ``wr_en_q`` and the test bypass of ``reset_sync``.
+Mutant testing meets both bars at both levels: the partition catches 27 of 30 over all modules and 5 of 7
+in control logic, the top 27 of 30 and 19 of 20. The testbench description lists each survivor and why no
+test at the ports reaches it.
 
 .. list-table::
    :header-rows: 1

@@ -30,6 +30,8 @@ module pair_sequencer
   int unsigned cycle;
   int pairs_sent;
   int loads_sent;
+  int pushed;
+  bit ordered;
   int unsigned last_load_cycle;
   int unsigned last_lr_credit_cycle;
   int unsigned first_pair_cycle;
@@ -60,6 +62,8 @@ module pair_sequencer
     cycle = 0;
     pairs_sent = 0;
     loads_sent = 0;
+    pushed = 0;
+    ordered = 1'b0;
     last_load_cycle = 0;
     last_lr_credit_cycle = 0;
     forget_credits();
@@ -79,7 +83,20 @@ module pair_sequencer
 
   // queue
   function automatic void push(input item_t item);
+    item.serial = pushed;
+    pushed++;
     queued[item.wave].push_back(item);
+  endfunction
+
+  // in ordered mode only the item pushed first may go, whatever its wave
+  function automatic int oldest_wave();
+    int found;
+    found = 0;
+    for (int wave = 0; wave < WAVES; wave++) begin
+      if (queued[wave].size() != 0
+          && (queued[found].size() == 0 || queued[wave][0].serial < queued[found][0].serial)) found = wave;
+    end
+    return found;
   endfunction
 
   function automatic void flush();
@@ -125,9 +142,10 @@ module pair_sequencer
     // send
     if (active && rst_n === 1'b1) begin
       start = draw_below(random_state, WAVES);
+      if (ordered) start = oldest_wave();
       pair_sent = 1'b0;
       load_sent = 1'b0;
-      for (int offset = 0; offset < WAVES; offset++) begin
+      for (int offset = 0; offset < (ordered ? 1 : WAVES); offset++) begin
         int wave;
         wave = (start + offset) % WAVES;
         if (queued[wave].size() == 0) continue;

@@ -69,6 +69,7 @@ package pair_stream_pkg;
       item.load_reg = '0;
       item.load_mask = '0;
       item.load_data = '0;
+      item.serial = 0;
       items.push_back(item);
       if (pair.xop != 6'd0) recent[wave].push_back(int'(pair.xdst));
       if (pair.yop != 6'd0) recent[wave].push_back(int'(pair.ydst));
@@ -84,7 +85,18 @@ package pair_stream_pkg;
       item.load_reg = 5'(register_index);
       item.load_mask = lane_mask;
       item.load_data = lanes();
+      item.serial = 0;
       items.push_back(item);
+    endfunction
+
+    // Each draw is a statement of its own, because the order in which a simulator evaluates the arguments
+    // of one call is not defined and both simulators must draw the same stream.
+    function void random_load(input int wave, input int full_percent);
+      int register_index;
+      logic [31:0] lane_mask;
+      register_index = below(VREGS);
+      lane_mask = mask(full_percent);
+      add_load(wave, register_index, lane_mask);
     endfunction
 
     // every register written by scalar-only ops
@@ -348,8 +360,8 @@ package pair_stream_pkg;
       add(wave, pair, 1'b1);
     endfunction
 
-    // The dependent also reads another register of the producer's bank. While the producer's result is a
-    // forward input that register is the bank's only read and the pair leaves whole; later it splits.
+    // the dependent also reads another register of the producer's bank. While the producer's result is a
+    // forward input that register is the bank's only read and the pair leaves whole, and later it splits.
     // Shape 0 has both reads in X, 1 the forwarded source in X and the other in Y, 2 the reverse, and 3 the
     // other register in X and Y as well.
     function void forward_clash_case(input int wave, input int filler_cycles, input int relation, input int shape);
@@ -412,6 +424,129 @@ package pair_stream_pkg;
       endcase
       pair.exec = dependent_mask;
       add(wave, pair, 1'b1);
+    endfunction
+
+    // an ordered sender sends pa, pb, a1, b1, a2 and b2 in turn. a1 and b1 read the results of pa and pb, so
+    // they become ready a cycle apart, and the select must take b1 ahead of a2, which has just become the
+    // head of its wave, and then a2 ahead of b2.
+    function void order_group(input int first_wave, input int second_wave);
+      pair_t pair;
+      int produced [2];
+      int waves [2];
+      waves[0] = first_wave;
+      waves[1] = second_wave;
+      for (int side = 0; side < 2; side++) begin
+        produced[side] = 16 + below(16);
+        pair = blank();
+        set_x(pair, scalar_source(), scalar_source(), no_source(), produced[side]);
+        add(waves[side], pair);
+      end
+      for (int side = 0; side < 2; side++) begin
+        pair = blank();
+        set_x(pair, vector_source(produced[side]), scalar_source(), no_source(), 16 + below(16));
+        add(waves[side], pair, 1'b1);
+      end
+      for (int side = 0; side < 2; side++) begin
+        pair = blank();
+        set_x(pair, scalar_source(), no_source(), scalar_source(), 16 + below(16));
+        add(waves[side], pair, 1'b1);
+      end
+    endfunction
+
+    // pairs of one wave back to back with a vector register in every source, so that each op is judged
+    // with the wave's own ops in flight at every age. Whole pairs write bank 0 twice, which delays their
+    // writes, and split pairs write banks 1 to 3 in turn, so that only whole pairs can meet the buffer-full
+    // hold.
+    function void dense_pairs(input int wave, input int count);
+      for (int index = 0; index < count; index++) begin
+        pair_t pair;
+        int shape;
+        int lanes [4];
+        pair = blank();
+        for (int bank = 0; bank < BANKS; bank++) lanes[bank] = bank + 4 * below(4);
+        shape = below(4);
+        case (shape)
+          0: begin
+            set_x(pair, vector_source(lanes[0]), vector_source(lanes[1]), vector_source(lanes[2]), 0);
+            set_y(pair, vector_source(lanes[3]), vector_source(lanes[1]), vector_source(lanes[0]), 0);
+          end
+          1: begin
+            set_x(pair, vector_source(lanes[0]), vector_source(lanes[1]), vector_source(lanes[2]), 0);
+            set_y(pair, vector_source(lanes[3]), vector_source((lanes[1] + 4) % 16), vector_source(lanes[2]), 0);
+          end
+          2: begin
+            set_x(pair, vector_source(lanes[1]), vector_source((lanes[1] + 4) % 16), vector_source(lanes[2]), 0);
+            set_y(pair, vector_source(lanes[3]), vector_source(lanes[2]), vector_source(lanes[0]), 0);
+          end
+          default: begin
+            set_x(pair, vector_source(lanes[2]), vector_source((lanes[2] + 4) % 16), vector_source((lanes[2] + 8) % 16),
+                  0);
+            set_y(pair, vector_source(lanes[0]), vector_source(lanes[1]), vector_source(lanes[3]), 0);
+          end
+        endcase
+        if (shape == 0) begin
+          pair.xdst = 5'(16 + 4 * below(4));
+          pair.ydst = 5'(16 + (pair.xdst + 4 * (1 + below(3))) % 16);
+        end
+        else begin
+          pair.xdst = 5'(17 + index % 3 + 4 * below(4));
+          pair.ydst = 5'(17 + (index + 1) % 3 + 4 * below(4));
+        end
+        add(wave, pair, 1'b1);
+      end
+    endfunction
+
+    // f waits for the result of o, so d is already the second head of its wave when f is taken. d reads the
+    // register that p writes three pairs after o, whose result is then still two cycles from its first
+    // forward cycle, so d must wait.
+    function void busy_case(input int wave, input int register_index);
+      pair_t pair;
+      int other;
+      other = (register_index + 8) % VREGS;
+      pair = blank();
+      set_x(pair, scalar_source(), scalar_source(), no_source(), other);
+      add(wave, pair);
+      for (int filler = 1; filler <= 2; filler++) begin
+        pair = blank();
+        set_x(pair, scalar_source(), no_source(), no_source(), (register_index + filler) % VREGS);
+        add(wave, pair);
+      end
+      pair = blank();
+      set_x(pair, scalar_source(), no_source(), scalar_source(), register_index);
+      add(wave, pair);
+      pair = blank();
+      set_x(pair, vector_source(other), scalar_source(), no_source(), (register_index + 4) % VREGS);
+      add(wave, pair);
+      pair = blank();
+      set_x(pair, vector_source(register_index), scalar_source(), no_source(), (register_index + 3) % VREGS);
+      add(wave, pair);
+    endfunction
+
+    // p writes two registers of different banks, and two pairs read them in all six slots, the first from
+    // the result registers in W and the second from the delayed registers in W+1. Forwarded sources read no
+    // bank, so both pairs leave whole.
+    function void forward_matrix(input int wave, input bit swap);
+      pair_t pair;
+      logic [6:0] first;
+      logic [6:0] second;
+      int bank;
+      bank = below(BANKS);
+      first = vector_source(16 + 4 * below(4) + bank);
+      second = vector_source(16 + 4 * below(4) + (bank + 1) % BANKS);
+      pair = blank();
+      set_x(pair, scalar_source(), scalar_source(), scalar_source(), int'(first[4:0]));
+      set_y(pair, scalar_source(), scalar_source(), no_source(), int'(second[4:0]));
+      add(wave, pair);
+      for (int reader = 0; reader < 2; reader++) begin
+        logic [6:0] one;
+        logic [6:0] other;
+        one = (reader == 1) ^ swap ? second : first;
+        other = (reader == 1) ^ swap ? first : second;
+        pair = blank();
+        set_x(pair, one, other, one, 16 + 4 * below(4) + (bank + 2) % BANKS);
+        set_y(pair, other, one, other, 16 + 4 * below(4) + (bank + 3) % BANKS);
+        add(wave, pair, 1'b1);
+      end
     endfunction
 
     // six pairs with random destination banks, mostly two in one bank
@@ -508,7 +643,7 @@ package pair_stream_pkg;
         int roll;
         wave = below(waves);
         roll = below(100);
-        if (roll < 25) add_load(wave, below(VREGS), mask(60));
+        if (roll < 25) random_load(wave, 60);
         else if (roll < 28) add(wave, blank());
         else add(wave, random_pair(wave, 0, 1'b0, below(2) == 0));
       end
@@ -518,22 +653,24 @@ package pair_stream_pkg;
     function void bank_stream(input int first_wave, input int count, input int bank);
       for (int index = 0; index < count; index++) begin
         pair_t pair;
+        int other;
         pair = blank();
         set_x(pair, scalar_source(), scalar_source(), no_source(), bank + 4 * below(8));
-        set_y(pair, scalar_source(), no_source(), scalar_source(), (bank + 1 + below(3)) % BANKS + 4 * below(8));
+        other = (bank + 1 + below(3)) % BANKS;
+        set_y(pair, scalar_source(), no_source(), scalar_source(), other + 4 * below(8));
         add(first_wave + index % 8, pair);
       end
     endfunction
 
     // Three-cycle ops in a few waves keep the select idle while ready pairs of every wave queue up. No pair
     // waits for a source or for the write buffer, since other pairs write banks 0 and 1 once each.
-    function void queued_pairs(input int count, input logic [WAVES-1:0] long_waves);
+    function void queued_pairs(input int count, input logic [WAVES-1:0] long_waves, input int long_percent);
       for (int index = 0; index < count; index++) begin
         pair_t pair;
         int wave;
         pair = blank();
         wave = below(WAVES);
-        if (long_waves[wave] && below(3) == 0) begin
+        if (long_waves[wave] && below(100) < long_percent) begin
           int bank;
           bank = 2 + below(2);
           set_x(pair, vector_source(bank), vector_source(bank + 4), vector_source(bank + 8), 16 + 4 * below(4) + bank);
@@ -544,6 +681,35 @@ package pair_stream_pkg;
         end
         pair.exec = mask(70);
         add(wave, pair);
+      end
+    endfunction
+
+    // Sent in order by an ordered sender: 64 three-cycle ops from the other half of the waves, then eight
+    // pairs of each wave of this half, then 64 pairs from the other half. The three-cycle ops keep the
+    // select slow, so the pairs of this half wait in the pair buffer while 64 younger pairs arrive, and
+    // they must still be taken ahead of them.
+    function void stamp_groups(input int half);
+      for (int index = 0; index < 64; index++) begin
+        pair_t pair;
+        int bank;
+        bank = 2 + below(2);
+        pair = blank();
+        set_x(pair, vector_source(bank), vector_source(bank + 4), vector_source(bank + 8), 16 + 4 * below(4) + bank);
+        add(2 * (index % 8) + 1 - half, pair);
+      end
+      for (int index = 0; index < 64; index++) begin
+        pair_t pair;
+        pair = blank();
+        set_x(pair, scalar_source(), scalar_source(), no_source(), 16 + 4 * below(4));
+        set_y(pair, scalar_source(), no_source(), scalar_source(), 17 + 4 * below(4));
+        add(2 * (index / 8) + half, pair);
+      end
+      for (int index = 0; index < 64; index++) begin
+        pair_t pair;
+        pair = blank();
+        set_x(pair, scalar_source(), scalar_source(), no_source(), 16 + 4 * below(4));
+        set_y(pair, scalar_source(), no_source(), scalar_source(), 17 + 4 * below(4));
+        add(2 * below(8) + 1 - half, pair);
       end
     endfunction
 

@@ -653,8 +653,8 @@ package reference_pkg;
                  y_now ? "Y" : "", record_sent[index]);
       end
 
-      // An older pair is surely at its head when its wave's last pair was selected two cycles before, because
-      // the refill read is addressed from the select, and when it was sent four cycles before.
+      // an older pair is surely at its head once it was sent four cycles before and its wave's last pair was
+      // selected two cycles before, because the refill read is addressed from the select
       if (x_now || pair.xop == 6'd0) begin
         int selected;
         selected = int'(cycle) - record_cycles[index][x_now ? 0 : 1] - 4;
@@ -666,7 +666,8 @@ package reference_pkg;
             older = in_order[position];
             if (older == index) in_order.delete(position);
             else if (record_serial[older] < record_serial[index] && wave_queue[record_wave[older]][0] == older
-                     && wave_selected[record_wave[older]] <= selected - 2 && int'(record_sent[older]) <= selected - 4) begin
+                     && wave_selected[record_wave[older]] <= selected - 2
+                     && int'(record_sent[older]) <= selected - 4) begin
               passed = older;
             end
           end

@@ -70,6 +70,7 @@ package seafarer_tb_pkg;
     logic [4:0] load_reg;
     logic [31:0] load_mask;
     logic [1023:0] load_data;
+    int serial;
   } item_t;
 
   function automatic logic [6:0] vector_source(input int register_index);
@@ -173,7 +174,7 @@ package seafarer_tb_pkg;
     return cycles;
   endfunction
 
-  // read group of a source: the n-th distinct register of a bank within its op is read in the op's n-th cycle
+  // the n-th distinct register of a bank within an op is read in the op's n-th crossbar cycle
   function automatic int source_group(input pair_t pair, input int slot);
     logic [6:0] source;
     logic [31:0] seen;

@@ -473,6 +473,11 @@ module seafarer_vrf_tb;
       wait_wave(2);
     end
 
+    // back to back in one wave, every source a vector register
+    stream.blockers(9, 1, 2);
+    stream.dense_pairs(9, 48);
+    wait_wave(9);
+
     // a split Y reading its own X's destination and a forwarded result
     stream.split_reader_case(2, 1'b1);
     wait_wave(2);
@@ -481,9 +486,31 @@ module seafarer_vrf_tb;
 
     // pairs of every wave queue up behind three-cycle ops and leave in arrival order
     u_checker.model.check_arrival_order(1'b1);
-    stream.queued_pairs(200, 16'h1204);
+    stream.queued_pairs(200, 16'h1204, 33);
     drain();
+
+    // with half of all pairs three-cycle ops the queues fill, and pairs wait in the pair buffer while more
+    // than 64 others arrive, which the arrival stamps must carry through
+    stream.queued_pairs(400, '1, 50);
+    drain();
+    u_sequencer.ordered = 1'b1;
+    for (int half = 0; half < 2; half++) begin
+      stream.stamp_groups(half);
+      drain();
+    end
+    u_sequencer.ordered = 1'b0;
     u_checker.model.check_arrival_order(1'b0);
+
+    // the age of a head that replaces a taken one, against every other wave
+    u_sequencer.ordered = 1'b1;
+    for (int first = 0; first < WAVES; first++) begin
+      for (int second = first + 1; second < WAVES; second++) begin
+        stream.order_group(first, second);
+        wait_wave(first);
+        wait_wave(second);
+      end
+    end
+    u_sequencer.ordered = 1'b0;
 
     // untimed over three waves, with empty pairs
     for (int index = 0; index < 150; index++) begin
@@ -509,7 +536,7 @@ module seafarer_vrf_tb;
     int relation [$];
     int fillers [$];
     wave = 0;
-    stream.init_waves(16'h000F);
+    stream.init_waves('1);
     drain();
 
     // every offset, then the forward slots
@@ -528,7 +555,7 @@ module seafarer_vrf_tb;
     while (relation.size() != 0) begin
       stream.forward_case(wave, fillers.pop_front(), relation.pop_front(), 1'b0, 1'b0);
       wait_wave(wave);
-      wave = (wave + 1) % 4;
+      wave = (wave + 1) % WAVES;
     end
 
     // behind a split producer, and as the Y of a pair
@@ -537,7 +564,29 @@ module seafarer_vrf_tb;
       offset = variant % 3 == 0 ? 0 : variant % 3 == 1 ? 5 : 6;
       stream.forward_case(wave, offset, variant < 6 ? (variant < 3 ? 0 : 2) : 1, variant < 6, variant >= 3);
       wait_wave(wave);
-      wave = (wave + 1) % 4;
+      wave = (wave + 1) % WAVES;
+    end
+
+    // X and Y results through every slot from the result and the delayed registers
+    for (int round = 0; round < 16; round++) begin
+      stream.forward_matrix(wave, round[0]);
+      wait_wave(wave);
+      wave = (wave + 1) % WAVES;
+    end
+
+    // a dependent two and three pairs behind its producer in every wave, judged at its head as the pair
+    // ahead of it is taken
+    for (int other = 0; other < WAVES; other++) begin
+      stream.forward_case(other, 1, 0, 1'b0, 1'b0);
+      wait_wave(other);
+      stream.forward_case(other, 4, 0, 1'b0, 1'b0);
+      wait_wave(other);
+    end
+
+    // every register of every wave judged busy for a waiting second head
+    for (int other = 0; other < WAVES; other++) begin
+      for (int register_index = 0; register_index < VREGS; register_index++) stream.busy_case(other, register_index);
+      wait_wave(other);
     end
 
     // a bank clash with a forwarded source only, while forwarding lasts and after it
@@ -548,7 +597,7 @@ module seafarer_vrf_tb;
         offset = variant == 1 ? 6 : variant == 2 ? 7 : variant == 3 ? 6 : 0;
         stream.forward_clash_case(wave, offset, variant == 3 ? 1 : variant == 4 ? 2 : 0, shape);
         wait_wave(wave);
-        wave = (wave + 1) % 4;
+        wave = (wave + 1) % WAVES;
       end
     end
     if (u_checker.model.freed_by_forward - freed_before != 12) begin
@@ -556,7 +605,7 @@ module seafarer_vrf_tb;
                      u_checker.model.freed_by_forward - freed_before));
     end
     drain();
-    stream.sweep(16'h000F);
+    stream.sweep('1);
     drain();
     check_counters();
   endtask
@@ -565,7 +614,7 @@ module seafarer_vrf_tb;
     logic [31:0] held_before;
     logic [31:0] held_after;
     int holds;
-    stream.init_waves(16'h04F0);
+    stream.init_waves('1);
     drain();
 
     // X and Y always in one bank
@@ -583,22 +632,28 @@ module seafarer_vrf_tb;
                      held_after - held_before));
     end
 
-    // runs of six in every bank and in pairs of banks, then at random, with the held cycles counted
+    // the four-pair case in every bank for every wave, since each head has its own hold, then runs of six
+    // in pairs of banks and at random, with the held cycles counted
     held_before = held_after;
     holds = u_checker.model.hold_cycles;
+    for (int wave = 0; wave < WAVES; wave++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        stream.bank_writers(wave, '{bank, bank, bank, bank}, '{bank, bank, bank, bank});
+        wait_wave(wave);
+      end
+    end
     for (int bank = 0; bank < BANKS; bank++) begin
       int other;
       other = (bank + 1 + stream.below(3)) % BANKS;
-      stream.bank_writers(10, '{bank, bank, bank, bank, bank, bank}, '{bank, bank, bank, bank, bank, bank});
-      wait_wave(10);
-      stream.bank_writers(10, '{bank, bank, bank, other, other, bank}, '{bank, other, bank, other, other, bank});
-      wait_wave(10);
-      stream.bank_writers(10, '{bank, other, bank, other, bank, other}, '{bank, other, bank, other, bank, other});
-      wait_wave(10);
+      stream.bank_writers(4 * bank, '{bank, bank, bank, other, other, bank}, '{bank, other, bank, other, other, bank});
+      wait_wave(4 * bank);
+      stream.bank_writers(4 * bank + 1, '{bank, other, bank, other, bank, other},
+                          '{bank, other, bank, other, bank, other});
+      wait_wave(4 * bank + 1);
     end
-    for (int batch = 0; batch < 30; batch++) begin
-      stream.random_bank_writers(10);
-      wait_wave(10);
+    for (int batch = 0; batch < 32; batch++) begin
+      stream.random_bank_writers(batch % WAVES);
+      wait_wave(batch % WAVES);
     end
     tick(16);
     read_counter(ADDR_HOLD_WBUF, held_after);
@@ -609,7 +664,7 @@ module seafarer_vrf_tb;
                      held_after - held_before, u_checker.model.hold_cycles - holds));
     end
     drain();
-    stream.sweep(16'h04F0);
+    stream.sweep('1);
     drain();
     check_counters();
   endtask
@@ -621,7 +676,11 @@ module seafarer_vrf_tb;
     int unsigned sent_cycle;
     int waited;
     sent_before = u_sequencer.loads_sent;
-    if (quiet_bank >= 0) stream.add_load(bank, quiet_bank + 4 * stream.below(8), stream.mask(50));
+    if (quiet_bank >= 0) begin
+      int register_index;
+      register_index = quiet_bank + 4 * stream.below(8);
+      stream.add_load(bank, register_index, stream.mask(50));
+    end
     stream.add_load(bank, bank + 4 * stream.below(8), 32'hFFFF_FFFF);
     release_stream();
     waited = 0;
@@ -635,7 +694,7 @@ module seafarer_vrf_tb;
       tick();
       waited++;
     end
-    $display("load return into bank %0d under a full write stream, %0d in the buffer: credit back %0d cycles after it was sent",
+    $display("load return into bank %0d under a full write stream, %0d in the buffer: credit %0d cycles after sending",
              bank, quiet_bank >= 0 ? 2 : 1, u_sequencer.last_lr_credit_cycle - sent_cycle);
     if (u_sequencer.last_lr_credit_cycle - sent_cycle > 40 || waited >= 200) begin
       fail($sformatf("load return starved by writes to bank %0d", bank));
@@ -806,7 +865,7 @@ module seafarer_vrf_tb;
     for (int index = 0; index < 240; index++) begin
       int wave;
       wave = index % 8;
-      if (index % 11 == 4) stream.add_load(wave, stream.below(VREGS), stream.mask(50));
+      if (index % 11 == 4) stream.random_load(wave, 50);
       else stream.add(wave, stream.random_pair(wave, 4, 1'b0, 1'b1));
     end
     release_stream();
