@@ -318,9 +318,11 @@ module pair_buffer import vrf_pkg::*; (
     return result;
   endfunction
 
-  // refill reads. The taken wave reads first so that one wave can issue every cycle. Otherwise a wave with
-  // room is read, and waves without a head go first: with a plain fixed order a high wave could stay
-  // without a head, and its oldest pair unselectable, while lower waves keep taking pairs.
+  // refill reads. A taken wave without a second head reads first, so that one wave can issue every cycle.
+  // A wave with pairs stored but no head comes next, ahead of other take reads, because its oldest pair is
+  // out of the select until it lands. A wave is left so when its arrival loses the landing bus to a refill.
+  // A wave that was dry in the last cycle goes before one that has just run dry, which keeps a high wave
+  // from waiting behind lower ones. Without a dry wave the taken wave reads, and otherwise a wave with room.
   logic [WAVES-1:0] refill_idle;
   logic             idle_read;
   logic             take_read;
@@ -334,17 +336,22 @@ module pair_buffer import vrf_pkg::*; (
   logic [WAVES-1:0] dry;
   logic [WAVES-1:0] pool;
   logic [WAVES-1:0] idle_pick;
+  logic [WAVES-1:0] take_ok;
+  logic [WAVES-1:0] dry_q;
+  logic [WAVES-1:0] stale;
 
   always_comb begin
     for (int wave = 0; wave < WAVES; wave++) begin
       room[wave] = stored_any[wave] && !refill_hot_q[wave] && head1_room_q[wave];
       dry[wave] = room[wave] && !head0_valid_q[wave];
     end
-    pool = dry != '0 ? dry : room;
+    stale = dry & dry_q;
+    pool = stale != '0 ? stale : dry != '0 ? dry : room;
     idle_pick = lowest(pool);
+    take_ok = room | (stored_any & {WAVES{dry == '0}});
 
     // a held grant wastes the read
-    take_read = (grant & stored_any) != '0;
+    take_read = (grant & take_ok) != '0;
     refill_idle = idle_pick & {WAVES{!take_read}};
     idle_read = refill_idle != '0;
     reading = idle_read ? refill_idle : taken & stored_any;
@@ -353,7 +360,7 @@ module pair_buffer import vrf_pkg::*; (
     take_addr = '0;
     idle_addr = '0;
     for (int wave = 0; wave < WAVES; wave++) begin
-      take_addr = take_addr | ({7{grant[wave] && stored_any[wave]}} & {wave[3:0], read_ptr_q[wave][2:0]});
+      take_addr = take_addr | ({7{grant[wave] && take_ok[wave]}} & {wave[3:0], read_ptr_q[wave][2:0]});
       idle_addr = idle_addr | ({7{idle_pick[wave]}} & {wave[3:0], read_ptr_q[wave][2:0]});
     end
     ram_read_addr = take_addr | ({7{!take_read}} & idle_addr);
@@ -363,9 +370,11 @@ module pair_buffer import vrf_pkg::*; (
     if (!rst_n) begin
       refill_hot_q <= '0;
       refill_q <= 1'b0;
+      dry_q <= '0;
     end else begin
       refill_hot_q <= reading;
       refill_q <= ram_read;
+      dry_q <= dry;
     end
   end
 
@@ -408,7 +417,7 @@ module pair_buffer import vrf_pkg::*; (
         logic [3:0] write_next;
         logic       advance;
         write_next = write_ptr_q[wave] + {3'd0, capture_hot_q[wave]};
-        advance = taken[wave] ? stored_q[wave] || bypass_taken[wave] : refill_idle[wave] || bypass_free[wave];
+        advance = taken[wave] ? take_ok[wave] || bypass_taken[wave] : refill_idle[wave] || bypass_free[wave];
         write_ptr_q[wave] <= write_next;
         if (advance) begin
           read_ptr_q[wave] <= read_ptr_q[wave] + 4'd1;
