@@ -269,19 +269,21 @@ clean:
 print-%:
 	@echo $($*)
 
-# the project's own checks. They read what the flow has built and never start it, so a missing
-# netlist, map or database stops them with a message. The CHECK_ files move to the routed
-# results once these exist.
+# the project's own checks, on the routed results with propagated clocks. They read what the flow has
+# built and never start it, so a missing netlist, map, database or parasitics file stops them with a
+# message. A level that is not routed yet can stand in with its placed database, given as CHECK_DB_,
+# CHECK_DEF_ and CHECK_NETLIST_, and CHECK_SPEF_ set to $(CHECKS_DIR)/parasitics/LEVEL.spef to estimate.
 CHECKS_DIR ?= $(BUILD)/checks
-CHECK_CLOCKS ?= ideal
-CHECK_DB_vrf_part ?= $(BUILD)/vrf_part/6_place/place.odb
-CHECK_DB_seafarer_vrf ?= $(BUILD)/seafarer_vrf/6_place/place.odb
-CHECK_DEF_vrf_part ?= $(BUILD)/vrf_part/6_place/place.def
-CHECK_DEF_seafarer_vrf ?= $(BUILD)/seafarer_vrf/6_place/place.def
-CHECK_NETLIST_vrf_part ?= $(BUILD)/vrf_part/6_place/netlist.v
-CHECK_NETLIST_seafarer_vrf ?= $(BUILD)/seafarer_vrf/6_place/netlist.v
-CHECK_SPEF_vrf_part ?= $(CHECKS_DIR)/parasitics/vrf_part.spef
-CHECK_SPEF_seafarer_vrf ?= $(CHECKS_DIR)/parasitics/seafarer_vrf.spef
+CHECK_CLOCKS ?= propagated
+CHECK_DB_vrf_part ?= $(BUILD)/vrf_part/9_final/final.odb
+CHECK_DB_seafarer_vrf ?= $(BUILD)/seafarer_vrf/9_final/final.odb
+CHECK_DEF_vrf_part ?= $(BUILD)/vrf_part/9_final/final.def
+CHECK_DEF_seafarer_vrf ?= $(BUILD)/seafarer_vrf/9_final/final.def
+CHECK_NETLIST_vrf_part ?= $(BUILD)/vrf_part/9_final/final.v
+CHECK_NETLIST_seafarer_vrf ?= $(BUILD)/seafarer_vrf/9_final/final.v
+CHECK_SPEF_vrf_part ?= $(BUILD)/vrf_part/9_final/final.spef
+CHECK_SPEF_seafarer_vrf ?= $(BUILD)/seafarer_vrf/9_final/final.spef
+CHECK_NETLISTS = $(CHECK_NETLIST_vrf_part) $(CHECK_NETLIST_seafarer_vrf)
 SCAN_MAP ?= $(BUILD)/seafarer_vrf/5_stitch/chains.map
 SCAN_FAULT ?=
 RESET_X_PATCH ?=
@@ -302,14 +304,14 @@ $(CHECKS_DIR)/kit_cells.v: $(KIT_MODELS)
 # scan shift through all 16 chains
 check-scan-shift: $(CHECKS_DIR)/kit_cells.v
 	$(PYTHON) flow/scripts/scan_shift.py prepare --map $(SCAN_MAP) --out $(CHECKS_DIR)/scan_shift \
-	  --sources $< models/fakeregfile_128x64.v $(CHECK_NETLIST_vrf_part) $(CHECK_NETLIST_seafarer_vrf) \
+	  --sources $< models/fakeregfile_128x64.v $(CHECK_NETLISTS) \
 	  flow/scripts/scan_shift_tb.sv $(if $(SCAN_FAULT),--fault $(SCAN_FAULT))
 	$(call run_sim,$(CHECKS_DIR)/scan_shift/files.f,scan_shift_tb,$(CHECKS_DIR)/scan_shift/sim.log)
-	$(PYTHON) flow/scripts/scan_shift.py judge --map $(SCAN_MAP) --log $(CHECKS_DIR)/scan_shift/sim.log
+	$(PYTHON) flow/scripts/scan_shift.py judge --map $(SCAN_MAP) --log $(CHECKS_DIR)/scan_shift/sim.log \
+	  --netlists $(CHECK_NETLISTS)
 
-# control outputs after reset, on the RTL and on the synthesized netlists
+# control outputs after reset, on the RTL and on the final netlists
 RESET_X_RTL = $(shell $(PYTHON) flow/scripts/rtl_files.py seafarer_vrf rtl)
-RESET_X_NETLISTS := $(BUILD)/vrf_part/1_synth/netlist.v $(BUILD)/seafarer_vrf/1_synth/netlist.v
 
 check-reset-x: $(CHECKS_DIR)/kit_cells.v
 	$(PYTHON) flow/scripts/reset_x.py prepare --out $(CHECKS_DIR)/reset_x/rtl \
@@ -318,9 +320,9 @@ check-reset-x: $(CHECKS_DIR)/kit_cells.v
 	$(call run_sim,$(CHECKS_DIR)/reset_x/rtl/files.f,reset_x_tb,$(CHECKS_DIR)/reset_x/rtl/sim.log)
 	$(PYTHON) flow/scripts/reset_x.py judge --log $(CHECKS_DIR)/reset_x/rtl/sim.log
 	$(PYTHON) flow/scripts/reset_x.py prepare --out $(CHECKS_DIR)/reset_x/netlist \
-	  --sources $< models/fakeregfile_128x64.v $(RESET_X_NETLISTS) flow/scripts/reset_x_tb.sv
+	  --sources $< models/fakeregfile_128x64.v $(CHECK_NETLISTS) flow/scripts/reset_x_tb.sv
 	$(call run_sim,$(CHECKS_DIR)/reset_x/netlist/files.f,reset_x_tb,$(CHECKS_DIR)/reset_x/netlist/sim.log)
-	$(PYTHON) flow/scripts/reset_x.py judge --log $(CHECKS_DIR)/reset_x/netlist/sim.log
+	$(PYTHON) flow/scripts/reset_x.py judge --log $(CHECKS_DIR)/reset_x/netlist/sim.log --netlists $(CHECK_NETLISTS)
 
 # utilization and channel widths are read from the floorplan check, whose other rules are
 # judged elsewhere, so its exit status is ignored. SLVT share and hold-buffer area cover all levels.
@@ -332,7 +334,7 @@ check-cells:
 	$(PYTHON) flow/scripts/check_cells.py --top-def $(CHECK_DEF_seafarer_vrf) --partition-def $(CHECK_DEF_vrf_part) \
 	  --lefs $(SC_LEFS) $(MACRO_LEFS) $(seafarer_vrf_BLOCK_LEFS) --floorplan-report $(CHECKS_DIR)/cells/floorplan.txt
 
-# parasitics estimated from a placed database, until extracted ones take their place
+# parasitics estimated from a placed database, for a level that stands in unrouted
 $(CHECKS_DIR)/parasitics/%.spef: FORCE
 	@mkdir -p $(@D)
 	LEVEL=$* INPUT_DB=$(CHECK_DB_$*) BLOCK_LIBS_SS="$($*_BLOCK_LIBS_SS)" SPEF_FILE=$@ \
@@ -345,6 +347,7 @@ flat_inputs = CLOCKS=$(CHECK_CLOCKS) TOP_NETLIST=$(CHECK_NETLIST_seafarer_vrf) P
 # launch separation of the scan groups and hold into the scan inputs, in shift mode
 check-stagger: $(filter $(CHECKS_DIR)/parasitics/%,$(CHECK_SPEFS))
 	@mkdir -p $(CHECKS_DIR)/stagger
+	rm -f $(CHECKS_DIR)/stagger/*.txt
 	for corner in SS FF; do \
 	  CORNER=$$corner MODE_SDC=constraints/seafarer_vrf_shift.sdc REPORT_FILE=$(CHECKS_DIR)/stagger/$$corner.txt \
 	  $(flat_inputs) $(call run_pnr,flow/scripts/stagger_report.tcl,$(CHECKS_DIR)/stagger/$$corner.log); \
@@ -354,6 +357,7 @@ check-stagger: $(filter $(CHECKS_DIR)/parasitics/%,$(CHECK_SPEFS))
 # both levels timed as one design in every mode at both corners
 check-flat-timing: $(filter $(CHECKS_DIR)/parasitics/%,$(CHECK_SPEFS))
 	@mkdir -p $(CHECKS_DIR)/flat
+	rm -f $(CHECKS_DIR)/flat/*.txt
 	for mode in func shift capture; do for corner in SS FF; do \
 	  MODE=$$mode CORNER=$$corner MODE_SDC=constraints/seafarer_vrf_$$mode.sdc \
 	  REPORT_FILE=$(CHECKS_DIR)/flat/$${mode}_$$corner.txt $(flat_inputs) \
@@ -379,9 +383,45 @@ ci: $(BUILD)/macro/fakeregfile_128x64.lib
 	  "lock=$(SIGNOFF) lock" \
 	  "function_vrf_part=$(call signoff_only,vrf_part,function) --only lock,design,bench,mutants" \
 	  "function_seafarer_vrf=$(call signoff_only,seafarer_vrf,function) --only lock,design,bench,mutants" \
+	  "coverage_vrf_part=$(call signoff_only,vrf_part,coverage) --only coverage" \
+	  "coverage_seafarer_vrf=$(call signoff_only,seafarer_vrf,coverage) --only coverage" \
 	  "model=$(PYTHON) -m pytest -q -p no:cacheprovider model" \
 	  "flow_vrf_part=$(MAKE) ci-flow" \
 	  "early_vrf_part=$(call signoff_only,vrf_part,early) --early $(BUILD)/vrf_part/6_place/place.def" \
 	  "views_vrf_part=$(MAKE) views" \
 	  "synth_seafarer_vrf=$(MAKE) $(BUILD)/seafarer_vrf/1_synth/netlist.v" \
 	  "early_seafarer_vrf=$(call signoff_only,seafarer_vrf,early) --early $(BUILD)/seafarer_vrf/1_synth/netlist.v"
+
+# the whole sign-off: every level rebuilt to GDS with its hand-off views, each configuration run in
+# full, then the project's own checks on the routed results. The runs go one at a time, and the top's
+# on fewer cores, because a run of the top takes most of the machine's memory. Each configuration
+# writes where the levels check of the top looks for it, build/signoff/NAME.
+SIGNOFF_DIR ?= $(BUILD)/signoff
+SIGNOFF_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 2
+SIGNOFF_FLAGS ?=
+signoff_full = $(SIGNOFF) run signoff/$(1).toml -j $(2) --out $(SIGNOFF_DIR)/$(3) $(SIGNOFF_FLAGS)
+
+step_layout_vrf_part = $(MAKE) $(call handoff_files,vrf_part)
+step_layout_seafarer_vrf = $(MAKE) $(call handoff_files,seafarer_vrf)
+step_handoff = $(MAKE) handoff
+step_signoff_vrf_part = $(call signoff_full,vrf_part,$(SIGNOFF_JOBS),vrf_part)
+step_signoff_vrf_part_shift = $(call signoff_full,vrf_part_shift,$(SIGNOFF_JOBS),vrf_part-shift)
+step_signoff_seafarer_vrf = $(call signoff_full,seafarer_vrf,$(SIGNOFF_TOP_JOBS),seafarer_vrf)
+step_signoff_seafarer_vrf_shift = $(call signoff_full,seafarer_vrf_shift,$(SIGNOFF_TOP_JOBS),seafarer_vrf-shift)
+step_check_scan_shift = $(MAKE) check-scan-shift
+step_check_reset_x = $(MAKE) check-reset-x
+step_check_cells = $(MAKE) check-cells
+step_check_stagger = $(MAKE) check-stagger
+step_check_flat_timing = $(MAKE) check-flat-timing
+
+SIGNOFF_STEPS ?= layout_vrf_part layout_seafarer_vrf handoff signoff_vrf_part signoff_vrf_part_shift \
+  signoff_seafarer_vrf signoff_seafarer_vrf_shift check_scan_shift check_reset_x check_cells check_stagger \
+  check_flat_timing
+
+# a sign-off verdict other than SIGNOFF PASS fails its step, so the target passes only when every
+# level is signed off and every check passes
+.PHONY: signoff
+signoff: $(BUILD)/macro/fakeregfile_128x64.lib
+	$(PYTHON) flow/scripts/run_steps.py --keep-going --strict --log-dir $(SIGNOFF_DIR)/logs \
+	  $(foreach step,$(SIGNOFF_STEPS),"$(step)=$(step_$(step))")

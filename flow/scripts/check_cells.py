@@ -7,6 +7,7 @@ import re
 import sys
 
 from check_floorplan import def_sections, read_lef_sizes
+from inputs import described
 
 # limits of the specification
 SLVT_SHARE_PCT = 32.0
@@ -72,6 +73,8 @@ def main():
     if missing:
         fail("missing input " + ", ".join(missing))
 
+    print(f"cells: top {described(args.top_def)}")
+    print(f"cells: partition {described(args.partition_def)}")
     sizes = read_lef_sizes(args.lefs)
     part = count_cells(args.partition_def, sizes)
     top = count_cells(args.top_def, sizes)

@@ -6,6 +6,8 @@ import re
 import sys
 from collections import Counter, defaultdict
 
+from chain_map import read_chain_map
+
 # DEF orientations by the names the flow scripts use
 ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 
@@ -102,11 +104,14 @@ def bit(name):
 
 
 def cell_area(components, sizes, include_taps=False):
-    """Standard cells alone; macros and blocks are taller than a row."""
+    """Standard cells alone; macros and blocks are taller than a row, and fill only covers
+    what is left over once routing is done."""
     area = 0.0
     for component in components:
         width, height = sizes.get(component["master"], (0.0, 0.0))
-        if height > 1.0 or (component["master"].startswith("TAPCELL") and not include_taps):
+        if height > 1.0 or component["master"].startswith(("FILLER", "DECAP")):
+            continue
+        if component["master"].startswith("TAPCELL") and not include_taps:
             continue
         area += width * height
     return area
@@ -277,16 +282,14 @@ def check_top(report, components, pins, die, core, sizes, settings, partition_de
 
 
 def check_chains(report, path, levels):
-    lengths = Counter()
-    ends = {}
-    for line in open(path):
-        words = line.rstrip("\n").split("\t")
-        if words[0] == "chain":
-            continue
-        chain = int(words[0])
-        if words[3].startswith("SDF"):
-            lengths[chain] += 1
-        ends[chain] = words[3]
+    try:
+        chains = read_chain_map(path)
+    except ValueError as error:
+        report.rule("chain map", False, str(error))
+        return
+    lengths = Counter({chain: sum(element["cell"].startswith("SDF") for element in elements)
+                       for chain, elements in chains.items()})
+    ends = {chain: elements[-1]["cell"] for chain, elements in chains.items()}
     report.rule("chain count", len(lengths) == CHAINS, f"{len(lengths)} chains")
     if lengths:
         spread = 100.0 * (max(lengths.values()) - min(lengths.values())) / max(lengths.values())

@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+from inputs import check_inputs, layout_lines, read_input_line
+
 # limits of the specification
 SEPARATION_PS = 500.0
 GROUPS = {"scan_clk_top", "scan_clk_p0", "scan_clk_p1", "scan_clk_p2", "scan_clk_p3"}
@@ -17,13 +19,16 @@ HOLD = re.compile(r"scan_hold worst_ps (\S+) failing (\d+) inputs (\d+) endpoint
 def read_report(path):
     if not os.path.isfile(path):
         raise ValueError(f"missing input {path}")
-    report = {"groups": {}}
+    report = {"groups": {}, "layouts": {}}
     for line in open(path):
         line = line.strip()
         words = line.split()
         if not words:
             continue
-        if words[0] in ("corner", "clocks") and len(words) == 2:
+        if words[0] == "input":
+            key, layout = read_input_line(words, path)
+            report["layouts"][key] = layout
+        elif words[0] in ("corner", "clocks") and len(words) == 2:
             report[words[0]] = words[1]
         elif match := GROUP.match(line):
             name = match.group(1)
@@ -40,6 +45,7 @@ def read_report(path):
     for key, line in (("corner", "corner"), ("clocks", "clocks"), ("hold", "scan_hold")):
         if key not in report:
             raise ValueError(f"{path} has no {line} line")
+    check_inputs(report["layouts"], path)
     if set(report["groups"]) != GROUPS:
         raise ValueError(f"{path} gives groups {sorted(report['groups'])}, not {sorted(GROUPS)}")
     return report
@@ -86,6 +92,11 @@ def main(paths):
             failures.append(f"{report['corner']}: shift hold misses by {-report['hold']:.1f} ps at "
                             f"{report['endpoint']}, {report['failing']} scan inputs fail")
 
+    try:
+        for line in layout_lines([report for report, _ in rows]):
+            print(f"stagger: {line}")
+    except ValueError as error:
+        failures.append(str(error))
     print(f"{'corner':<7}{'clocks':<12}{'separation ps':>14}  {'closest groups':<28}{'scan hold ps':>13}{'failing':>9}")
     for report, (gap, first, second) in rows:
         print(f"{report['corner']:<7}{report['clocks']:<12}{gap:>14.1f}  {first + ' ' + second:<28}"

@@ -31,3 +31,10 @@ read_spef $::env(TOP_SPEF)
 foreach part {u_part0 u_part1 u_part2 u_part3} {
   read_spef -path $part $::env(PART_SPEF)
 }
+
+# the layouts read, each with the time it was written, for the report
+proc write_inputs {channel} {
+  foreach {key name} {top_netlist TOP_NETLIST top_spef TOP_SPEF part_netlist PART_NETLIST part_spef PART_SPEF} {
+    puts $channel "input $key [file mtime $::env($name)] $::env($name)"
+  }
+}

@@ -9,6 +9,7 @@ set report [open $::env(REPORT_FILE) w]
 puts $report "mode $::env(MODE)"
 puts $report "corner $::env(CORNER)"
 puts $report "clocks $::env(CLOCKS)"
+write_inputs $report
 puts $report "unannotated_drivers $unannotated"
 puts $report "setup_wns_ps [format %.1f [worst_slack -max]]"
 puts $report "setup_tns_ps [format %.1f [total_negative_slack -max]]"

@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 """usage: reset_x.py prepare --out DIR --sources FILE... [--patch FILE]
-       reset_x.py judge --log LOG"""
+       reset_x.py judge --log LOG [--netlists FILE...]"""
 
 import argparse
 import os
 import shutil
 import subprocess
 import sys
+
+from inputs import described
 
 
 def fail(message):
@@ -43,8 +45,13 @@ def prepare(args):
 
 
 def judge(args):
-    if not os.path.isfile(args.log):
-        fail(f"missing input {args.log}")
+    missing = [path for path in [args.log] + args.netlists if not os.path.isfile(path)]
+    if missing:
+        fail("missing input " + ", ".join(missing))
+    for netlist in args.netlists:
+        print(f"reset x: netlist {described(netlist)}")
+    if not args.netlists:
+        print("reset x: on the RTL")
     lines = [line.rstrip() for line in open(args.log)]
     for line in lines:
         if line.startswith("reset x:"):
@@ -62,6 +69,7 @@ def main():
     step.add_argument("--patch")
     step = commands.add_parser("judge")
     step.add_argument("--log", required=True)
+    step.add_argument("--netlists", nargs="*", default=[])
     args = parser.parse_args()
     if args.command == "prepare":
         prepare(args)

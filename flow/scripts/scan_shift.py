@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
 """usage: scan_shift.py prepare --map MAP --out DIR --sources FILE... [--fault FILE]
-       scan_shift.py judge --map MAP --log LOG"""
+       scan_shift.py judge --map MAP --log LOG --netlists FILE..."""
 
 import argparse
 import collections
 import os
 import re
 import sys
+
+from chain_map import read_chain_map
+from inputs import described
 
 CHAINS = 16
 
@@ -23,21 +26,11 @@ def require(paths):
 
 
 def read_map(path):
-    """Elements of each chain from scan_in to scan_out, as (instance, cell)."""
-    chains = {}
-    with open(path) as lines:
-        header = lines.readline().split()
-        if header != ["chain", "position", "instance", "cell"]:
-            fail(f"{path} does not start with the chain map's header")
-        for number, line in enumerate(lines, start=2):
-            words = line.rstrip("\n").split("\t")
-            if len(words) != 4 or not words[0].isdigit() or not words[1].isdigit():
-                fail(f"{path}:{number} cannot be read: {line.strip()}")
-            chain, position, instance, cell = int(words[0]), int(words[1]), words[2], words[3]
-            elements = chains.setdefault(chain, [])
-            if position != len(elements):
-                fail(f"{path}:{number} chain {chain} skips to position {position}")
-            elements.append((instance, cell))
+    """Elements of each chain from scan_in to scan_out."""
+    try:
+        chains = read_chain_map(path)
+    except ValueError as error:
+        fail(str(error))
     if sorted(chains) != list(range(CHAINS)):
         fail(f"{path} holds chains {sorted(chains)}, not 0 to {CHAINS - 1}")
     return chains
@@ -46,12 +39,22 @@ def read_map(path):
 def stored_bits(elements):
     """Scan flops store one bit a shift and drive QN; lockup latches only pass their input on."""
     flops = 0
-    for instance, cell in elements:
-        if cell.startswith("SDFH"):
+    for element in elements:
+        if element["cell"].startswith("SDFH"):
             flops += 1
-        elif not cell.startswith("DLL"):
-            fail(f"chain element {instance} is a {cell}, neither a scan flop nor a lockup latch")
+        elif not element["cell"].startswith("DLL"):
+            fail(f"chain element {element['instance']} is a {element['cell']}, neither a scan flop nor a lockup latch")
     return flops
+
+
+def outlet_inverted(elements, flops):
+    """Whether scan_out shows a bit inverted from the one that entered at scan_in. The map's
+    polarity column says so where it has one; an older map leaves it to the flops, each of
+    which inverts."""
+    polarity = elements[-1]["polarity"]
+    if polarity is None:
+        return flops % 2 == 1
+    return polarity == "inverted"
 
 
 def bench_path(instance):
@@ -86,7 +89,7 @@ def prepare(args):
             chain, position, pin, value = int(words[1]), int(words[2]), words[3], words[4]
             if chain not in chains or position >= len(chains[chain]):
                 fail(f"{args.fault}: chain {chain} has no position {position}")
-            instance = chains[chain][position][0]
+            instance = chains[chain][position]["instance"]
             forces.append(f"force {bench_path(instance)}.{pin} = 1'b{value};")
             print(f"scan shift: planted {pin} of {instance} (chain {chain}, position {position}) stuck at {value}")
     with open(os.path.join(args.out, "faults.svh"), "w") as faults:
@@ -97,9 +100,15 @@ def prepare(args):
 
 
 def judge(args):
-    require([args.map, args.log])
+    require([args.map, args.log] + args.netlists)
     chains = read_map(args.map)
     lengths = [stored_bits(chains[chain]) for chain in range(CHAINS)]
+    inverted = [outlet_inverted(chains[chain], lengths[chain]) for chain in range(CHAINS)]
+    from_map = chains[0][-1]["polarity"] is not None
+    for netlist in args.netlists:
+        print(f"scan shift: netlist {described(netlist)}")
+    print(f"scan shift: chain map {described(args.map)}, polarity "
+          f"{'from its polarity column' if from_map else 'from the flops, since it has no polarity column'}")
 
     # Each flop holds a scan_in bit, or None after a capture. scan_out shows the bit of the
     # last flop, inverted once by every flop of the chain.
@@ -133,7 +142,7 @@ def judge(args):
             held = state[chain][-1]
             if held is None:
                 continue
-            expected = str(held ^ (lengths[chain] % 2))
+            expected = str(held ^ inverted[chain])
             checked[chain][0 if captures < 3 else 1] += 1
             if seen != expected:
                 errors[chain].append((rounds, expected, seen))
@@ -148,7 +157,7 @@ def judge(args):
     failed = 0
     for chain in range(CHAINS):
         before, after = checked[chain]
-        polarity = "inverted" if lengths[chain] % 2 else "true"
+        polarity = "inverted" if inverted[chain] else "true"
         print(f"{chain:>5}  {lengths[chain]:>5}  {polarity:>9}  {before:>14}  {after:>13}  {len(errors[chain]):>6}")
         if errors[chain]:
             failed += 1
@@ -157,6 +166,9 @@ def judge(args):
         elif before == 0 or after == 0:
             failed += 1
             print("       no bit of a load came out, so the chain is unchecked")
+        if from_map and inverted[chain] != (lengths[chain] % 2 == 1):
+            print(f"       note: the map gives {polarity} at scan_out, where its {lengths[chain]} flops alone "
+                  f"would give the opposite")
     if failed:
         fail(f"{failed} of {CHAINS} chains wrong")
     print(f"scan shift: pass, {CHAINS} chains, {sum(map(sum, checked))} bits checked at scan_out")
@@ -173,6 +185,7 @@ def main():
     step = commands.add_parser("judge")
     step.add_argument("--map", required=True)
     step.add_argument("--log", required=True)
+    step.add_argument("--netlists", nargs="+", required=True)
     args = parser.parse_args()
     if args.command == "prepare":
         prepare(args)

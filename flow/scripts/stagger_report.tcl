@@ -3,6 +3,7 @@ source flow/scripts/flat_design.tcl
 set report [open $::env(REPORT_FILE) w]
 puts $report "corner $::env(CORNER)"
 puts $report "clocks $::env(CLOCKS)"
+write_inputs $report
 
 # edge and arrival spread of each scan group at its register clock pins
 foreach clock [get_clocks scan_clk_*] {

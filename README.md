@@ -47,12 +47,13 @@ tools named in [tools/README.rst](tools/README.rst), with the ASAP7 platform of 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks on both levels, the model's tests, the partition's flow through placement with its floorplan check and equivalence proof, the partition views, and sign-off's early checks on both levels; it prints `N passed, N failed` |
+| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks on both levels, the model's tests, the partition's flow through placement with its floorplan check and equivalence proof, the partition views, and sign-off's early checks on both levels; it prints `N passed, N failed` |
 | `make place` | both levels through synthesis, floorplan, scan swap, global placement, scan stitch and detailed placement |
 | `make views` | the partition through routing to GDS, then its LEF and its SS, TT and FF Liberty |
-| `make checks` | the project's own checks: scan shift through all 16 chains, unknown control outputs after reset, cell mix, scan stagger, flat timing |
+| `make checks` | the project's own checks on the routed results: scan shift through all 16 chains, unknown control outputs after reset, cell mix, scan stagger, flat timing |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC for each mode, into `build/handoff/` (the top is not routed yet) |
 | `signoff run signoff/NAME.toml` | a whole sign-off run of one level (NAME is `vrf_part`, `seafarer_vrf`, or their `_shift` workloads) |
+| `make signoff` | every level rebuilt to GDS with the hand-off views, a whole sign-off run of each of the four configurations into `build/signoff/`, then `make checks`. It prints a table of every verdict, and fails unless every level gives SIGNOFF PASS and every check passes |
 
 Every stage saves a database and a DEF and is rebuilt only when the content of its inputs changes.
 
