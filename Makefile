@@ -156,13 +156,22 @@ $(BUILD)/%/8_route/route.sig: $(BUILD)/%/8_route/groute.odb FORCE
 $(BUILD)/%/8_route/route.odb: $(BUILD)/%/8_route/route.sig
 	$(call run_stage,$*,detailed_route,$(@D),$(BUILD)/$*/8_route/groute.odb)
 
+# repair on the extracted wires of the routed level, where its settings ask for it, and a
+# check of the routes that the repairs touched
+$(BUILD)/%/8_repair/inputs.sig: $(BUILD)/%/8_route/route.odb $$($$*_BLOCK_LIBS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $($*_SDC) $($*_TEST_SDCS) flow/routed_repair.tcl $(FLOW_LIB) $(PNR_HOOKS) \
+	  flow/$*/setup.tcl flow/$*/clock.tcl -- $(kit_settings) RCX_RULES=$(RCX_RULES)
+
+$(BUILD)/%/8_repair/repair.odb: $(BUILD)/%/8_repair/inputs.sig
+	$(call run_stage,$*,routed_repair,$(@D),$(BUILD)/$*/8_route/route.odb)
+
 # fill, the final database, DEF and netlist, and the extracted parasitics
-$(BUILD)/%/9_final/inputs.sig: $(BUILD)/%/8_route/route.odb $$($$*_BLOCK_LIBS) FORCE
+$(BUILD)/%/9_final/inputs.sig: $(BUILD)/%/8_repair/repair.odb $$($$*_BLOCK_LIBS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $($*_SDC) $($*_TEST_SDCS) flow/final.tcl $(FLOW_LIB) $(PNR_HOOKS) \
 	  flow/$*/setup.tcl flow/$*/clock.tcl -- $(kit_settings) RCX_RULES=$(RCX_RULES)
 
 $(BUILD)/%/9_final/final.odb $(BUILD)/%/9_final/final.v $(BUILD)/%/9_final/final.spef: $(BUILD)/%/9_final/inputs.sig
-	$(call run_stage,$*,final,$(@D),$(BUILD)/$*/8_route/route.odb)
+	$(call run_stage,$*,final,$(@D),$(BUILD)/$*/8_repair/repair.odb)
 
 # GDS: the routed DEF with the kit's cell layouts and those of hardened blocks, cells
 # kept as instances; the register file macro has no layout

@@ -36,9 +36,10 @@ set_input_delay {*}$outside -min 0 [get_ports lr_data]
 # south edge, through the top's port buffers
 set port_buffer 50
 set_input_delay {*}$outside -max [expr {590 + $port_buffer}] [get_ports {res_x res_y}]
-set_input_delay {*}$outside -min 0 [get_ports {res_x res_y}]
+# the top's port strip has no room for hold buffers, so the partition takes the top's early share here
+set_input_delay {*}$outside -min -40 [get_ports {res_x res_y}]
 set_output_delay {*}$outside -max [expr {470 + $port_buffer}] [get_ports opnd_*]
-set_output_delay {*}$outside -min 0 [get_ports opnd_*]
+set_output_delay {*}$outside -min -30 [get_ports opnd_*]
 
 # scan chains between neighbouring levels
 set feeder_fall [expr {$period / 2}]

@@ -29,6 +29,10 @@ read_constraints
 estimate_parasitics -placement
 report_clock_tree clock.txt $clock_name $macro_master $macro_clock_pins
 
+# slew on the wires of the tree and the macro branch, for a level that keeps a margin
+if {[info exists slew_margin]} {
+  repair_design {*}[slew_margin_options]
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_hold_in_test_modes $hold_cells

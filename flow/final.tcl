@@ -26,6 +26,8 @@ write_spef [stage_file final.spef]
 read_spef [stage_file final.spef]
 report_clock_tree clock.txt $clock_name $macro_master $macro_clock_pins
 report_timing_summary timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout > [stage_file electrical.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> [stage_file electrical.rpt]
 
 # the test modes on the same parasitics
 foreach sdc [env_list TEST_SDC_FILES] {

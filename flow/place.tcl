@@ -13,8 +13,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 buffer_ports -buffer_cell $port_buffer_cell
 source flow/$::env(LEVEL)/eco.tcl
 
+# scan enable tree, where the level builds its own
+if {[info exists scan_enable_levels]} {
+  build_enable_tree scan_en $scan_enable_levels $scan_enable_root
+  global_connect
+}
+
 estimate_parasitics -placement
-repair_design {*}[tool_options repair_design]
+repair_design {*}[tool_options repair_design] {*}[slew_margin_options]
 detailed_placement
 
 estimate_parasitics -placement

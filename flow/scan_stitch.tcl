@@ -7,6 +7,25 @@ load_design
 
 set block [ord::get_db_block]
 set segments [scan_segments [scan_flops] $scan_segments $scan_band_axis $scan_reverse]
+
+# A level may keep the flops of one clock net together within each segment, in the order of
+# their first member, so that each shift path stays under one clock gate and needs no hold
+# padding for the skew between gated branches.
+if {[info exists scan_group_by_clock] && $scan_group_by_clock} {
+  set grouped {}
+  foreach segment $segments {
+    set groups [dict create]
+    foreach inst $segment {
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set members {}
+    dict for {net insts} $groups {
+      lappend members {*}$insts
+    }
+    lappend grouped $members
+  }
+  set segments $grouped
+}
 set block_chains [read_chain_map [env_list BLOCK_CHAINS]]
 
 set chains {}

@@ -42,7 +42,7 @@ proc repair_hold_in_test_modes {delay_cells} {
   foreach sdc [env_list TEST_SDC_FILES] {
     read_constraints $sdc
     set_propagated_clock [all_clocks]
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin [expr {[info exists ::test_hold_margin] ? $::test_hold_margin : 0}]
   }
   unset_dont_use $delay_cells
   read_clocked_constraints

@@ -6,10 +6,16 @@ proc port_net {name} {
   }
   set net [$bterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "${name}_net"]
+    set net [odb::dbNet_create $block "[plain_name $name]_net"]
     $bterm connect $net
   }
   return $net
+}
+
+# A new net takes its port's name with the bit index joined by an underscore, as in
+# scan_out_3_chain. The parasitics reader skips net names with brackets inside them.
+proc plain_name {name} {
+  return [string map {[ _ ] {}} $name]
 }
 
 proc connect_pin {inst pin net} {
@@ -156,7 +162,7 @@ proc free_output_port {name} {
     $bterm disconnect
     remove_idle_tie_net $old
   }
-  set net [odb::dbNet_create $block "${name}_chain"]
+  set net [odb::dbNet_create $block "[plain_name $name]_chain"]
   $bterm connect $net
   return $net
 }
@@ -188,37 +194,59 @@ proc pin_location {name} {
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# one line for each element of a chain, from scan_in to scan_out; an element inside a
-# hardened block is named by its path and listed with the block's own cell
+# One line for each element of a chain, from scan_in to scan_out. An element inside a
+# hardened block is named by its path and listed with the block's own cell. The polarity
+# is that of the element's output against scan_in, counted along the whole chain.
 proc write_chain_map {file chains} {
   set channel [open $file w]
-  puts $channel "chain\tposition\tinstance\tcell"
+  puts $channel "chain\tposition\tinstance\tcell\tpolarity"
   foreach {chain elements} $chains {
     set position 0
+    set inverted 0
     foreach element $elements {
       lassign [split $element |] name cell
       set inst [[ord::get_db_block] findInst $name]
       if {$inst ne "NULL"} {
         set cell [[$inst getMaster] getName]
       }
-      puts $channel "$chain\t$position\t[string map {\\ {}} $name]\t$cell"
+      set inverted [expr {$inverted ^ [output_inverts $cell]}]
+      set polarity [expr {$inverted ? "inverted" : "true"}]
+      puts $channel "$chain\t$position\t[string map {\\ {}} $name]\t$cell\t$polarity"
       incr position
     }
   }
   close $channel
 }
 
-# elements of each chain of a block's map, as name|cell
+# a chain element whose only data output is QN, such as SDFH, inverts what it shifts
+proc output_inverts {cell} {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    flow_error "no cell $cell for a chain element"
+  }
+  return [expr {[$master findMTerm QN] ne "NULL" && [$master findMTerm Q] eq "NULL"}]
+}
+
+# elements of each chain of a block's map, as name|cell, with the columns found by name
 proc read_chain_map {file} {
   set chains {}
   if {$file eq ""} {
     return $chains
   }
   set channel [open $file]
-  gets $channel
+  set header [split [gets $channel] \t]
+  foreach column {chain instance cell} {
+    set index($column) [lsearch -exact $header $column]
+    if {$index($column) < 0} {
+      flow_error "chain map $file has no column $column"
+    }
+  }
   while {[gets $channel line] >= 0} {
-    lassign [split $line \t] chain position name cell
-    dict lappend chains $chain "$name|$cell"
+    set words [split $line \t]
+    if {[llength $words] != [llength $header]} {
+      flow_error "chain map $file: line '$line' does not match its header"
+    }
+    dict lappend chains [lindex $words $index(chain)] "[lindex $words $index(instance)]|[lindex $words $index(cell)]"
   }
   close $channel
   return $chains
@@ -268,4 +296,124 @@ proc hold_latches_at_outputs {} {
     $latch setPlacementStatus PLACED
     $latch setDoNotTouch 1
   }
+}
+
+# The buffers and inverters that earlier repairs hung on a net are taken out, and their
+# loads return to the net. Every load must see the net's own polarity.
+proc strip_buffer_tree {net} {
+  set loads {}
+  set cells {}
+  set queue [list $net 0]
+  while {[llength $queue]} {
+    set queue [lassign $queue current inverted]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName] -> kind]} {
+        lappend cells $inst
+        lappend queue [[$inst findITerm Y] getNet] [expr {$inverted ^ ($kind eq "INV")}]
+      } elseif {$inverted} {
+        flow_error "[$inst getName] takes [$net getName] inverted"
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  foreach inst $cells {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+  return $loads
+}
+
+proc iterm_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# pins halved across the longer side of their box until each group holds at most size
+proc location_groups {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  set keyed [lmap iterm $iterms {concat [list $iterm] [iterm_location $iterm]}]
+  set xs [lmap item $keyed {lindex $item 1}]
+  set ys [lmap item $keyed {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $keyed]
+  set sorted [lmap item $keyed {lindex $item 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [location_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [location_groups [lrange $sorted $half end] $size]]
+}
+
+# A buffer tree on a port's net. The loads are grouped by location, each group gets a
+# buffer at its centre, and those buffers are grouped again for the next level, until one
+# group is left for a root buffer beside the port. Levels are given from the loads up as
+# {cell size}, the last one repeated, so every load sits behind the same number of cells.
+proc build_enable_tree {port levels root_cell} {
+  set block [ord::get_db_block]
+  set net [port_net $port]
+  set loads [strip_buffer_tree $net]
+  set level 0
+  while {1} {
+    lassign [lindex $levels [expr {min($level, [llength $levels] - 1)}]] cell size
+    if {[llength $loads] <= $size} {
+      break
+    }
+    set master [[ord::get_db] findMaster $cell]
+    set inputs {}
+    set index 0
+    foreach group [location_groups $loads $size] {
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [iterm_location $iterm] pin_x pin_y
+        incr x $pin_x
+        incr y $pin_y
+      }
+      set inst [odb::dbInst_create $block $master "${port}_buffer_${level}_$index"]
+      set output [odb::dbNet_create $block "${port}_${level}_$index"]
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$inst findITerm Y] connect $output
+      [$inst findITerm A] connect $net
+      $inst setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $inst setPlacementStatus PLACED
+      lappend inputs [$inst findITerm A]
+      incr index
+    }
+    puts "$port tree level $level: $index $cell for [llength $loads] loads"
+    set loads $inputs
+    incr level
+  }
+
+  # the root stands in the row nearest the port
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $root_cell] "${port}_buffer_root"]
+  set output [odb::dbNet_create $block "${port}_root"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$root findITerm Y] connect $output
+  [$root findITerm A] connect $net
+  lassign [pin_location $port] x y
+  lassign [core_box] core_x0 core_y0 core_x1 core_y1
+  set y [expr {min(max($y, $core_y0), $core_y1 - 0.27)}]
+  $root setLocation [dbu $x] [dbu $y]
+  $root setPlacementStatus PLACED
+  puts "$port tree root: $root_cell for [llength $loads] loads"
 }

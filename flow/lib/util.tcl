@@ -77,6 +77,15 @@ proc tool_options {command} {
   return {}
 }
 
+# A level may keep part of every slew limit in hand during repair, since the extracted
+# wires of long nets come out slower than their estimates.
+proc slew_margin_options {} {
+  if {[info exists ::slew_margin]} {
+    return [list -slew_margin $::slew_margin]
+  }
+  return {}
+}
+
 # constraints must name only what exists
 proc read_constraints {{sdc ""}} {
   if {$sdc eq ""} {

@@ -30,11 +30,10 @@ set names [lsort [lmap inst $macros {$inst getName}]]
 place_macro_at [$block findInst [lindex $names 0]] $left_x $macro_y MY
 place_macro_at [$block findInst [lindex $names 1]] $right_x $macro_y R0
 
-# the south port buffers get the strip under the partitions, which no other cell may use
-set strip [odb::dbRegion_create $block south_port_buffers]
-$strip setRegionType EXCLUSIVE
-odb::dbBox_create $strip [dbu $core_x0] [dbu $core_y0] [dbu $core_x1] [dbu [expr {$part_y - $partition_halo}]]
-odb::dbGroup_create $strip south_port_buffers
+# the core's M7 pairs, VDD then VSS, centred on the macros
+set m7_pair_half [expr {(0.544 + 0.096) / 2}]
+set m7_strap_offset [expr {fmod($left_x + $macro_width / 2 - $m7_pair_half - $core_x0, $m7_strap_pitch)}]
+
 
 # south edge: every operand and result pin straight under the pin of its partition
 foreach port [port_names {opnd_p* res_p*}] {
@@ -65,11 +64,10 @@ foreach pattern {clk rst_n pair_valid pair_wave* pair_data* lr_valid lr_wave* lr
 set half_width [expr {[llength $north] * $north_pin_pitch / 2}]
 place_pin_row $north top [expr {$middle - $half_width}] [expr {$middle + $half_width}] $pin_layers_vertical
 
-# west edge: scan inputs beside partition 0's, the rest in the north strip
-foreach port [port_names scan_in*] {
-  lassign [block_pin u_part0 $port] layer x y
-  place_pin -pin_name $port -layer $layer -location [list $die_x0 $y] -force_to_die_boundary
-}
+# West edge: scan inputs level with the south strip, since no row lies between partition 0
+# and the die edge to hold their port buffers, and the rest in the north strip. Each buffer
+# then drives up the west edge to partition 0's pin.
+place_pin_row [port_names scan_in*] left $core_y0 [expr {$part_y - $partition_halo}] $pin_layers_horizontal
 set west {}
 foreach pattern {scan_out* test_clk test_mode scan_en hclk hresetn ahb_*} {
   lappend west {*}[port_names $pattern]
@@ -113,3 +111,30 @@ add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
 add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.096 -pitch 4.0 -offset 3.0 -number_of_straps 1
 add_pdn_connect -grid macros -layers {M7 M8}
 pdngen
+
+# The rows under the macros carry the east-west wires past them, and the stacks from the M7
+# pairs down to the M2 rails there left shorts that the router could not mend. Those stacks
+# go; the rails in that band are fed from the pairs in the channel and beside the macros.
+set band_y0 [dbu $part_top]
+set band_y1 [dbu $macro_y]
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box yMin] < $band_y0 || [$box yMax] > $band_y1} {
+        continue
+      }
+      if {![$box isVia] && [lsearch {M3 M4 M5 M6} [[$box getTechLayer] getName]] < 0} {
+        continue
+      }
+      foreach x0 [list $left_x $right_x] {
+        if {[$box xMin] >= [dbu [expr {$x0 - $macro_halo}]] && [$box xMax] <= [dbu [expr {$x0 + $macro_width + $macro_halo}]]} {
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "supply vias and their pads removed under the macros: $removed"

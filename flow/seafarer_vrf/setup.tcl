@@ -1,10 +1,11 @@
 # die and core; the partitions' edges and the macros sit on multiples of 0.144 um in x
 # and 2.16 um in y, where the tracks of M3 to M6 and the rows of both levels line up. The
 # pair-buffer macros stand at the north edge of the strip and block M2 to M4 across most
-# of its height, so the strip keeps about 22 um of rows under them for the horizontal wires
-# from the issue logic to the far partitions.
-set die_area {0 0 495.072 174.42}
-set core_area {0.864 0.54 494.208 173.88}
+# of its height, so the strip keeps about 32 um of rows under them for the horizontal wires
+# from the issue logic to the far partitions. With 22 um the horizontal layers overflowed
+# there after repair, and the block's utilization stood at 51%.
+set die_area {0 0 495.072 185.22}
+set core_area {0.864 0.54 494.208 184.68}
 
 # partitions in a row above the strip of south port buffers
 set partition_master vrf_part
@@ -17,7 +18,11 @@ set row_min_width 7.0
 set macro_master fakeregfile_128x64
 set macro_grid 2.16
 set macro_halo 0.54
-set macro_channel 11.232
+# The channel takes the whole north row of 145 pins at 0.108 um, so that no pin stands above
+# a macro, where its wire would have to run along the edge to get round it. It is as wide as
+# three M7 strap pitches less a macro, so that the core's M7 pairs can run over the middle of
+# each macro and through the channel, and none beside a macro edge.
+set macro_channel 24.04
 set macro_orientations {R0 MY}
 
 # each macro's back edge on a multiple of 0.144 um, as in the partition, where other
@@ -31,7 +36,7 @@ set pin_layers_vertical {M3 M5}
 set pin_layers_horizontal {M4}
 set north_pin_pitch 0.108
 set west_pin_pitch 0.192
-set place_density 0.55
+set place_density 0.42
 set port_buffer_cell BUFx2_ASAP7_75t_L
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
@@ -39,16 +44,35 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
 
 # repair after the tree, with the kit's delay cells for hold as in the partition
 set setup_margin 10
-set hold_margin 5
+
+# Hold repair aims just under zero, in every mode. The constraints already hold 10 ps of hold
+# uncertainty, and a margin of zero or more has the repair pad every end that meets hold
+# narrowly, which took 2,581 buffers in capture mode where no end failed.
+set hold_margin -0.1
+set test_hold_margin -0.1
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # global routing keeps its full capacity on every layer
 set routing_adjustments {}
+set clock_repair_after_route 1
+set first_route_overflow 200
+
+# A few crowded gcells beside the macros' power stacks are left to detailed routing, which
+# has cleared them, and whose violations stop the flow.
+set repaired_route_overflow 10
+
+# repair on the extracted wires of the routed top, ahead of fill
+set routed_repair 1
+set even_clock_trees 1
+
+# no buffering against crosstalk, which no limit asks for
+set noise_cures 0
 
 # power grid: M7 straps join the partitions' M6 pins, under an M8 and M9 mesh that the
 # bumps feed at a 50 um pitch
+# The M7 pairs line up on the macros' centres (floorplan), since pairs beside a macro edge,
+# with their stacks down to the M2 rails, left shorts that the router could not mend.
 set m7_strap_pitch 10.8
-set m7_strap_offset 2.0
 set m8_strap_pitch 25.0
 set m8_strap_offset 5.0
 set m9_strap_pitch 50.0
@@ -61,6 +85,7 @@ set scan_exclude {*sync0_q* *sync1_q* u_test_clocking.*}
 set scan_band_axis y
 set scan_reverse 1
 set scan_blocks {u_part0 u_part1 u_part2 u_part3}
+set scan_group_by_clock 1
 
 # the latches take the core clock's mux, which carries scan_clk_top in test mode
 proc scan_clock_net {last_flop} {

@@ -35,17 +35,24 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
 # which synthesis may not use, pad hold at half the area of buffers.
 set setup_margin 10
 set hold_margin 8
+
+# Repairs keep a fifth of every slew limit in hand, because long nets read slower
+# extracted than they did on the estimates they were repaired on.
+set slew_margin 20
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # global routing keeps its full capacity on every layer
 set routing_adjustments {}
 
-# power grid
+# Power grid. The M6 straps are the supply pins, so a cell's drop is what it sees up to
+# the nearest M6 strap: their pitch bounds the run along the thin M5 straps, and the last
+# pair lies under 1 um from the north edge of the core. The M5 pitch is a sixth of the
+# column pitch, so every lane-pair column sees the same straps.
 set supply_pin_layer M6
-set m5_strap_pitch 7.641
+set m5_strap_pitch 4.8
 set m5_strap_offset 2.0
-set m6_strap_pitch 10.8
-set m6_strap_offset 3.0
+set m6_strap_pitch 5.4
+set m6_strap_offset 1.0
 
 # scan: segment n holds the n-th band of flops from the south and runs west to east, from
 # scan_in[n] on the west edge to its lockup latch beside scan_out[n] on the east edge
@@ -54,6 +61,12 @@ set scan_exclude {}
 set scan_band_axis y
 set scan_reverse 0
 set scan_blocks {}
+
+# scan_en reaches 4,686 scan flops and clock gates. Each buffer of the first level serves
+# a group of at most 24 loads nearby, each of the next at most 8 buffers, and the root
+# stands beside the port, four cells from every load.
+set scan_enable_levels {{BUFx4f_ASAP7_75t_R 24} {BUFx8_ASAP7_75t_R 8}}
+set scan_enable_root BUFx12f_ASAP7_75t_R
 
 proc scan_clock_net {last_flop} {
   return [port_net clk]
