@@ -10,13 +10,23 @@ set segments [scan_segments [scan_flops] $scan_segments $scan_band_axis $scan_re
 
 # A level may keep the flops of one clock net together within each segment, in the order of
 # their first member, so that each shift path stays under one clock gate and needs no hold
-# padding for the skew between gated branches.
+# padding for the skew between gated branches. The flops on the lockup latch's own clock net
+# go last, so that no segment ends on a flop of another clock, whose path into the latch
+# would be a crossing in functional mode.
 if {[info exists scan_group_by_clock] && $scan_group_by_clock} {
   set grouped {}
   foreach segment $segments {
     set groups [dict create]
     foreach inst $segment {
       dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set latch_net [[scan_clock_net [lindex $segment end]] getName]
+    if {[dict exists $groups $latch_net]} {
+      set last [dict get $groups $latch_net]
+      dict unset groups $latch_net
+      dict set groups $latch_net $last
+    } else {
+      flow_error "segment without a flop on the lockup latch's clock net $latch_net"
     }
     set members {}
     dict for {net insts} $groups {
