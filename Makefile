@@ -55,6 +55,11 @@ seafarer_vrf_BLOCK_LIBS_FF := $(PART_VIEWS)/vrf_part_ff.lib
 seafarer_vrf_BLOCK_LIBS := $(seafarer_vrf_BLOCK_LIBS_SS) $(seafarer_vrf_BLOCK_LIBS_TT) $(seafarer_vrf_BLOCK_LIBS_FF)
 seafarer_vrf_BLOCK_CHAINS := $(BUILD)/vrf_part/5_stitch/chains.map
 
+# A layout repeats exactly only at the thread count it was made with: the runs on record
+# built the partition with 4 threads and the top with 8. THREADS on the command line wins.
+$(BUILD)/vrf_part/%: THREADS = 4
+$(BUILD)/seafarer_vrf/%: THREADS = 8
+
 STAMP = $(PYTHON) flow/scripts/stamp.py
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 kit_settings = PLATFORM_DIR=$(PLATFORM_DIR) "DONT_USE=$(DONT_USE)" "LIBS_SS=$(notdir $(LIBS_SS))" "LIBS_TT=$(notdir $(LIBS_TT))" \
@@ -226,10 +231,11 @@ $(BUILD)/%/6_place/place.png: $(BUILD)/%/6_place/place.odb
 $(BUILD)/%/9_final/final.png: $(BUILD)/%/9_final/final.odb
 	$(call draw_layout,$(@D)/final.def,$@,$*)
 
-# the small picture in the README, committed with this rule as its generator
-readme-image: $(BUILD)/vrf_part/9_final/final.odb
+# the small pictures in the README, committed with this rule as their generator
+readme-image: $(BUILD)/vrf_part/9_final/final.odb $(BUILD)/seafarer_vrf/9_final/final.odb
 	@mkdir -p doc/images
 	IMAGE_RESOLUTION=0.25 $(call draw_layout,$(BUILD)/vrf_part/9_final/final.def,doc/images/vrf_part_routed.png,vrf_part)
+	IMAGE_RESOLUTION=0.4 $(call draw_layout,$(BUILD)/seafarer_vrf/9_final/final.def,doc/images/seafarer_vrf_routed.png,seafarer_vrf)
 	rm -f doc/images/image.log
 
 # hand-off views of both levels

@@ -299,9 +299,12 @@ proc hold_latches_at_outputs {} {
 }
 
 # The buffers and inverters that earlier repairs hung on a net are taken out, and their
-# loads return to the net. Every load must see the net's own polarity.
+# loads return to the net. Loads that took the net inverted, such as the test clocking's
+# own logic at the top, go behind one inverter of the kind that fed them.
 proc strip_buffer_tree {net} {
   set loads {}
+  set inverted_loads {}
+  set inverter_master ""
   set cells {}
   set queue [list $net 0]
   while {[llength $queue]} {
@@ -313,16 +316,19 @@ proc strip_buffer_tree {net} {
       set inst [$iterm getInst]
       if {[regexp {^(BUF|INV)} [[$inst getMaster] getName] -> kind]} {
         lappend cells $inst
+        if {$kind eq "INV" && $inverter_master eq ""} {
+          set inverter_master [$inst getMaster]
+        }
         lappend queue [[$inst findITerm Y] getNet] [expr {$inverted ^ ($kind eq "INV")}]
       } elseif {$inverted} {
-        flow_error "[$inst getName] takes [$net getName] inverted"
+        lappend inverted_loads $iterm
       } else {
         lappend loads $iterm
       }
     }
   }
 
-  foreach iterm $loads {
+  foreach iterm [concat $loads $inverted_loads] {
     $iterm disconnect
   }
   foreach inst $cells {
@@ -332,6 +338,24 @@ proc strip_buffer_tree {net} {
   }
   foreach iterm $loads {
     $iterm connect $net
+  }
+  if {[llength $inverted_loads]} {
+    set block [ord::get_db_block]
+    set inverter [odb::dbInst_create $block $inverter_master "[$net getName]_inverter"]
+    set output [odb::dbNet_create $block "[$net getName]_inverted"]
+    [$inverter findITerm A] connect $net
+    [$inverter findITerm Y] connect $output
+    set x 0
+    set y 0
+    foreach iterm $inverted_loads {
+      $iterm connect $output
+      lassign [iterm_location $iterm] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    $inverter setLocation [expr {$x / [llength $inverted_loads]}] [expr {$y / [llength $inverted_loads]}]
+    $inverter setPlacementStatus PLACED
+    lappend loads [$inverter findITerm A]
   }
   return $loads
 }

@@ -87,6 +87,12 @@ set scan_reverse 1
 set scan_blocks {u_part0 u_part1 u_part2 u_part3}
 set scan_group_by_clock 1
 
+# scan_en reaches 9,200 scan flops and the clock gates' enables through a tree of its own,
+# as in the partition, with a root beside the port: the functional constraints hold it at 0,
+# so the port buffer and repair leave it as one net
+set scan_enable_levels {{BUFx4f_ASAP7_75t_R 24} {BUFx8_ASAP7_75t_R 8}}
+set scan_enable_root BUFx12f_ASAP7_75t_R
+
 # the latches take the core clock's mux, which carries scan_clk_top in test mode
 proc scan_clock_net {last_flop} {
   return [[[[ord::get_db_block] findInst u_clk_mux_top.u_cell] findITerm Y] getNet]
