@@ -30,10 +30,10 @@ lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typ
 model = ["models/fakeregfile_128x64.v"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_part*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops after the floorplan and are stitched by location after global placement"
+reason = "scan flops replace the plain flops after the floorplan and are stitched by location after global placement; the stitch drives each partition's scan inputs, which the RTL ties low, from the chain, and a partition reads them only with scan_en high"
 
 [[allow]]
 what = "latch"
@@ -142,28 +142,28 @@ output_ns = [0.0, 1.0]
 
 [power]
 # bumps on the M9 straps, 50 um apart on each rail, with the VSS rows 25 um off the VDD rows so that the
-# rails alternate
+# rails alternate; the eight rows stand 5.11 um in from the south and north edges of the 185.22 um die
 sources.VDD = [
-  ["M9", 38.364, 14.37], ["M9", 38.364, 64.37], ["M9", 38.364, 114.37], ["M9", 38.364, 164.37],
-  ["M9", 88.364, 14.37], ["M9", 88.364, 64.37], ["M9", 88.364, 114.37], ["M9", 88.364, 164.37],
-  ["M9", 138.364, 14.37], ["M9", 138.364, 64.37], ["M9", 138.364, 114.37], ["M9", 138.364, 164.37],
-  ["M9", 188.364, 14.37], ["M9", 188.364, 64.37], ["M9", 188.364, 114.37], ["M9", 188.364, 164.37],
-  ["M9", 238.364, 14.37], ["M9", 238.364, 64.37], ["M9", 238.364, 114.37], ["M9", 238.364, 164.37],
-  ["M9", 288.364, 14.37], ["M9", 288.364, 64.37], ["M9", 288.364, 114.37], ["M9", 288.364, 164.37],
-  ["M9", 338.364, 14.37], ["M9", 338.364, 64.37], ["M9", 338.364, 114.37], ["M9", 338.364, 164.37],
-  ["M9", 388.364, 14.37], ["M9", 388.364, 64.37], ["M9", 388.364, 114.37], ["M9", 388.364, 164.37],
-  ["M9", 438.364, 14.37], ["M9", 438.364, 64.37], ["M9", 438.364, 114.37], ["M9", 438.364, 164.37],
-  ["M9", 488.364, 14.37], ["M9", 488.364, 64.37], ["M9", 488.364, 114.37], ["M9", 488.364, 164.37]
+  ["M9", 38.364, 5.11], ["M9", 38.364, 55.11], ["M9", 38.364, 105.11], ["M9", 38.364, 155.11],
+  ["M9", 88.364, 5.11], ["M9", 88.364, 55.11], ["M9", 88.364, 105.11], ["M9", 88.364, 155.11],
+  ["M9", 138.364, 5.11], ["M9", 138.364, 55.11], ["M9", 138.364, 105.11], ["M9", 138.364, 155.11],
+  ["M9", 188.364, 5.11], ["M9", 188.364, 55.11], ["M9", 188.364, 105.11], ["M9", 188.364, 155.11],
+  ["M9", 238.364, 5.11], ["M9", 238.364, 55.11], ["M9", 238.364, 105.11], ["M9", 238.364, 155.11],
+  ["M9", 288.364, 5.11], ["M9", 288.364, 55.11], ["M9", 288.364, 105.11], ["M9", 288.364, 155.11],
+  ["M9", 338.364, 5.11], ["M9", 338.364, 55.11], ["M9", 338.364, 105.11], ["M9", 338.364, 155.11],
+  ["M9", 388.364, 5.11], ["M9", 388.364, 55.11], ["M9", 388.364, 105.11], ["M9", 388.364, 155.11],
+  ["M9", 438.364, 5.11], ["M9", 438.364, 55.11], ["M9", 438.364, 105.11], ["M9", 438.364, 155.11],
+  ["M9", 488.364, 5.11], ["M9", 488.364, 55.11], ["M9", 488.364, 105.11], ["M9", 488.364, 155.11]
 ]
 sources.VSS = [
-  ["M9", 13.364, 39.37], ["M9", 13.364, 89.37], ["M9", 13.364, 139.37],
-  ["M9", 63.364, 39.37], ["M9", 63.364, 89.37], ["M9", 63.364, 139.37],
-  ["M9", 113.364, 39.37], ["M9", 113.364, 89.37], ["M9", 113.364, 139.37],
-  ["M9", 163.364, 39.37], ["M9", 163.364, 89.37], ["M9", 163.364, 139.37],
-  ["M9", 213.364, 39.37], ["M9", 213.364, 89.37], ["M9", 213.364, 139.37],
-  ["M9", 263.364, 39.37], ["M9", 263.364, 89.37], ["M9", 263.364, 139.37],
-  ["M9", 313.364, 39.37], ["M9", 313.364, 89.37], ["M9", 313.364, 139.37],
-  ["M9", 363.364, 39.37], ["M9", 363.364, 89.37], ["M9", 363.364, 139.37],
-  ["M9", 413.364, 39.37], ["M9", 413.364, 89.37], ["M9", 413.364, 139.37],
-  ["M9", 463.364, 39.37], ["M9", 463.364, 89.37], ["M9", 463.364, 139.37]
+  ["M9", 13.364, 30.11], ["M9", 13.364, 80.11], ["M9", 13.364, 130.11], ["M9", 13.364, 180.11],
+  ["M9", 63.364, 30.11], ["M9", 63.364, 80.11], ["M9", 63.364, 130.11], ["M9", 63.364, 180.11],
+  ["M9", 113.364, 30.11], ["M9", 113.364, 80.11], ["M9", 113.364, 130.11], ["M9", 113.364, 180.11],
+  ["M9", 163.364, 30.11], ["M9", 163.364, 80.11], ["M9", 163.364, 130.11], ["M9", 163.364, 180.11],
+  ["M9", 213.364, 30.11], ["M9", 213.364, 80.11], ["M9", 213.364, 130.11], ["M9", 213.364, 180.11],
+  ["M9", 263.364, 30.11], ["M9", 263.364, 80.11], ["M9", 263.364, 130.11], ["M9", 263.364, 180.11],
+  ["M9", 313.364, 30.11], ["M9", 313.364, 80.11], ["M9", 313.364, 130.11], ["M9", 313.364, 180.11],
+  ["M9", 363.364, 30.11], ["M9", 363.364, 80.11], ["M9", 363.364, 130.11], ["M9", 363.364, 180.11],
+  ["M9", 413.364, 30.11], ["M9", 413.364, 80.11], ["M9", 413.364, 130.11], ["M9", 413.364, 180.11],
+  ["M9", 463.364, 30.11], ["M9", 463.364, 80.11], ["M9", 463.364, 130.11], ["M9", 463.364, 180.11]
 ]
