@@ -189,7 +189,8 @@ seafarer_vrf_BLOCK_GDS := $(BUILD)/vrf_part/9_final/final.gds
 $(BUILD)/%/9_final/final.gds: $(BUILD)/%/9_final/final.odb $$($$*_BLOCK_GDS) flow/scripts/merge_gds.py
 	$(PYTHON) flow/scripts/merge_gds.py --def $(@D)/final.def --top $* --technology $(GDS_TECHNOLOGY) \
 	  --lefs $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $($*_BLOCK_LEFS) --gds $(KIT_GDS) $($*_BLOCK_GDS) \
-	  --allow-empty '$(GDS_ALLOW_EMPTY)' -o $@.tmp > $(@D)/gds.log 2>&1 || { tail $(@D)/gds.log; exit 1; }
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' $(if $($*_BLOCK_GDS),--own-prefix $*) -o $@.tmp > $(@D)/gds.log 2>&1 \
+	  || { tail $(@D)/gds.log; exit 1; }
 	mv $@.tmp $@
 	@cat $(@D)/gds.log
 

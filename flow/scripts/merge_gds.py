@@ -21,6 +21,19 @@ def read_def(def_file, technology_file, lefs):
     return layout
 
 
+# Via cells are named after their parameters alone, so a hardened block's GDS can hold a via
+# of the same name and another shape (VIA45_1_2_58_58 has an M4 of 0.104 x 0.024 um in the
+# partition and 0.12 x 0.096 um in the top). A level with blocks gives its own vias its name
+# first, so that the blocks' cells overwrite none of them.
+def prefix_own_vias(layout, prefix):
+    renamed = 0
+    for cell in list(layout.each_cell()):
+        if cell.name.startswith("VIA_"):
+            cell.name = f"{prefix}_{cell.name}"
+            renamed += 1
+    return renamed
+
+
 def fill_cells(layout, top_name, gds_files):
     options = db.LoadLayoutOptions()
     options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
@@ -34,34 +47,6 @@ def fill_cells(layout, top_name, gds_files):
 def empty_cells(layout, top_name):
     return sorted(cell.name for cell in layout.each_cell()
                   if cell.name != top_name and cell.is_empty() and cell.child_cells() == 0)
-
-
-# Vias that the DEF gives as rectangles per layer are drawn from those rectangles. The DEF
-# reader took the M4 of VIA45_1_2_58_58 as 0.104 x 0.024 um where the DEF has 0.12 x 0.096 um,
-# and the cell layouts read afterwards carry the same short via.
-def redraw_fixed_vias(layout, def_file, technology_file):
-    with open(technology_file) as handle:
-        layers = dict(re.findall(r"'(\w+) : (\d+/\d+)'", handle.read()))
-    with open(def_file) as handle:
-        text = handle.read()
-    units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
-    section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.M | re.S)
-    redrawn = 0
-    for name, body in re.findall(r"^\s*- (\S+)((?: \+ RECT \S+ \( [-\d]+ [-\d]+ \) \( [-\d]+ [-\d]+ \))+) ;",
-                                 section.group(1) if section else "", re.M):
-        cell = layout.cell(f"VIA_{name}")
-        if cell is None:
-            continue
-        rects = re.findall(r"RECT (\S+) \( ([-\d]+) ([-\d]+) \) \( ([-\d]+) ([-\d]+) \)", body)
-        for layer_name in {rect[0] for rect in rects}:
-            gds_layer, gds_datatype = (int(value) for value in layers[layer_name].split("/"))
-            cell.shapes(layout.layer(gds_layer, gds_datatype)).clear()
-        for layer_name, x0, y0, x1, y1 in rects:
-            gds_layer, gds_datatype = (int(value) for value in layers[layer_name].split("/"))
-            box = db.DBox(int(x0) / units, int(y0) / units, int(x1) / units, int(y1) / units)
-            cell.shapes(layout.layer(gds_layer, gds_datatype)).insert(box)
-        redrawn += 1
-    return redrawn
 
 
 # pins come on the pin datatype alone; the same shapes on the drawing datatype make them
@@ -89,12 +74,15 @@ def main():
     parser.add_argument("--allow-empty", default="", help="cells that may have no layout (regular expression)")
     parser.add_argument("--pin-datatype", type=int, default=251)
     parser.add_argument("--drawn-datatype", type=int, default=0)
+    parser.add_argument("--own-prefix", default="", help="prefix for the level's own via cells, where blocks come in")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
     layout = read_def(args.def_file, args.technology, args.lefs)
     if not layout.has_cell(args.top):
         sys.exit(f"merge_gds: the DEF has no cell {args.top}")
+    if args.own_prefix:
+        prefix_own_vias(layout, args.own_prefix)
     fill_cells(layout, args.top, args.gds)
 
     missing = empty_cells(layout, args.top)
@@ -104,14 +92,12 @@ def main():
         sys.exit(f"merge_gds: no layout for {', '.join(unknown[:10])}")
 
     top = layout.cell(args.top)
-    redrawn = redraw_fixed_vias(layout, args.def_file, args.technology)
     copied = copy_pins(layout, top, args.pin_datatype, args.drawn_datatype)
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
     layout.write(args.output, save)
     cells = sum(1 for _ in layout.each_cell()) - 1
-    print(f"merge_gds: {args.output}, {cells} cells, {redrawn} vias redrawn from the DEF, {copied} pin shapes copied, "
-          f"left empty: {', '.join(missing) or 'none'}")
+    print(f"merge_gds: {args.output}, {cells} cells, {copied} pin shapes copied, left empty: {', '.join(missing) or 'none'}")
 
 
 if __name__ == "__main__":
