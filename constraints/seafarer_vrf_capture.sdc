@@ -38,33 +38,27 @@ source /opt/signoff/sdc.tcl
 set tester [at_mean_arrival test_clk]
 set group [at_mean_arrival scan_clk_top]
 
-# In the test modes the functional ports face neighbours on the same tester clock, which
-# launch through a flop and a port buffer (60 ps at FF at least) and capture behind a port
-# buffer and its wire (20 ps).
-set neighbour_launch 60
-set neighbour_capture 20
-
 # north edge
 set_input_delay {*}$group -max 530 [get_ports pair_*]
-set_input_delay {*}$group -min $neighbour_launch [get_ports pair_*]
+set_input_delay {*}$group -min 0 [get_ports pair_*]
 set_input_delay {*}$group -max 640 [get_ports lr_*]
-set_input_delay {*}$group -min $neighbour_launch [get_ports lr_*]
+set_input_delay {*}$group -min 0 [get_ports lr_*]
 set_output_delay {*}$group -max 530 [get_ports credit_*]
-set_output_delay {*}$group -min $neighbour_capture [get_ports credit_*]
+set_output_delay {*}$group -min 0 [get_ports credit_*]
 
 # south edge
 set_input_delay {*}$group -max 590 [get_ports res_*]
-set_input_delay {*}$group -min $neighbour_launch [get_ports res_*]
+set_input_delay {*}$group -min 0 [get_ports res_*]
 set_output_delay {*}$group -max 470 [get_ports opnd_*]
-set_output_delay {*}$group -min $neighbour_capture [get_ports opnd_*]
+set_output_delay {*}$group -min 0 [get_ports opnd_*]
 
 # west edge, AHB-Lite
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hburst ahb_hprot ahb_hwdata ahb_hready}]
 set ahb_outputs [get_ports {ahb_hrdata ahb_hreadyout ahb_hresp}]
 set_input_delay {*}$group -max 1000 $ahb_inputs
-set_input_delay {*}$group -min $neighbour_launch $ahb_inputs
+set_input_delay {*}$group -min 0 $ahb_inputs
 set_output_delay {*}$group -max 1000 $ahb_outputs
-set_output_delay {*}$group -min $neighbour_capture $ahb_outputs
+set_output_delay {*}$group -min 0 $ahb_outputs
 
 # west edge, test
 set_input_delay {*}$tester -max 2000 [get_ports {scan_in scan_en}]
