@@ -7,14 +7,13 @@ budgets. Each worked concrete cases through the plan and reported only faults th
 was changed for every finding below. A second review added two cases, SR-1 and SR-2. The Seafarer-VRF
 Specification and the Seafarer-VRF Interface describe the design after these changes.
 
-All ten testbench runs pass on the RTL of commit e57fda5, in Verilator and in the four-state simulator. The
-``splits`` run had failed on select order until the select ranked heads by the arrival of their pairs (run
-Bench: older ready pairs passed over). The partition has been routed and meets setup and hold in every mode
-with no router violations (run Partition: clock tree, routing and GDS). Sign-off's own timing of that
-partition misses in capture, where ``scan_en`` reaches a clock gate's enable 73.1 ps late at SS. The top has been placed but not
-routed (runs Top: global routing does not close, and Both levels placed with the revised top), so every row
-that needs the routed top has not run. The partition's first whole sign-off run is recorded in the run
-record Partition: first whole sign-off run; the top has had none.
+The RTL is frozen at commit 3a7dcd4. All ten testbench runs pass on it in sign-off's bench check, and on
+the partition's synthesized and routed netlists in sign-off's gate-level simulation. Both levels are routed
+to GDS with no router violations and meet setup and hold in every mode (runs Partition: slew, scan enable,
+grid and south-port hold, and Top: routed to GDS). The partition's whole sign-off runs in both workloads end
+SIGNOFF PASS, and the whole runs of the top in both workloads are recorded in the run First whole sign-off
+of both levels. The project's own checks pass on the final routed netlists and parasitics (the same run),
+except the floorplan check's die-shape rule, which the 2.67:1 die fails.
 
 Mutant testing meets both bars at both levels: the partition catches 27 of 30 over all modules and 5 of 7
 in control logic, the top 27 of 30 and 19 of 20. The testbench description lists each survivor and why no
@@ -77,7 +76,10 @@ test at the ports reaches it.
      - The senders start with no credits, and the block grants them once every synchronized reset has
        ended. The AHB slave inserts wait states until its own reset has ended.
      - ``core_reset``, ``fabric_reset``, and the idle credit check at the end of every run
-     - Both runs pass, and so does the idle credit check in all ten runs.
+     - Both runs pass in sign-off's bench check on the frozen RTL and in its gate-level simulation of the
+       partition's synthesized and routed netlists, and so does the idle credit check in all ten runs (run
+       First whole sign-off of both levels). The top's gate-level simulation passes too, on its synthesized and
+       routed netlists, in both of its sign-off runs.
    * - DR-7
      - serious
      - A core reset alone put the core's mode back to its default while AHB still read the written mode. A
@@ -86,7 +88,9 @@ test at the ports reaches it.
      - The core pulls the mode after every core reset and every mode write. Core-domain transfers during a
        core reset, and a snapshot cut by one, get ERROR. The snapshot register has no reset.
      - ``core_reset``
-     - Passes.
+     - Passes in sign-off's bench check on the frozen RTL and in its gate-level simulation of the partition's
+       netlists and in the top's, on the synthesized and the routed netlists (run First whole sign-off of both
+       levels).
    * - DR-8
      - serious
      - Segment outputs change on the falling edge through the lockup latch, so half-period budgets on the
@@ -95,27 +99,29 @@ test at the ports reaches it.
      - The partition scan budgets follow from the latch timing, the top's last latches are placed at the
        west edge, and the group clock pulses are modelled 2.5 ns high.
      - Sign-off ``slack`` and ``sdc`` checks on the scan ports in shift and capture, at both levels
-     - Met on the routed partition in func, shift and capture (run Partition: clock tree, routing and GDS).
-       Not run at the top, which is not routed. The placed top keeps 1.9 ps at SS from ``scan_in`` to
-       ``u_part0``.
+     - Sign-off's ``slack`` and ``sdc`` checks pass on the routed partition in func, shift and capture. The
+       routed top passes sign-off's ``slack`` check in every mode and corner, after its ``scan_in`` pins moved
+       beside the south strip (runs Top: routed to GDS, and First whole sign-off of both levels).
    * - DR-9
      - serious
      - Every block port needs a buffer, and the partitions sat flush with the south edge, leaving their
        8,296 south ports without one.
      - A strip of top rows about 4 µm tall along the south edge holds a buffer for each south port.
      - Sign-off ``electrical`` check at the top
-     - Not run, because the top is not routed. Each south port buffer sits in the strip directly under the
-       partition pin that it serves.
+     - Each south port buffer sits in the strip directly under the partition pin that it serves, held there by
+       its connections and not by a placement region (run Top: routed to GDS). Sign-off's ``electrical`` check
+       finds a buffer at every port of the top that switches. It fails on slew at nine pins of the clock
+       muxes' select net, which the table of open items lists (run First whole sign-off of both levels).
    * - DR-10
      - serious
      - The 30 µm north strip was shorter than the 33.6 µm pair-buffer macro, and turning the macro would put
        its M4 pins along M4's own direction.
      - The die grows to about 476 x 159 µm with a 38 µm north strip, and the macros stand upright. The die
-       is now 495.072 x 174.42 µm with a 57.24 µm strip, which leaves room for routing under the macros.
+       is now 495.072 x 185.22 µm with a 68.04 µm strip, which leaves 32.4 µm of rows under the macros.
      - The floorplan check in CI, and the sign-off ``placement`` and ``macros`` checks
-     - The floorplan check passes on the placed design of the run Both levels placed with the revised top,
-       with both macros upright and facing. The sign-off checks have not run, because the top is not
-       routed.
+     - The floorplan check on the routed top finds both macros upright and facing, and fails only its
+       die-shape rule, at 2.67:1 (run Top: routed to GDS). Sign-off's ``placement`` and ``macros`` checks of
+       the routed top pass (run First whole sign-off of both levels).
    * - DR-11
      - serious
      - The macro Liberty charges 1.345 pJ per edge of both clocks, 4.6 mW a macro at 850 MHz and three
@@ -124,7 +130,10 @@ test at the ports reaches it.
        functional workload and 0.1 mW in the shift workload. IR figures are marked as estimates.
      - Sign-off ``power`` and ``ir`` checks in both workload configurations, with the macro power shown in
        the run record
-     - Not run. The top is not routed, and sign-off has not made a whole run on the routed partition.
+     - The partition passes in the functional workload, at 42.0 mW (24.8 mW of it in the 16 macros) and 0.50%
+       drop on VSS against its 0.9% share. In the shift workload it passes at 3.18 mW (1.62 mW in the macros
+       at 0.1 mW each) and 0.028% drop on VSS, once the bench runs the partition's clk at the shift mode's 25
+       ns (run First whole sign-off of both levels). The top's runs had not ended when this table was updated.
    * - DR-12
      - serious
      - Any LANES below 8 gives at most L/8 pairs per cycle, so the rate goal could not be met.
@@ -140,32 +149,37 @@ test at the ports reaches it.
        synthesis.
      - First-synthesis cell counts in the run table and the die derived from them, and the sign-off
        ``size`` check
-     - Measured. The partition synthesizes to 20,027 cells and the top to 39,345, 2.6 times the
-       requirements' estimate, and the top places at 53,121 (run Both levels placed with the revised top).
-       The routed partition has 28,323 cells (run Partition: clock tree, routing and GDS). The block places
-       at 48.7%. The ``size`` check has not run.
+     - Measured. The top synthesizes to 39,314 cells, 2.6 times the requirements' estimate, and the routed
+       levels have 30,340 cells (partition) and 57,726 (top), 179,086 over the block against the
+       requirements' 111,000. The routed block fills 48.3% of its core (run First whole sign-off of both
+       levels). The sign-off ``size`` check passes at both levels against the locked ceilings.
    * - DR-14
      - minor
      - An early macro clock of 60 ps set at SS is only about 30 ps at FF, which leaves no hold margin at
        the macro inputs.
      - The early branch is set to 60 ps at FF, about 120 ps at SS.
      - Sign-off ``slack`` check of hold at FF at the macro inputs, and the project's hold-buffer area script
-     - The routed partition meets hold at FF, with the macro branch 57 to 85 ps ahead of the registers and
-       hold buffers at 5.72% of the cell area (run Partition: clock tree, routing and GDS). Not run at the
-       top, which is not routed.
+     - The routed partition passes sign-off's hold check at FF (+6.4 ps), with the macro branch 53.0 to 85.1
+       ps ahead of its registers. The top's pair-buffer macros take their address from stage S, so the top
+       chose a lead of about 10 ps for them and left their hold to repair. They lead by 5.8 to 6.4 ps at FF,
+       and the routed top meets hold at FF by 3.1 ps (run Top: routed to GDS). The cell-mix check puts hold
+       buffers at 7.50% of the block's cell area, and sign-off's ``slack`` check of the top passes at FF
+       (run First whole sign-off of both levels).
    * - DR-15
      - minor
      - With a half-period budget on the partition's load-return data, the top's share of the 640 ps input
        delay was negative.
      - The top registers the load-return data at the north edge, and the partition takes it a cycle later.
      - Sign-off ``slack`` and ``sdc`` checks on ``lr_*`` at the top
-     - Not run, because the top is not routed.
+     - The routed top meets setup and hold on ``lr_*`` on its extracted wires (run Top: routed to GDS), and
+       passes sign-off's ``slack`` check in every mode (run First whole sign-off of both levels).
    * - DR-16
      - minor
      - Setup uncertainty on the 25 ns group clocks was taken as 3% of the test clock, 0.15 ns.
      - It is 3% of each clock's own period, 0.75 ns on the group clocks.
      - Sign-off ``sdc`` check in shift mode
-     - Passes in the early sign-off run on the top's synthesized netlist. Not run on the routed top.
+     - Passes on the routed partition in shift mode, and in the early sign-off run on the top's synthesized
+       netlist. Sign-off's ``sdc`` check on the routed top had not ended when this table was updated.
    * - DR-17
      - minor
      - A split Y judged as if issued with X used a forward that had passed, and judged afresh it waited for
@@ -179,9 +193,9 @@ test at the ports reaches it.
      - Without a restart, the shift rotation lost a bit at a group boundary after a capture.
      - The rotation restarts at the top group whenever ``scan_en`` is low.
      - ``shift``, and the scan shift simulation through all 16 chains on the final netlist
-     - ``shift`` passes. The scan shift simulation passed through all 16 chains of the placed design of
-       the run Top: first placement, with a capture between loads. It has not run on a final netlist,
-       because the top is not routed.
+     - ``shift`` passes in sign-off's bench check and on the partition's netlists. The scan shift simulation
+       passes through all 16 chains of the final routed netlists, with a capture between loads, checking 55,738
+       bits at ``scan_out`` (run First whole sign-off of both levels).
    * - SR-1
      - serious
      - Pairs A0 to A3 of one wave each write two registers of bank 0 and are selected in consecutive

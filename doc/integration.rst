@@ -3,7 +3,7 @@ Seafarer-VRF Integration Notes
 
 Seafarer-VRF is placed once in every SIMD. It sits between the sequencer and load unit to its north and the
 FMA pipes of its four lane partitions to its south, with the fabric's AHB-Lite bus and the test pins on its
-west edge. The block is a hard macro of 495.072 x 174.42 µm with its own clock trees and power grid. Its
+west edge. The block is a hard macro of 495.072 x 185.22 µm with its own clock trees and power grid. Its
 ports, registers and their behaviour are given in the Seafarer-VRF Interface, and the design and the
 derivation of its outline in the Seafarer-VRF Specification.
 
@@ -218,11 +218,11 @@ Delivered views
    * - IR reports
      - Static drop in the functional and the shift workload
 
-The views of ``vrf_part`` have been built from its routed database: the LEF abstract and Liberty timing
-models at SS, TT and FF, with the parasitics extracted from its layout (run Partition: clock tree, routing
-and GDS). Its GDS leaves the register file macro empty, because the macro has no layout. The block's own
-views have not been built, because the top has not been routed. Figures in the views that rest on the
-macro's typical-only timing view or on the estimated macro power are estimates.
+The views of both levels are built from their routed databases by ``make handoff``: the LEF abstract and
+Liberty timing models at SS, TT and FF, each written in a session of its own, with the parasitics extracted
+from the layout (run records Partition: slew, scan enable, grid and south-port hold, and Top: routed to GDS).
+The GDS leaves the register file macro empty, because the macro has no layout. Figures in the views that rest
+on the macro's typical-only timing view or on the estimated macro power are estimates.
 
 Known deviations
 ----------------

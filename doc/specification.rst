@@ -310,8 +310,8 @@ Scan flops replace the plain flops after the floorplan and are stitched by locat
 The two flops of each ``reset_sync`` have no scan twin and stay plain. The ASAP7 scan flop (SDFH) has only an
 inverted output, so the chains invert. The RTL declares the scan ports and ties ``scan_out`` to 0.
 
-In the placed design of the run Both levels placed with the revised top, the 16 chains hold 1,728 to 1,733
-flops, 0.29% apart against the 5% limit.
+In the routed design of the run Top: routed to GDS, the 16 chains hold 1,729 to 1,734 flops, 0.29% apart
+against the 5% limit.
 
 Interfaces and budgets
 ----------------------
@@ -328,13 +328,14 @@ the Seafarer-VRF Integration Notes, section Port budgets.
 Floorplan and clocking
 ----------------------
 
-The die is 495.072 x 174.42 µm (2.84:1), sized for 48% utilization, counted as all standard cells of every
+The die is 495.072 x 185.22 µm (2.67:1), sized for 48% utilization, counted as all standard cells of every
 level plus all 66 macros over the core. The four partitions, each 117.504 x 112.32 µm, sit in a row 4.32 µm
 above the south edge with channels of 7.776 µm between them. Below them a strip of top rows holds the
-buffers of the south ports. The top takes a strip 57.24 µm tall along the north edge. Its logic and both
-pair-buffer macros sit at the centre, next to the pair pins, with the macros against the north edge and
-21.6 µm of rows under them. The load-return pins and registers for partition k lie above partition k. The
-AHB and test pins are on the west edge. Section Sizes and margins derives these figures.
+buffers of the south ports. The top takes a strip 68.04 µm tall along the north edge. Its logic and both
+pair-buffer macros sit at the centre, next to the pair pins, with the macros against the north edge, a
+channel of 24.04 µm between them and 32.4 µm of rows under them. The load-return pins and registers for
+partition k lie above partition k. The AHB and test pins are on the west edge, with the ``scan_in`` pins level
+with the south strip. Section Sizes and margins derives these figures and the die's departure from 3:1.
 
 Inside a partition data flows from north to south. Each lane pair is a column 28.8 µm wide that holds its
 four macros, one per bank, as two facing pairs with their pin edges toward a logic channel. Below the macros
@@ -345,11 +346,13 @@ bits. The slot and result registers sit at the south edge.
 Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only. The south pins of a
 partition, 2,074 of them, use M3 and M5.
 
-The core clock enters at the north edge. The macro clock pins take an early branch of the tree, about 60 ps
-ahead of their neighbouring flops at FF and about 120 ps at SS, so that every macro input meets its 50 ps
-hold requirement without hold buffers. Stage F crosses up to about 250 µm, from the top's centre to the far
-column of p0 or p3, and has a whole cycle for it. Shift hold between neighbouring scan flops is fixed inside
-each group.
+The core clock enters at the north edge. Each partition's clock multiplexer stands in the top above that
+partition's clock pin, so that the four partitions' clocks arrive within 10 ps of each other at FF. In a
+partition the macro clock pins take an early branch of the tree, about 60 ps ahead of their neighbouring flops
+at FF and about 120 ps at SS, so that every macro input meets its 50 ps hold requirement without hold buffers.
+The top's two pair-buffer macros lead by only about 10 ps, as section Early macro clock explains. Stage F
+crosses up to about 250 µm, from the top's centre to the far column of p0 or p3, and has a whole cycle for it.
+Shift hold between neighbouring scan flops is fixed inside each group.
 
 Power grid
 ----------
@@ -366,9 +369,9 @@ estimates.
 Sizes and margins
 -----------------
 
-The cell counts and the outline below are measured, and each names the run record that it comes from. The
-partition has been routed and both levels placed, but the top has not been routed. Timing margins are
-planned estimates except for the figures under Timing from layout.
+The cell counts and the outline below are measured on the routed layouts of both levels, and each names the
+run record that it comes from. The RTL is frozen at commit 3a7dcd4, and every figure of a routed level is
+for that RTL. Timing margins are planned estimates except for the figures under Timing from layout.
 
 Cell counts
 ~~~~~~~~~~~
@@ -386,28 +389,29 @@ Cell counts
      - 24,000
      - 20,000 (3,800 flops)
      - 20,027
-     - 28,323 routed
+     - 30,340 routed
    * - ``seafarer_vrf``, own cells
      - 15,000
      - 22,000 (7,000 flops)
-     - 39,345 (9,184 registers)
-     - 53,121 placed
+     - 39,314 (9,200 registers)
+     - 57,726 routed
    * - Block
      - 111,000
      - 110,000
      -
-     - 166,413
+     - 179,086
 
-Both synthesized counts are for the RTL of commit e57fda5 and come from the run Both levels placed with the
-revised top, as does the top's placed count. The partition's routed count comes from the run Partition: clock
-tree, routing and GDS. The block count takes the routed partition four times and the placed top once, and
+The partition's RTL has not changed since commit e57fda5, at which it was synthesized, and its routed count
+comes from the run Partition: slew, scan enable, grid and south-port hold. The top's counts come from the
+run Top: routed to GDS. The block count takes the routed partition four times and the routed top once, and
 leaves out tap and filler cells.
 
 The partition synthesized at the plan's estimate and under the requirements'. Port buffers, repair, the clock
-tree and hold buffers bring the routed partition 18% over the requirements' 24,000. The top came in at 2.6
-times the requirements' estimate and 1.8 times the plan's. In its first synthesis the largest groups were
-the AO32 multiplexers of the pair heads and the flops (run Top: first synthesis and die size). The block as laid out is 1.5 times the requirements'
-111,000 cells, and about 38,100 of the 55,400 cells over that figure are in the top.
+tree and hold buffers bring the routed partition 26% over the requirements' 24,000. The top synthesized at
+2.6 times the requirements' estimate and 1.8 times the plan's, and routed at 3.8 times the requirements'. In
+its first synthesis the largest groups were the AO32 multiplexers of the pair heads and the flops (run Top:
+first synthesis and die size). The block as laid out is 1.6 times the requirements' 111,000 cells, and about
+42,700 of the 68,100 cells over that figure are in the top.
 
 Die outline
 ~~~~~~~~~~~
@@ -422,30 +426,49 @@ Die outline
    * - 66 macros of 8.36 x 33.6 µm
      - 18,539
      - macro LEF
-   * - Four placed partitions with their taps, 4 x 3,883
-     - 15,532
+   * - Four routed partitions, 4 x 4,336
+     - 17,344
      - measured
-   * - Placed top cells with their taps, including a buffer on each of 9,633 port bits
-     - 7,567
+   * - Routed top cells, including a buffer on each of 9,633 port bits
+     - 7,961
      - measured
    * - Total
-     - 41,638
+     - 43,844
      -
 
-The measured rows come from the project's floorplan check on the placed design of the run Both levels placed
-with the revised top.
+The measured rows come from the project's floorplan check on the routed partition and the routed top of the
+run Top: routed to GDS.
 
 The row of partitions sets the width. A partition holds four lane-pair columns of 28.8 µm inside margins of
 1.08 µm, which makes it 117.504 µm wide, and four partitions with three channels of 7.776 µm make a core
 493.344 µm wide. The height is the south strip of 3.78 µm (14 rows), the partitions' 112.32 µm and the north
-strip's 57.24 µm, 173.34 µm in all. Margins of 0.864 µm at the sides and 0.54 µm at the top and bottom give
-the die of 495.072 x 174.42 µm. The core is 85,516 µm², and the contents above fill 48.7% of it. The
+strip's 68.04 µm, 184.14 µm in all. Margins of 0.864 µm at the sides and 0.54 µm at the top and bottom give
+the die of 495.072 x 185.22 µm. The core is 90,844 µm², and the contents above fill 48.3% of it. The
 floorplan check accepts 48% within 1.5 points and an aspect ratio from 2.8 to 3.2.
 
-The die is less than the 3:1 of the requirements because the north strip needs room under its macros. At
-3:1 the die would be 165 µm tall, which leaves about 13 µm under the macros and a block at 51%. Global
-routing of the top overflowed with 15.1 µm under them and reached zero overflow with 19.4 µm (run Top:
-global routing does not close).
+The north strip sets the height. Each pair-buffer macro stands on the 2.16 µm grid just below the core's
+north edge, from 149.04 µm to 182.64 µm in y, which leaves 32.4 µm of rows between the partitions and the
+macros. The macros block M2 to M4, and those rows carry the east-west wires from the issue logic at the
+centre past the macros to the far partitions. With 21.6 µm of rows, on a die 174.42 µm tall, the horizontal
+layers overflowed by 27 to 55 in the gcell column of an M7 strap pair beside the right macro, and the block
+stood at 50.8%. The die is therefore 10.8 µm (five rows) taller, which also brings the block to 48.3% (run
+Top: routed to GDS).
+
+The channel between the two macros is 24.04 µm, three M7 strap pitches of 10.8 µm less a macro width. The
+north pin row, 145 pins at 0.108 µm, stands over it, so that no pin is above a macro, where its wire would
+have to run along the north edge to get round the macro. With a channel of 11.232 µm about 50 pins stood
+above the macros, and the first global route on the taller die overflowed by 588. The same width lets the
+core's M7 pairs, 10.8 µm apart, run over the middle of each macro and through the channel, and none beside a
+macro edge. A pair beside a macro edge, with its stack down to the M2 rails, left shorts that the router
+could not mend. For the same reason the supply vias of the pairs are left out in the band of rows under the
+macros, whose rails are fed from the pairs in the channel and beside the macros.
+
+The die is 2.67:1. That is short of the rectangle of about 3:1 that the requirements ask for, and it fails
+the floorplan check's aspect rule. A 3:1 die at 48% is 526.752 x 174.42 µm, with the partitions centred, and
+at that height the rows under the macros are again 21.6 µm. A trial of it routed globally without
+overflow and missed setup at SS by 0.9 ps, but detailed routing stalled at 1,112 violations round the macros
+after 5 minutes and was stopped (run Top: routed to GDS). The taller die is kept, and the utilization of 48%
+is met.
 
 The partitions' edges, the column pitch and the back edge of every macro lie on multiples of 0.144 µm in x,
 where the M3 and M5 tracks repeat, and on multiples of 2.16 µm in y, where the M4 tracks and the rows of both
@@ -456,23 +479,22 @@ routing and GDS).
 The plan's first outline of 476 x 159 µm, with partitions of 114 x 117 µm, assumed 17,700 µm² of cells and
 was too small once the top came in at over twice its estimate.
 
-The density is not even. A partition holds 4,494 µm² of macros and 3,883 µm² of placed cells in a core of
-115.344 x 110.16 µm, which is 65.9%, and 67.7% once routed with 4,113 µm² of cells. The north strip holds
-the two pair-buffer macros and the top's cells other than the south port buffers, about 7,500 µm² in
-28,200 µm², or 27%. The channels keep no rows.
+The density is not even. A partition holds 4,494 µm² of macros and 4,258 µm² of routed cells in a core of
+115.344 x 110.16 µm, which is 68.9%. The north strip of 493.344 x 68.04 µm holds the two pair-buffer macros
+and nearly all of the top's 7,858 µm² of cells, under a quarter of its area. The channels keep no rows.
 
 North strip
 ~~~~~~~~~~~
 
-The pair-buffer macro is 8.36 µm wide and 33.6 µm tall, with its pins on M4 along its west edge. M4 runs
+The pair-buffer macro is 8.36 µm wide and 33.6 µm tall, with its pins on M4 along one long edge. M4 runs
 horizontally, so the macro must stand upright with that edge vertical. Turned by 90 degrees its M4 pins
-would lie along a horizontal edge, parallel to their own tracks, and could not be reached.
+would lie along a horizontal edge, parallel to their own tracks, and could not be reached. The two macros
+face each other across their channel.
 
-The two macros stand side by side at the middle of the strip, from 138.24 µm to 171.84 µm in y, and block M2
-to M4 over their height. About 928 nets from the issue logic at the centre to the far partitions cross
-their span. With 2.2 µm of rows under the macros global routing overflowed by 41,432, peaking at 695% beside
-them, and with 15.1 µm by 470 (run Top: global routing does not close). The strip of 57.24 µm leaves 21.6 µm
-between the partitions' north edge and the macros.
+About 928 nets from the issue logic at the centre to the far partitions cross the macros' span. With 2.2 µm
+of rows under the macros global routing overflowed by 41,432, peaking at 695% beside them, and with 15.1 µm
+by 470 (run Top: global routing does not close). The rows that the final die leaves there are derived under
+Die outline.
 
 South strip
 ~~~~~~~~~~~
@@ -480,9 +502,14 @@ South strip
 The four partitions have 8,296 south ports, and each needs a buffer in the top. At 0.073 µm² per buffer that
 is about 606 µm². The strip between the core's south edge and the partitions is 3.78 µm tall, and the
 partitions' halo of 0.54 µm leaves 3.24 µm (12 rows) for the buffers. That is 1,598 µm² over the whole
-width, so the strip is 38% full. Each south port is placed directly under the partition pin that it serves,
-so that its net crosses the strip vertically. While the two were not aligned, the south nets ran along the
-strip and global routing overflowed there by 250,000 to 730,000 (run Top: global routing does not close).
+width, so the strip was planned 38% full, and a routed trial of the top used 30.6% of its rows. Each south port
+is placed directly under the partition pin that it serves, so that its net crosses the strip vertically.
+While the two were not aligned, the south nets ran along the strip and global routing overflowed there by
+250,000 to 730,000 (run Top: global routing does not close).
+
+The strip is not a placement region of its own. Buffers that a later repair adds never join a region's
+group, so the hold buffers of the south ports were placed outside it, up to 113 µm from their pins. The port
+buffers stay at their pins through their connections instead (run Top: routed to GDS).
 
 Columns and channels
 ~~~~~~~~~~~~~~~~~~~~
@@ -522,8 +549,13 @@ on each of about 9,500 macro inputs, about 1,110 µm² of HB1xp67. The allowance
 It is set to 60 ps at FF, where hold is hardest, which gives about 120 ps at SS because clock insertion delay
 roughly doubles between the corners. The early clock takes the same 120 ps from stage R and from the write
 path at SS, and both keep over 700 ps of slack. In the routed partition the macro branch leads the registers
-by 57 to 85 ps at FF and 69 to 97 ps at SS, and hold buffers take 5.72% of the cell area (run Partition:
-clock tree, routing and GDS).
+by 53.0 to 85.1 ps at FF and 65.9 to 99.0 ps at SS (run Partition: slew, scan enable, grid and south-port
+hold).
+
+The top's two pair-buffer macros are the exception. They take their read address from the select in stage S,
+the deepest logic of the block, so an early clock there would cost setup on the block's longest path. Their
+branch aims at a lead of 10 ps, and hold at their inputs is left to repair. In the routed top they lead
+the registers by 5.8 to 6.4 ps at FF and 4.4 to 5.0 ps at SS (run Top: routed to GDS).
 
 Timing from layout
 ~~~~~~~~~~~~~~~~~~
@@ -533,56 +565,52 @@ Timing from layout
    :widths: 16 20 16 16 32
 
    * - Level
-     - Stage
+     - Mode
      - Setup WNS
      - Hold WNS
      - Run
    * - ``vrf_part``
-     - routed, func
-     - +52.7 ps SS, +102.5 ps FF
-     - +29.9 ps SS, +7.9 ps FF
-     - Partition: clock tree, routing and GDS
+     - func
+     - +55.9 ps SS, +115.5 ps FF
+     - +28.5 ps SS, +6.4 ps FF
+     - Partition: slew, scan enable, grid and south-port hold
    * - ``vrf_part``
-     - routed, shift
-     - +1,371 ps SS
-     - +7.9 ps FF
-     - Partition: clock tree, routing and GDS
+     - shift
+     - +1,343 ps SS
+     - +6.4 ps FF
+     - Partition: slew, scan enable, grid and south-port hold
    * - ``vrf_part``
-     - routed, capture
-     - +625 ps SS
-     - +7.9 ps FF
-     - Partition: clock tree, routing and GDS
+     - capture
+     - +611 ps SS
+     - +6.4 ps FF
+     - Partition: slew, scan enable, grid and south-port hold
    * - ``seafarer_vrf``
-     - placed
-     - +37.3 ps SS
-     - +15.1 ps SS
-     - Both levels placed with the revised top
+     - func
+     - +38.2 ps SS, +96.8 ps FF
+     - +17.9 ps SS, +3.1 ps FF
+     - Top: routed to GDS
    * - ``seafarer_vrf``
-     - clock tree
-     - -87.6 ps SS
-     - -2.6 ps FF
-     - Top: global routing does not close
+     - shift and capture
+     - +214.7 ps SS
+     - +3.1 ps FF
+     - Top: routed to GDS
 
-The routed partition has no total negative slack in any mode and no router violations. Its scan ports meet
-the functional budgets that follow from the lockup latch. Sign-off's own timing of that partition misses in
-capture, where ``scan_en`` reaches a clock gate's enable 73.1 ps late at SS through a chain of 13 buffers,
-and a scan flop's enable 5.5 ps early at FF.
-
-The placed top meets setup at SS once the RTL cut the loop from stage D back into the pair heads. Its clock
-tree on the final die misses setup and hold, and the first global route there leaves 131 overflow in the
-gcell columns of the M7 strap pairs at the macros' edges. On the placed top, ``scan_in`` to ``u_part0``
-keeps only 1.9 ps at SS, because the ``scan_in`` port buffers sit above the partitions, 108 µm from their
-pins.
+The partition's figures are sign-off's own timing of the routed partition, and the top's are the flow's
+timing on the extracted wires of the routed top, with the partitions as their timing views. Neither level
+has total negative slack in any mode or router violations. The scan ports of both levels meet the functional
+budgets that follow from the lockup latch. Sign-off's timing of the routed top is given in the run First
+whole sign-off of both levels.
 
 Stagger separation
 ~~~~~~~~~~~~~~~~~~
 
-Launch edges of different scan groups must be at least 0.5 ns apart at the flops, at both corners. A
-stagger made of delay cells alone cannot do this. A delay cell is about 2.0 times slower at SS than at FF
-(HB4xp67, 67 ps against 34 ps at light load), and OCV makes that 2.2. Gaps of 0.5 ns at FF therefore grow to
-1.1 ns at SS, and five such gaps need 5.5 ns within one 5 ns period. The rotation launches the groups on
-successive rising edges of ``test_clk`` instead, 5 ns apart at every corner less the skew between the group
-trees, which may therefore be as large as 4.5 ns.
+Launch edges of different scan groups must be at least 0.5 ns apart at the flops, at both corners. A stagger
+made of delay cells alone cannot do this. A delay cell is about 2.0 times slower at SS than at FF (HB4xp67, 67
+ps against 34 ps at light load), and OCV makes that 2.2. Gaps of 0.5 ns at FF therefore grow to 1.1 ns at SS,
+and five such gaps need 5.5 ns within one 5 ns period. The rotation launches the groups on successive rising
+edges of ``test_clk`` instead, 5 ns apart at every corner less the skew between the group trees, which may
+therefore be as large as 4.5 ns. On the routed layouts of commit b34c015 the groups launch at least 4,829.7 ps apart at SS and
+4,865.2 ps at FF (run First whole sign-off of both levels).
 
 Scan output in capture
 ~~~~~~~~~~~~~~~~~~~~~~

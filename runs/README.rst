@@ -109,6 +109,89 @@ route overflow and router violations. A record of each run is linked in the last
      - 0
      - 4,113
      - 2026-12-20-08
+   * - 2026-12-20
+     - d99efdd
+     - vrf_part
+     - whole sign-off
+     - +55.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 4,258
+     - 2026-12-20-09
+   * - 2026-12-20
+     - 7a4f87c
+     - seafarer_vrf
+     - GDS
+     - +27.1
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 7,761
+     - 2026-12-20-10
+   * - 2026-12-20
+     - b34c015
+     - seafarer_vrf
+     - GDS
+     - +43.2
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 7,687
+     - 2026-12-20-10
+   * - 2026-12-20
+     - 3f451b9
+     - seafarer_vrf
+     - GDS
+     - +38.2
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 7,858
+     - 2026-12-20-10
+   * - 2026-12-20
+     - 7a4f87c
+     - vrf_part
+     - whole sign-off, shift workload (fails on power settings)
+     - +55.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 4,258
+     - 2026-12-20-11
+   * - 2026-12-20
+     - 9beec41
+     - vrf_part
+     - whole sign-off
+     - +55.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 4,258
+     - 2026-12-20-11
+   * - 2026-12-20
+     - 9beec41
+     - vrf_part
+     - whole sign-off, shift workload
+     - +55.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 4,258
+     - 2026-12-20-11
 
 Bench runs are recorded in 2026-12-20-06 (select order). The area of the top's synthesis row includes its two
 macros. Figures marked n/a were not produced by that run.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3a7dcd4 (pair buffer refill order). Every layout and sign-off run from here on is
+of that RTL.

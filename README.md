@@ -8,36 +8,63 @@ control; four hardened partitions (`vrf_part`, eight lanes each) hold the banks 
 crossbar. The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-**The block is not signed off.** The partition is routed to GDS with its views, and its first whole sign-off
-run fails on slew at 53 pins, on IR drop and on scan_en timing in capture mode (run 2026-12-20-08). The top
-stops after global routing. Open items and their figures are listed in [signoff/pending](signoff/pending),
-and every run that decided something is in [runs/](runs/README.rst).
+**The block is not signed off.** Both levels are routed to GDS with their views. The partition's whole
+sign-off runs end SIGNOFF PASS in the functional and the shift workload (run 2026-12-20-11). The top routes
+with no violations and meets setup and hold in every mode on its extracted wires (run 2026-12-20-10). Its
+whole sign-off runs in both workloads (run 2026-12-20-11) pass every check but one or two that stand in
+[signoff/pending](signoff/pending) with their figures: slew on the clock muxes' select net in both, and the
+functional workload's IR drop. The project's own checks pass on the routed layouts, except the floorplan
+check's die-shape rule, because the die is 2.67:1, short of the 3:1 that the requirements ask for. Every run
+that decided something is in [runs/](runs/README.rst).
+
+RTL freeze: commit 3a7dcd4. Every layout and sign-off run since is of that RTL.
 
 ![vrf_part, routed](doc/images/vrf_part_routed.png)
 
 *vrf_part as routed: four lane-pair columns of facing macros over the crossbar and the slot registers, south
 pins along the bottom edge.*
 
+![seafarer_vrf, routed](doc/images/seafarer_vrf_routed.png)
+
+*seafarer_vrf as routed: the four partitions, drawn as their abstracts, in a row along the south edge, under
+the north strip with the top's logic and its two pair-buffer macros.*
+
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| issue rate, conflict-free stream (16 waves) | at least 0.95 pairs per cycle | 1.000 | bench `workload`, RTL e57fda5 |
-| issue rate, one wave alone | at least 0.95 | 1.000 | bench `one_wave`, RTL e57fda5 |
-| illegal pairs split | every one | every one (split counter equals the bench's count) | bench `splits`, RTL e57fda5 |
-| core clock | 850 MHz (1.1765 ns) at SS 0.63 V 100 C | partition routed: setup +52.7 ps SS, hold +7.9 ps FF; top placed: setup +37.3 ps SS; top not routed | runs 2026-12-20-04, -05, -07 |
-| partition cells | 24,000 (estimate) | 20,027 synthesized, 28,323 routed | run 2026-12-20-04 |
-| top cells of its own | 15,000 (estimate) | 39,345 synthesized, 53,121 placed | run 2026-12-20-07 |
-| utilization | 48% | 48.7% placed (block) | floorplan check, run 2026-12-20-07 |
-| channels between partitions | at most 8 um | 7.776 um | floorplan check |
-| SLVT share | at most 32% of cells | 8.4% (placed, before the tree's SLVT buffers) | cell-mix check on the first placement |
-| hold buffers | under 8% of cell area | partition 5.72%; top 15.99% at its best route | runs -04 and -05 |
-| scan chains balanced | within 5% | 1,728 to 1,733 flops (0.29%) | floorplan check, run 2026-12-20-07 |
-| stagger between groups | at least 0.5 ns at SS and FF | not measured on a clock tree yet | |
-| static IR drop | at most 3% at 1.25x power on each rail, each workload (0.9% of it in a partition) | partition 2.31% (VSS) at its functional workload power; top and shift workload not measured | run 2026-12-20-08 |
+| issue rate, conflict-free stream (16 waves) | at least 0.95 pairs per cycle | 1.000 | bench `workload` in sign-off, RTL 3a7dcd4, run 2026-12-20-11 |
+| issue rate, one wave alone | at least 0.95 | 1.000 | bench `one_wave`, as above |
+| illegal pairs split | every one | every one (split counter equals the bench's count) | bench `splits`, as above |
+| core clock | 850 MHz (1.1765 ns) at SS 0.63 V 100 C, hold at FF | partition: setup +55.9 ps SS, hold +6.4 ps FF (sign-off); top: setup +38.2 ps SS, hold +3.1 ps FF (layout flow, extracted) | runs 2026-12-20-09, -10 |
+| partition cells | 24,000 (estimate) | 20,027 synthesized, 30,340 routed | run 2026-12-20-09 |
+| top cells of its own | 15,000 (estimate) | 39,314 synthesized, 57,726 routed | run 2026-12-20-10 |
+| die shape | a rectangle of about 3:1 | 495.072 x 185.22 µm, 2.67:1 | floorplan check, run 2026-12-20-10 |
+| utilization | 48% | 48.3% routed (block) | floorplan check, run 2026-12-20-10 |
+| channels between partitions | at most 8 µm | 7.776 µm | floorplan check, run 2026-12-20-10 |
+| SLVT share | at most 32% of cells | 1.4% routed (block) | cell-mix check, run 2026-12-20-10 |
+| hold buffers | under 8% of cell area | 7.50% routed (block; top 4.54%, partition 8.87%) | cell-mix check, run 2026-12-20-10 |
+| scan chains balanced | within 5% | 1,729 to 1,734 flops (0.29%) routed | floorplan check, run 2026-12-20-10 |
+| stagger between groups | at least 0.5 ns at SS and FF | 4.83 ns at SS, 4.87 ns at FF, routed; shift hold at least +3.1 ps | stagger check, run 2026-12-20-11 |
+| static IR drop | at most 3% at 1.25x power on each rail, each workload (0.9% of it in a partition) | partition 0.50% (VSS) in the functional workload, 0.028% (VSS) in the shift workload; top in run 2026-12-20-11 | runs 2026-12-20-09, -11 |
 
 The requirements' cell estimates were far below the design: the top's pair heads alone are 4,096 flops. The
-die was sized from the first synthesis (doc/specification.rst, section Sizes and margins).
+die was sized from the first synthesis and made taller for routing (doc/specification.rst, section Sizes and
+margins).
+
+## Open items
+
+- The die is 2.67:1 and fails the floorplan check's aspect rule (2.8 to 3.2). A 3:1 die of 526.752 x
+  174.42 µm stalled in detailed routing at 1,112 violations round the pair-buffer macros (run 2026-12-20-10).
+- The cell counts are over the requirements' estimates: the routed partition by 26%, the routed top 3.8
+  times, the block 179,086 cells against 111,000.
+- Slew at the top: nine pins of the clock muxes' select net (test_mode) reach 0.366 ns at SS against the
+  0.32 ns limit, in every mode (run 2026-12-20-11). The net is held constant in functional mode, so the port
+  buffers and repairs leave it unbuffered, while the five muxes now stand above their partitions. It needs a
+  buffer tree like scan_en's.
+- IR drop of the top in the functional workload: see [signoff/pending](signoff/pending) and run 2026-12-20-11.
+  The top's north strip has no M5 or M6 straps between its M2 rails and the M7 pairs.
+- `make signoff` exists and its pieces have run; the target has not run end to end from a clean checkout.
 
 ## Build and test
 
@@ -51,7 +78,8 @@ tools named in [tools/README.rst](tools/README.rst), with the ASAP7 platform of 
 | `make place` | both levels through synthesis, floorplan, scan swap, global placement, scan stitch and detailed placement |
 | `make views` | the partition through routing to GDS, then its LEF and its SS, TT and FF Liberty |
 | `make checks` | the project's own checks on the routed results: scan shift through all 16 chains, unknown control outputs after reset, cell mix, scan stagger, flat timing |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC for each mode, into `build/handoff/` (the top is not routed yet) |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC for each mode, into `build/handoff/` |
+| `make readme-image` | the two pictures above, from the routed layouts of both levels |
 | `signoff run signoff/NAME.toml` | a whole sign-off run of one level (NAME is `vrf_part`, `seafarer_vrf`, or their `_shift` workloads) |
 | `make signoff` | every level rebuilt to GDS with the hand-off views, a whole sign-off run of each of the four configurations into `build/signoff/`, then `make checks`. It prints a table of every verdict, and fails unless every level gives SIGNOFF PASS and every check passes |
 
