@@ -133,7 +133,9 @@ test at the ports reaches it.
      - The partition passes in the functional workload, at 42.0 mW (24.8 mW of it in the 16 macros) and 0.50%
        drop on VSS against its 0.9% share. In the shift workload it passes at 3.18 mW (1.62 mW in the macros
        at 0.1 mW each) and 0.028% drop on VSS, once the bench runs the partition's clk at the shift mode's 25
-       ns (run First whole sign-off of both levels). The top's runs had not ended when this table was updated.
+       ns. The top passes ``power`` in both workloads and ``ir`` in the shift workload. Its functional drop of
+       3.00% on VDD and 1.58% on VSS, against the top's 1.5%, is an open item (run First whole sign-off of
+       both levels).
    * - DR-12
      - serious
      - Any LANES below 8 gives at most L/8 pairs per cycle, so the rate goal could not be met.
@@ -179,7 +181,7 @@ test at the ports reaches it.
      - It is 3% of each clock's own period, 0.75 ns on the group clocks.
      - Sign-off ``sdc`` check in shift mode
      - Passes on the routed partition in shift mode, and in the early sign-off run on the top's synthesized
-       netlist. Sign-off's ``sdc`` check on the routed top had not ended when this table was updated.
+       netlist. Sign-off's ``sdc`` check on the routed top had not ended when this table was last updated.
    * - DR-17
      - minor
      - A split Y judged as if issued with X used a forward that had passed, and judged afresh it waited for
