@@ -17,8 +17,11 @@ shift mode's 25 ns period, the top's equivalence and RTL checks hold the partiti
 scan_en, since the stitch drives them from the chains where the RTL ties them low, and the bump rows are
 centred on the 185.22 µm die. Both runs of the partition ended SIGNOFF PASS. The runs of the top pass every
 check that had ended when this record was written except ``electrical`` in both workloads and ``ir`` in the
-functional one, whose figures now stand in the pending list. Its runs took over 75 minutes at the top, most
-of it in DRC and in the constraint audits, which had not ended when this record was written.
+functional one, whose figures now stand in the pending list. After 100 minutes the constraint audits behind
+``sdc``, ``constrained`` and ``exceptions``, and the ``clocks``, ``levels``, ``goals`` and ``record`` checks
+that follow them, had not ended in either run of the top, so the top has no verdict line on record, and those
+checks are not claimed here. The early run in CI passes ``sdc``, ``constrained`` and ``exceptions`` on the
+top's synthesized netlist.
 
 Partition, functional workload
 ------------------------------
@@ -147,6 +150,12 @@ GDS holds. The results that had come in when this record was written:
      - PASS
      - The top's metal and vias traced to the cells' and the partitions' pins, after the GDS merge kept the
        top's via cells apart from the partition's of the same name
+   * - drc
+     - PASS
+     - On 190 of the die's 950 windows, which the check draws, the partitions' cells included
+   * - mutants
+     - PASS
+     - The same bars as in CI: 27 of 30 over all modules, 19 of 20 in control
    * - slack
      - PASS
      - Every mode at SS, TT and FF, in both runs

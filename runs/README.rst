@@ -186,6 +186,17 @@ route overflow and router violations. A record of each run is linked in the last
      - 0
      - 4,258
      - 2026-12-20-11
+   * - 2026-12-20
+     - 3f451b9
+     - seafarer_vrf
+     - whole sign-off, both workloads (audits not ended)
+     - slack pass
+     - 0
+     - slack pass
+     - n/a
+     - drc pass
+     - 7,858
+     - 2026-12-20-11
 
 Bench runs are recorded in 2026-12-20-06 (select order). The area of the top's synthesis row includes its two
 macros. Figures marked n/a were not produced by that run.

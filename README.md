@@ -10,10 +10,11 @@ crossbar. The specification is in [doc/specification.rst](doc/specification.rst)
 
 **The block is not signed off.** Both levels are routed to GDS with their views. The partition's whole
 sign-off runs end SIGNOFF PASS in the functional and the shift workload (run 2026-12-20-11). The top routes
-with no violations and meets setup and hold in every mode on its extracted wires (run 2026-12-20-10). Its
-whole sign-off runs in both workloads (run 2026-12-20-11) pass every check but one or two that stand in
-[signoff/pending](signoff/pending) with their figures: slew on the clock muxes' select net in both, and the
-functional workload's IR drop. The project's own checks pass on the routed layouts, except the floorplan
+with no violations and meets setup and hold in every mode on its extracted wires (run 2026-12-20-10). In its
+whole sign-off runs in both workloads (run 2026-12-20-11) every check that ended passes, slack, DRC and LVS
+among them, but two that stand in [signoff/pending](signoff/pending) with their figures: slew on the clock
+muxes' select net in both, and the functional workload's IR drop. The constraint audits and the checks after
+them had not ended in those runs, so the top has no verdict on record. The project's own checks pass on the routed layouts, except the floorplan
 check's die-shape rule, because the die is 2.67:1, short of the 3:1 that the requirements ask for. Every run
 that decided something is in [runs/](runs/README.rst).
 
