@@ -73,10 +73,27 @@ set noise_cures 0
 # The M7 pairs line up on the macros' centres (floorplan), since pairs beside a macro edge,
 # with their stacks down to the M2 rails, left shorts that the router could not mend.
 set m7_strap_pitch 10.8
-set m8_strap_pitch 25.0
-set m8_strap_offset 5.0
 set m9_strap_pitch 50.0
 set m9_strap_offset 12.5
+
+# The bump rows stand 25 um apart, VDD and VSS in turn. M8 carries no signal, so its pairs
+# repeat every 50/7 um with a VDD strap under every VDD row and a VSS strap under every VSS
+# row (the first VDD strap 5.11 um above the die's south edge), and a bump's current goes
+# down from M9 at the bump itself, not along 12 um of the thin M9 strap first.
+set m8_strap_pitch 7.1429
+set m8_strap_spacing 1.971
+set m8_strap_offset 4.57
+
+# The north strip's rows take M5 and M6 straps as the partition's do: its clock buffers,
+# port buffers and pair heads draw most of the top's current, and its M2 rails, fed only at
+# the M7 pairs 10.8 um apart, carried it far along their thin wires. The south strip keeps M2 to M7
+# stacks alone, since its operand and result wires take nearly every M5 track, and a strap
+# under a north pin on M5 stops short of the north edge, where the pin's wire comes down.
+set north_m5_strap_pitch 4.8
+set north_m5_strap_offset 2.0
+set north_m6_strap_pitch 10.8
+set north_m6_strap_offset 1.0
+set north_m5_edge_clearance 1.08
 
 # scan: segment n holds the n-th band of the top's flops from the south and runs east to
 # west, from partition 3's scan_out[n] to its lockup latch beside scan_out[n] on the west edge
