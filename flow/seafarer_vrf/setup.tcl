@@ -50,6 +50,13 @@ set setup_margin 10
 # narrowly, which took 2,581 buffers in capture mode where no end failed.
 set hold_margin -0.1
 set test_hold_margin -0.1
+
+# On the routed wires the repair aims at +2 ps: on the first top with the north-strip grid,
+# sign-off read one end at FF 1.04 ps worse than the flow's extracted timing did (-0.04 ps
+# against +1.0 ps), and the flow's next ends stood within 3 ps.
+if {[string match *8_repair [env_list STAGE_DIR]]} {
+  set hold_margin 2.0
+}
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # global routing keeps its full capacity on every layer
