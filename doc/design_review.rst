@@ -110,8 +110,8 @@ test at the ports reaches it.
      - Sign-off ``electrical`` check at the top
      - Each south port buffer sits in the strip directly under the partition pin that it serves, held there by
        its connections and not by a placement region (run Top: routed to GDS). Sign-off's ``electrical`` check
-       finds a buffer at every port of the top that switches. It fails on slew at nine pins of the clock
-       muxes' select net, which the table of open items lists (run First whole sign-off of both levels).
+       finds a buffer at every port of the top that switches, and passes in every mode once the clock muxes'
+       select takes a buffer beside each mux (run Top: supply grid and clock-mux select).
    * - DR-10
      - serious
      - The 30 µm north strip was shorter than the 33.6 µm pair-buffer macro, and turning the macro would put
@@ -133,16 +133,17 @@ test at the ports reaches it.
      - The partition passes in the functional workload, at 42.0 mW (24.8 mW of it in the 16 macros) and 0.50%
        drop on VSS against its 0.9% share. In the shift workload it passes at 3.18 mW (1.62 mW in the macros
        at 0.1 mW each) and 0.028% drop on VSS, once the bench runs the partition's clk at the shift mode's 25
-       ns. The top passes ``power`` in both workloads and ``ir`` in the shift workload. Its functional drop of
-       3.00% on VDD and 1.58% on VSS, against the top's 1.5%, is an open item (run First whole sign-off of
-       both levels).
+       ns. The top passes ``power`` and ``ir`` in both workloads, at 1.06% on VDD and 1.00% on VSS in the functional workload and
+       0.47% on VDD and 0.53% on VSS in the shift workload, against the top's 1.5%, after its north strip took
+       M5 and M6 straps and its M8 pairs a strap under every bump row (run Top: supply grid and clock-mux
+       select).
    * - DR-12
      - serious
      - Any LANES below 8 gives at most L/8 pairs per cycle, so the rate goal could not be met.
      - The rate counts pairs per issue slot of 8/L cycles, and 8 lanes are expected.
      - ``workload`` (its pair rate recorded with LANES), and the sign-off ``goals`` check
-     - ``workload`` gives ``FIGURE pair_rate`` 1.000 at LANES 8 on the RTL of commit e57fda5. The
-       ``goals`` check has not run.
+     - ``workload`` gives ``FIGURE pair_rate`` 1.000 at LANES 8 on the RTL of commit e57fda5. Sign-off's
+       ``goals`` check passes in the whole run of the final top (run Top: supply grid and clock-mux select).
    * - DR-13
      - serious
      - The top was estimated at 3,500 flops, but its heads alone hold 4,096. With the rest it is about 7,000
@@ -152,9 +153,9 @@ test at the ports reaches it.
      - First-synthesis cell counts in the run table and the die derived from them, and the sign-off
        ``size`` check
      - Measured. The top synthesizes to 39,314 cells, 2.6 times the requirements' estimate, and the routed
-       levels have 30,340 cells (partition) and 57,726 (top), 179,086 over the block against the
-       requirements' 111,000. The routed block fills 48.3% of its core (run First whole sign-off of both
-       levels). The sign-off ``size`` check passes at both levels against the locked ceilings.
+       levels have 30,340 cells (partition) and 58,452 (top), 179,812 over the block against the
+       requirements' 111,000. The routed block fills 48.3% of its core (run Top: supply grid and clock-mux
+       select). The sign-off ``size`` check passes at both levels against the locked ceilings.
    * - DR-14
      - minor
      - An early macro clock of 60 ps set at SS is only about 30 ps at FF, which leaves no hold margin at
@@ -163,10 +164,10 @@ test at the ports reaches it.
      - Sign-off ``slack`` check of hold at FF at the macro inputs, and the project's hold-buffer area script
      - The routed partition passes sign-off's hold check at FF (+6.4 ps), with the macro branch 53.0 to 85.1
        ps ahead of its registers. The top's pair-buffer macros take their address from stage S, so the top
-       chose a lead of about 10 ps for them and left their hold to repair. They lead by 5.8 to 6.4 ps at FF,
-       and the routed top meets hold at FF by 3.1 ps (run Top: routed to GDS). The cell-mix check puts hold
-       buffers at 7.50% of the block's cell area, and sign-off's ``slack`` check of the top passes at FF
-       (run First whole sign-off of both levels).
+       chose a lead of about 10 ps for them and left their hold to repair. They lead by 5.0 to 15.2 ps at FF
+       on the final top. The cell-mix check puts hold buffers at 7.52% of the block's cell area, and
+       sign-off's ``slack`` check of the final top passes in every mode, with hold at FF by 0.87 ps (run Top:
+       supply grid and clock-mux select).
    * - DR-15
      - minor
      - With a half-period budget on the partition's load-return data, the top's share of the 640 ps input
@@ -180,8 +181,8 @@ test at the ports reaches it.
      - Setup uncertainty on the 25 ns group clocks was taken as 3% of the test clock, 0.15 ns.
      - It is 3% of each clock's own period, 0.75 ns on the group clocks.
      - Sign-off ``sdc`` check in shift mode
-     - Passes on the routed partition in shift mode, and in the early sign-off run on the top's synthesized
-       netlist. Sign-off's ``sdc`` check on the routed top had not ended when this table was last updated.
+     - Passes on the routed partition in shift mode, and on the final routed top in every mode, in both
+       workloads' runs (run Top: supply grid and clock-mux select).
    * - DR-17
      - minor
      - A split Y judged as if issued with X used a forward that had passed, and judged afresh it waited for

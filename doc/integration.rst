@@ -187,7 +187,10 @@ Power
 The block has one supply, VDD, and its ground, VSS. M8 and M9 carry power only,
 as a dense mesh over the whole block, and the chip routes no signal over the block on any layer. The block
 expects its feed from bumps at a 50 µm pitch over its whole area, VDD and VSS alternating, landing on its
-M9 mesh. The static IR drop inside the block is at most 2.4% of the rail at the power of each workload, 1.5%
+M9 mesh: each rail's bumps in rows 50 µm apart, VDD rows 5.11 µm above the south edge and every 50 µm
+after, VSS rows 25 µm above those, with VDD columns at x = 38.364 µm and every 50 µm and VSS columns 25 µm
+to their west. Every bump lands on an M9 strap of its rail, above an M8 strap of the same rail. The static
+IR drop figures rest on one feed point a bump at these places. The static IR drop inside the block is at most 2.4% of the rail at the power of each workload, 1.5%
 in the top's grid and 0.9% inside a partition, measured from the bumps. The chip's own drop above the bumps
 is outside this budget. The partitions' supply pins are on M6 and are joined by the top, so
 they are not seen by the chip.

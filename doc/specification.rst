@@ -359,7 +359,13 @@ Power grid
 
 The partitions have M1 and M2 rails and sparse M5 and M6 straps, which leave most of those tracks to the
 crossbar, with their supply pins on M6. The top joins them from M7 straps under a dense M8 and M9 mesh. The
-mesh is fed from bumps at a 50 µm pitch over the whole block, VDD and VSS alternating. Static IR drop is
+mesh is fed from bumps at a 50 µm pitch over the whole block, VDD and VSS alternating, with the rows of
+each rail 50 µm apart and the rails' rows 25 µm apart. M8 pairs repeat every 50/7 µm, so that a strap of the
+bump's own rail runs under every bump row. The top's north strip, where its clock, port and pair-head cells
+draw most of its current, has M5 straps every 4.8 µm and M6 straps every 10.8 µm, as the partition's rows
+do; its south strip, where the operand and result wires take nearly every M5 track, joins its rails to the
+M7 straps by stacks alone. No cell stands in the rows between a pair-buffer macro's top and the north edge,
+whose rails the macro's own grid leaves fed from their ends. Static IR drop is
 checked in two workloads, the full-rate functional run and the shift run. For analysis each SRAM draws 1.5 mW
 at full activity and 0.1 mW idle. The macro's own Liberty charges internal energy on every clock edge, so
 sign-off reads a run-time copy of it with the internal power removed and adds the figure above, 1.5 mW in the

@@ -197,6 +197,61 @@ route overflow and router violations. A record of each run is linked in the last
      - drc pass
      - 7,858
      - 2026-12-20-11
+   * - 2026-12-20
+     - 4e131cc
+     - seafarer_vrf
+     - routed, north-strip M5 and M6, M8 under the bumps, select chain
+     - +32.1
+     - 0
+     - +1.0
+     - 2
+     - 0
+     - 7,896
+     - 2026-12-20-12
+   * - 2026-12-20
+     - 4e131cc
+     - seafarer_vrf
+     - whole sign-off, both workloads (stopped before the audits ended)
+     - slack pass
+     - 0
+     - -0.04
+     - n/a
+     - drc pass
+     - 7,896
+     - 2026-12-20-12
+   * - 2026-12-20
+     - d86c63d
+     - seafarer_vrf
+     - routed, routed repair at +2 ps of hold
+     - +32.1
+     - 0
+     - +2.3
+     - 2
+     - 0
+     - 7,896
+     - 2026-12-20-12
+   * - 2026-12-20
+     - d86c63d
+     - seafarer_vrf
+     - whole sign-off, functional workload: SIGNOFF PASS
+     - +42.9
+     - 0
+     - +0.87
+     - n/a
+     - drc pass
+     - 7,896
+     - 2026-12-20-12
+   * - 2026-12-20
+     - d86c63d
+     - seafarer_vrf
+     - whole sign-off, shift workload: SIGNOFF PASS
+     - +42.9
+     - 0
+     - +0.87
+     - n/a
+     - drc pass
+     - 7,896
+     - 2026-12-20-12
 
 Bench runs are recorded in 2026-12-20-06 (select order). The area of the top's synthesis row includes its two
 macros. Figures marked n/a were not produced by that run.

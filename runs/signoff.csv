@@ -1,4 +1,44 @@
 name,figure,value
+seafarer_vrf,bench_cycles,1623
+seafarer_vrf,bench_one_wave_rate,1
+seafarer_vrf,bench_pair_rate,1
+seafarer_vrf,bench_shift_from_ns,262.5
+seafarer_vrf,bench_shift_to_ns,1762.5
+seafarer_vrf,bench_workload_from_ns,450.6
+seafarer_vrf,bench_workload_to_ns,1354.2
+seafarer_vrf,cell_area_um2,7895.81
+seafarer_vrf,core_area_um2,90844.4
+seafarer_vrf,die_area_um2,91697.2
+seafarer_vrf,excepted_endpoints,6992
+seafarer_vrf,exceptions,18
+seafarer_vrf,hold_slack_ns,0.000872
+seafarer_vrf,max_delays_ns,8.1765
+seafarer_vrf,period_ns,1.1765
+seafarer_vrf,power_mw,36.0954
+seafarer_vrf,setup_slack_ns,0.042867
+seafarer_vrf,synth_cells,39308
+seafarer_vrf,timed_endpoints,95737
+seafarer_vrf,wire_length_um,701277
+seafarer_vrf-shift,bench_cycles,2152
+seafarer_vrf-shift,bench_one_wave_rate,1
+seafarer_vrf-shift,bench_pair_rate,1
+seafarer_vrf-shift,bench_shift_from_ns,262.5
+seafarer_vrf-shift,bench_shift_to_ns,1762.5
+seafarer_vrf-shift,bench_workload_from_ns,450.6
+seafarer_vrf-shift,bench_workload_to_ns,1354.2
+seafarer_vrf-shift,cell_area_um2,7895.81
+seafarer_vrf-shift,core_area_um2,90844.4
+seafarer_vrf-shift,die_area_um2,91697.2
+seafarer_vrf-shift,excepted_endpoints,6992
+seafarer_vrf-shift,exceptions,18
+seafarer_vrf-shift,hold_slack_ns,0.000872
+seafarer_vrf-shift,max_delays_ns,8.1765
+seafarer_vrf-shift,period_ns,1.1765
+seafarer_vrf-shift,power_mw,16.5513
+seafarer_vrf-shift,setup_slack_ns,0.042867
+seafarer_vrf-shift,synth_cells,39308
+seafarer_vrf-shift,timed_endpoints,95737
+seafarer_vrf-shift,wire_length_um,701277
 vrf_part,bench_cycles,1623
 vrf_part,bench_one_wave_rate,1
 vrf_part,bench_pair_rate,1

@@ -8,15 +8,14 @@ control; four hardened partitions (`vrf_part`, eight lanes each) hold the banks 
 crossbar. The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-**The block is not signed off.** Both levels are routed to GDS with their views. The partition's whole
-sign-off runs end SIGNOFF PASS in the functional and the shift workload (run 2026-12-20-11). The top routes
-with no violations and meets setup and hold in every mode on its extracted wires (run 2026-12-20-10). In its
-whole sign-off runs in both workloads (run 2026-12-20-11) every check that ended passes, slack, DRC and LVS
-among them, but two that stand in [signoff/pending](signoff/pending) with their figures: slew on the clock
-muxes' select net in both, and the functional workload's IR drop. The constraint audits and the checks after
-them had not ended in those runs, so the top has no verdict on record. The project's own checks pass on the routed layouts, except the floorplan
-check's die-shape rule, because the die is 2.67:1, short of the 3:1 that the requirements ask for. Every run
-that decided something is in [runs/](runs/README.rst).
+**Both levels are signed off: every whole sign-off run of both levels ends SIGNOFF PASS.** Both are routed to
+GDS with their views. The open items below remain. The partition's whole sign-off runs end SIGNOFF PASS in the
+functional and the shift workload (run 2026-12-20-11). The top was laid out again with M5 and M6 straps in its
+north strip, M8 pairs under every bump row and a buffer at each clock mux's select, and routes with no
+violations (run 2026-12-20-12); its whole sign-off runs end SIGNOFF PASS in the functional and the shift
+workload, with nothing pending (run 2026-12-20-12). The project's own checks pass on the routed layouts,
+except the floorplan check's die-shape rule, because the die is 2.67:1, short of the 3:1 that the requirements
+ask for. Every run that decided something is in [runs/](runs/README.rst).
 
 RTL freeze: commit 3a7dcd4. Every layout and sign-off run since is of that RTL.
 
@@ -37,34 +36,30 @@ the north strip with the top's logic and its two pair-buffer macros.*
 | issue rate, conflict-free stream (16 waves) | at least 0.95 pairs per cycle | 1.000 | bench `workload` in sign-off, RTL 3a7dcd4, run 2026-12-20-11 |
 | issue rate, one wave alone | at least 0.95 | 1.000 | bench `one_wave`, as above |
 | illegal pairs split | every one | every one (split counter equals the bench's count) | bench `splits`, as above |
-| core clock | 850 MHz (1.1765 ns) at SS 0.63 V 100 C, hold at FF | partition: setup +55.9 ps SS, hold +6.4 ps FF (sign-off); top: setup +38.2 ps SS, hold +3.1 ps FF (layout flow, extracted) | runs 2026-12-20-09, -10 |
+| core clock | 850 MHz (1.1765 ns) at SS 0.63 V 100 C, hold at FF | partition: setup +55.9 ps SS, hold +6.4 ps FF (sign-off); top: setup +42.9 ps SS, hold +0.87 ps FF (sign-off) | runs 2026-12-20-09, -12 |
 | partition cells | 24,000 (estimate) | 20,027 synthesized, 30,340 routed | run 2026-12-20-09 |
-| top cells of its own | 15,000 (estimate) | 39,314 synthesized, 57,726 routed | run 2026-12-20-10 |
-| die shape | a rectangle of about 3:1 | 495.072 x 185.22 µm, 2.67:1 | floorplan check, run 2026-12-20-10 |
-| utilization | 48% | 48.3% routed (block) | floorplan check, run 2026-12-20-10 |
-| channels between partitions | at most 8 µm | 7.776 µm | floorplan check, run 2026-12-20-10 |
-| SLVT share | at most 32% of cells | 1.4% routed (block) | cell-mix check, run 2026-12-20-10 |
-| hold buffers | under 8% of cell area | 7.50% routed (block; top 4.54%, partition 8.87%) | cell-mix check, run 2026-12-20-10 |
-| scan chains balanced | within 5% | 1,729 to 1,734 flops (0.29%) routed | floorplan check, run 2026-12-20-10 |
-| stagger between groups | at least 0.5 ns at SS and FF | 4.83 ns at SS, 4.87 ns at FF, routed; shift hold at least +3.1 ps | stagger check, run 2026-12-20-11 |
-| static IR drop | at most 3% at 1.25x power on each rail, each workload (0.9% of it in a partition) | partition 0.50% (VSS) in the functional workload, 0.028% (VSS) in the shift workload; top in run 2026-12-20-11 | runs 2026-12-20-09, -11 |
+| top cells of its own | 15,000 (estimate) | 39,314 synthesized, 58,452 routed | run 2026-12-20-12 |
+| die shape | a rectangle of about 3:1 | 495.072 x 185.22 µm, 2.67:1 | floorplan check, runs 2026-12-20-10, -12 |
+| utilization | 48% | 48.3% routed (block) | cell-mix check, run 2026-12-20-12 |
+| channels between partitions | at most 8 µm | 7.776 µm | cell-mix check, run 2026-12-20-12 |
+| SLVT share | at most 32% of cells | 1.4% routed (block) | cell-mix check, run 2026-12-20-12 |
+| hold buffers | under 8% of cell area | 7.52% routed (block; top 4.61%, partition 8.87%) | cell-mix check, run 2026-12-20-12 |
+| scan chains balanced | within 5% | 1,729 to 1,734 flops (0.29%) routed | floorplan check, run 2026-12-20-12 |
+| stagger between groups | at least 0.5 ns at SS and FF | at least 4.82 ns, routed; shift hold at least +4.8 ps | stagger check, run 2026-12-20-12 |
+| static IR drop | at most 3% at 1.25x power on each rail, each workload (1.5% of it in the top's grid, 0.9% in a partition) | partition 0.50% (VSS) in the functional workload, 0.028% (VSS) in the shift workload; top 1.06% (VDD) in the functional workload, 0.53% (VSS) in the shift workload | runs 2026-12-20-09, -11, -12 |
 
 The requirements' cell estimates were far below the design: the top's pair heads alone are 4,096 flops. The
-die was sized from the first synthesis and made taller for routing (doc/specification.rst, section Sizes and
+die was sized from the first synthesis and made taller for routing (Specification, section Sizes and
 margins).
 
 ## Open items
 
 - The die is 2.67:1 and fails the floorplan check's aspect rule (2.8 to 3.2). A 3:1 die of 526.752 x
   174.42 µm stalled in detailed routing at 1,112 violations round the pair-buffer macros (run 2026-12-20-10).
-- The cell counts are over the requirements' estimates: the routed partition by 26%, the routed top 3.8
-  times, the block 179,086 cells against 111,000.
-- Slew at the top: nine pins of the clock muxes' select net (test_mode) reach 0.366 ns at SS against the
-  0.32 ns limit, in every mode (run 2026-12-20-11). The net is held constant in functional mode, so the port
-  buffers and repairs leave it unbuffered, while the five muxes now stand above their partitions. It needs a
-  buffer tree like scan_en's.
-- IR drop of the top in the functional workload: see [signoff/pending](signoff/pending) and run 2026-12-20-11.
-  The top's north strip has no M5 or M6 straps between its M2 rails and the M7 pairs.
+- The cell counts are over the requirements' estimates: the routed partition by 26%, the routed top 3.9
+  times, the block 179,812 cells against 111,000.
+- The top meets hold at FF by 0.9 ps in sign-off, where the layout flow reads +2.3 ps: the flow's extracted
+  timing has read hold about 1 ps better than sign-off's on this layout, so the routed repair aims at +2 ps.
 - `make signoff` exists and its pieces have run; the target has not run end to end from a clean checkout.
 
 ## Build and test
