@@ -23,7 +23,9 @@ Drop estimate. The layout tool's own grid analysis was run on the routed top wit
 from the sign-off run's ``power/instances.tsv`` (each partition at 3.182 mW, each macro at 1.5 mW) and the
 40 feed points of each rail in the sign-off configuration. On the layout of record 2026-12-20-10 it read
 2.85% on VDD and 1.71% on VSS, against sign-off's 3.00% and 1.58%, at the same places. The figures below
-are that estimate; only the sign-off runs at the end of this record are measurements.
+are that estimate; only the sign-off runs at the end of this record are measurements. The estimate ran from a
+scratch script, with a scratch copy of the grid commands for the variants, neither of which is in the
+repository, so its figures guided the changes and cannot be rebuilt from committed files.
 
 Along the path from a bump to the hot cells the drop split three ways:
 
