@@ -547,18 +547,39 @@ def test_one_load_return_write_per_cycle_oldest_first():
     assert len(lr_cycles) == len(set(lr_cycles))
 
 
-def test_held_pair_is_passed_by_a_ready_pair():
+def test_load_return_hold_on_the_oldest_head_stops_the_select():
+    # wave 0's pair writes banks 2 and 3 and arrives in the pump's gap, younger than the held pumped pairs
     programs = pumped_banks_zero_and_one(gap=260)
     programs[0] = [LoadReturn(0, 8, FULL_MASK, data(4), not_before=250),
                    Pair(0, 5, 6, 2, 3, (SCALAR,) + (NO_SOURCE,) * 2, (SCALAR,) + (NO_SOURCE,) * 2, 0x99,
                         not_before=260)]
     model = run(programs)
     entry = model.load_records[0]
-    passing = model.wave_pairs[0][0]
-    assert passing.arrival == 260
-    held = [r for r in model.pair_records if r.arrival < passing.arrival and r.select > passing.select]
-    assert held
-    assert entry.loaded + STARVE_CYCLES <= passing.select <= entry.decided
+    younger = model.wave_pairs[0][0]
+    held = list(range(entry.loaded + STARVE_CYCLES, entry.decided + 1))
+    assert younger.arrival == 260
+    assert younger.arrival + 2 <= held[-1]
+    assert sorted(cycle for cycle, _, _ in model.hold_log) == held
+    assert {reason for _, _, reason in model.hold_log} == {"load_return"}
+    assert model.counters["hold_wbuf"] == len(held)
+    assert not [r for r in model.pair_records if r.select in held]
+    assert not [r for r in model.pair_records if r.arrival < younger.arrival and r.select > younger.select]
+
+
+def test_write_buffer_hold_on_the_oldest_head_stops_the_select():
+    # six crossbar cycles of wave 5 let A0 to A3 and the younger pair of wave 4, which writes banks 2 and 3,
+    # become heads. A3 is held in the cycle after A2, and the select then takes nothing
+    programs = four_pair_case(BASE)
+    programs[5] = [Pair(5, 1, 2, 2, 3, (vreg(0), vreg(4), vreg(8)), (vreg(1), vreg(5), vreg(9)), 0x11,
+                        not_before=BASE - 2)]
+    programs[4] = [scalar_pair(4, 18, 19, BASE + 4)]
+    model = run(programs)
+    selects = {r.wave: r.select for r in model.pair_records}
+    assert selects[5] == BASE
+    assert [selects[wave] for wave in range(5)] == [BASE + 6, BASE + 7, BASE + 8, BASE + 10, BASE + 11]
+    assert model.hold_log == [(BASE + 9, 3, "write_buffer")]
+    assert model.counters["hold_wbuf"] == 1
+    assert model.max_write_buffer == 2
 
 
 # credits

@@ -690,19 +690,19 @@ class VrfModel:
         heads = [q[0] for q in self.queues if q and self._is_head(q[0], t)]
         heads.sort(key=lambda r: r.arrival)
         chosen = None
-        held = False
         for record in heads:
             first = self._first_plan(record, t + SELECT_TO_CROSSBAR)
-            if first is None:
-                continue
-            reason = self._select_hold(record, t, first[0], decode_record)
-            if reason is not None:
-                self.hold_log.append((t, record.wave, reason))
-                held = True
-            elif chosen is None:
+            if first is not None:
                 chosen = record
-        if held:
-            self.counters["hold_wbuf"] += 1
+                break
+
+        # the oldest ready head is the only candidate, so a held candidate leaves the cycle without a select
+        if chosen is not None:
+            reason = self._select_hold(chosen, t, first[0], decode_record)
+            if reason is not None:
+                self.hold_log.append((t, chosen.wave, reason))
+                self.counters["hold_wbuf"] += 1
+                chosen = None
         if chosen is None:
             if decode_record is None:
                 self.counters["idle"] += 1

@@ -713,6 +713,49 @@ package pair_stream_pkg;
       end
     endfunction
 
+    // ready at once and never held, since at one pair per cycle banks 0 and 1 take one write each
+    function pair_t plain_pair();
+      pair_t pair;
+      pair = blank();
+      set_x(pair, scalar_source(), scalar_source(), no_source(), 16 + 4 * below(4));
+      set_y(pair, scalar_source(), no_source(), scalar_source(), 17 + 4 * below(4));
+      pair.exec = mask(70);
+      return pair;
+    endfunction
+
+    // Sent in order: three-cycle ops of the stall wave, which keep the select slow while the feed wave's
+    // pairs pile up behind its two heads. The feed wave is then selected back to back and its refills
+    // take the pair buffer in every cycle.
+    function void feed_pairs(input int stall_wave, input int stall_ops, input int feed_wave, input int count);
+      for (int index = 0; index < stall_ops; index++) begin
+        pair_t pair;
+        int bank;
+        bank = 2 + below(2);
+        pair = blank();
+        set_x(pair, vector_source(bank), vector_source(bank + 4), vector_source(bank + 8), 16 + 4 * below(4) + bank);
+        add(stall_wave, pair);
+      end
+      for (int index = 0; index < count; index++) add(feed_wave, plain_pair());
+    endfunction
+
+    // one pair for every dry wave in each round, each round in its own order, so that the pairs waiting
+    // behind the heads of different waves interleave in age
+    function void dry_rounds(input int waves [$], input int rounds);
+      for (int round = 0; round < rounds; round++) begin
+        int order [$];
+        order = waves;
+        for (int index = order.size() - 1; index > 0; index--) begin
+          int other;
+          int held;
+          other = below(index + 1);
+          held = order[index];
+          order[index] = order[other];
+          order[other] = held;
+        end
+        foreach (order[position]) add(order[position], plain_pair());
+      end
+    endfunction
+
     // legal pairs without vector sources
     function void scalar_pairs(input int wave, input int count);
       for (int index = 0; index < count; index++) begin

@@ -55,6 +55,8 @@ package reference_pkg;
     bit record_split_all [RING];
     bit record_mode_known [RING];
     bit record_in_order [RING];
+    bit record_in_case [RING];
+    int record_case_rank [RING];
     int unsigned record_serial [RING];
     int wave_queue [WAVES][$];
     int next_record;
@@ -74,6 +76,11 @@ package reference_pkg;
     int unsigned serial_sent;
     int in_order [$];
     int wave_selected [WAVES];
+    bit order_case;
+    int case_order [$];
+    int case_selects [WAVES][$];
+    int case_sent [WAVES];
+    int case_checked;
 
     int errors;
     int pairs_recorded;
@@ -100,6 +107,8 @@ package reference_pkg;
       trace = 1'b0;
       retain = 1'b1;
       arrival_order = 1'b0;
+      order_case = 1'b0;
+      case_checked = 0;
       serial_sent = 0;
       ops_checked = 0;
       timed_checked = 0;
@@ -176,6 +185,88 @@ package reference_pkg;
       in_order.delete();
     endfunction
 
+    // Every pair sent while the order case is open is ready and never held, and nothing older is left in the
+    // block, so the select must take them in the order in which they were sent whenever the older pair is
+    // at its head. A pair is taken to be at its head four cycles after it was sent and two cycles after the
+    // select of the pair two places ahead of it in its wave, since that select addressed its refill.
+    function void open_order_case();
+      order_case = 1'b1;
+      case_order.delete();
+      for (int wave = 0; wave < WAVES; wave++) begin
+        case_selects[wave].delete();
+        case_sent[wave] = 0;
+      end
+    endfunction
+
+    function void close_order_case();
+      order_case = 1'b0;
+      if (case_order.size() != 0) begin
+        fail($sformatf("%0d pairs of the order case were never selected, the first of wave %0d sent in %0d",
+                       case_order.size(), record_wave[case_order[0]], record_sent[case_order[0]]));
+      end
+      case_order.delete();
+    endfunction
+
+    // first cycle in which a pair of the case is surely at its head, or UNKNOWN while the pair two places
+    // ahead of it has not been selected
+    function int case_head_cycle(input int index);
+      int wave;
+      int rank;
+      int head;
+      wave = record_wave[index];
+      rank = record_case_rank[index];
+      head = int'(record_sent[index]) + 4;
+      if (rank >= 2) begin
+        if (case_selects[wave].size() < rank - 1) return UNKNOWN;
+        if (case_selects[wave][rank - 2] + 2 > head) head = case_selects[wave][rank - 2] + 2;
+      end
+      return head;
+    endfunction
+
+    // The oldest pair left is selected at the latest once it is at its head and stage S can select again,
+    // which is four cycles before the previous op leaves.
+    function void check_case_select(input int index, input int selected);
+      int wave;
+      int position;
+      int latest;
+      wave = record_wave[index];
+      position = -1;
+      foreach (case_order[entry]) begin
+        if (case_order[entry] == index) position = entry;
+      end
+      if (position < 0) begin
+        fail($sformatf("wave %0d pair of the order case sent in %0d selected twice", wave, record_sent[index]));
+        return;
+      end
+      for (int entry = 0; entry < position; entry++) begin
+        int older;
+        int head;
+        older = case_order[entry];
+        head = case_head_cycle(older);
+        if (head != UNKNOWN && head <= selected) begin
+          fail($sformatf({"wave %0d pair sent in %0d was selected in %0d ahead of wave %0d's pair sent in %0d, ",
+                          "at its head from %0d"}, wave, record_sent[index], selected, record_wave[older],
+                         record_sent[older], head));
+          break;
+        end
+      end
+      if (position == 0) begin
+        latest = case_head_cycle(index);
+        if (latest != UNKNOWN && int'(last_event) - 4 > latest) latest = int'(last_event) - 4;
+        if (latest != UNKNOWN && selected > latest) begin
+          fail($sformatf("wave %0d pair sent in %0d was selected in %0d, and the select rules give %0d at the latest",
+                         wave, record_sent[index], selected, latest));
+        end
+      end
+      if (trace) begin
+        $display("[%0t] cycle %0d: order case, wave %0d pair sent in %0d selected in %0d, at its head from %0d",
+                 $realtime, cycle, wave, record_sent[index], selected, case_head_cycle(index));
+      end
+      case_order.delete(position);
+      case_selects[wave].push_back(selected);
+      case_checked++;
+    endfunction
+
     function bit idle();
       for (int wave = 0; wave < WAVES; wave++) begin
         if (wave_queue[wave].size() != 0) return 1'b0;
@@ -237,9 +328,15 @@ package reference_pkg;
       record_split_all[index] = split_all;
       record_mode_known[index] = mode_known;
       record_in_order[index] = arrival_order;
+      record_in_case[index] = order_case;
       record_serial[index] = serial_sent;
       serial_sent++;
       if (arrival_order) in_order.push_back(index);
+      if (order_case) begin
+        case_order.push_back(index);
+        record_case_rank[index] = case_sent[wave];
+        case_sent[wave]++;
+      end
 
       for (int slot = 0; slot < 6; slot++) begin
         logic [6:0] source;
@@ -676,6 +773,7 @@ package reference_pkg;
                            wave, record_sent[index], selected, record_wave[passed], record_sent[passed]));
           end
         end
+        if (record_in_case[index]) check_case_select(index, selected);
         wave_selected[wave] = selected;
       end
       if (x_now) check_op(index, 0, whole, south);

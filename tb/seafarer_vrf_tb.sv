@@ -447,6 +447,48 @@ module seafarer_vrf_tb;
     check_counters();
   endtask
 
+  // The dry waves' pairs arrive while the feed wave is selected back to back, so its refills hold the pair
+  // buffer and the dry waves' queues empty into their heads together. With all 16 waves the stall and feed
+  // waves are dry waves too, and each wave still sends at most its eight credits.
+  task automatic dry_heads(input int count, input int stall_ops, input int gap);
+    int order [$];
+    int dry [$];
+    int stall_wave;
+    int feed_wave;
+    int feed;
+    int rounds;
+    int checked;
+    int errors_before;
+    drain();
+    for (int wave = 0; wave < WAVES; wave++) order.insert(stream.below(wave + 1), wave);
+    stall_wave = order[0];
+    feed_wave = order[1];
+    if (count == WAVES) dry = order;
+    else dry = order[2:count + 1];
+    feed = count == WAVES ? 6 : 8;
+    rounds = count == WAVES ? 2 : 3;
+    checked = u_checker.model.case_checked;
+    errors_before = u_checker.model.errors;
+    u_sequencer.ordered = 1'b1;
+    u_checker.model.open_order_case();
+    stream.feed_pairs(stall_wave, stall_ops, feed_wave, feed);
+    release_stream();
+    while (u_sequencer.backlog() != 0) tick();
+    if (gap > 0) tick(gap);
+    stream.dry_rounds(dry, rounds);
+    drain();
+    u_checker.model.close_order_case();
+    u_sequencer.ordered = 1'b0;
+    if (u_checker.model.errors != errors_before) begin
+      fail($sformatf("order case of %0d dry waves failed, stall wave %0d with %0d ops, feed wave %0d, gap %0d", count,
+                     stall_wave, stall_ops, feed_wave, gap));
+    end
+    if (u_checker.model.case_checked - checked != stall_ops + feed + count * rounds) begin
+      fail($sformatf("order case of %0d dry waves judged %0d selects, expected %0d", count,
+                     u_checker.model.case_checked - checked, stall_ops + feed + count * rounds));
+    end
+  endtask
+
   task automatic run_splits();
     int cases [$];
     logic [31:0] splits;
@@ -512,6 +554,17 @@ module seafarer_vrf_tb;
     end
     u_sequencer.ordered = 1'b0;
 
+    // several waves run dry at once, at every phase of the feed wave's refills
+    begin
+      int counts [4];
+      counts = '{2, 3, 4, WAVES};
+      foreach (counts[size]) begin
+        for (int stall_ops = 1; stall_ops <= 2; stall_ops++) begin
+          for (int gap = 0; gap <= 6; gap++) dry_heads(counts[size], stall_ops, gap);
+        end
+      end
+    end
+
     // untimed over three waves, with empty pairs
     for (int index = 0; index < 150; index++) begin
       int wave;
@@ -521,6 +574,7 @@ module seafarer_vrf_tb;
     end
     drain();
 
+    $display("order case: %0d selects judged", u_checker.model.case_checked);
     read_counter(ADDR_SPLITS, splits);
     $display("split pairs: %0d counted by the block, %0d by the rules", splits, u_checker.model.expected_splits);
     if (splits !== 32'(u_checker.model.expected_splits)) fail("split counter differs from the split pairs sent");
