@@ -118,7 +118,10 @@ crossbar cycles, for a split pair or a multi-cycle read, stage S selects nothing
 
 Each wave keeps two heads in flops, and a pair that arrives for a wave with an empty queue goes straight to a
 head. The refill read of the pair buffer for the selected wave is addressed from stage S, so that the wave's
-next pair is a head two cycles later and one wave alone sustains one pair per cycle. If stage S cannot carry
+next pair is a head two cycles later and one wave alone sustains one pair per cycle. The heads load over two
+landing paths, one from the pair buffer and one for the arrival, so that a pair arriving for an empty queue
+never waits behind a refill of another wave. With one path, a selected wave that read the pair buffer in
+every cycle kept such pairs in the queue, and younger pairs of other waves were selected ahead of them. If stage S cannot carry
 that path after synthesis, each wave gets a third head instead.
 
 Bank writes

@@ -29,12 +29,13 @@ module pair_buffer import vrf_pkg::*; (
   output logic [WAVES-1:0][5:0]       take_vector,
   output logic [WAVES-1:0][5:0][4:0]  take_regs,
   output logic [WAVES-1:0][1:0]       take_forwards,
-  output logic [WAVES-1:0]            land_wave,
-  output logic [5:0]                  land_vector,
-  output logic [5:0][4:0]             land_regs,
-  output logic                        land_dep,
-  output logic [1:0]                  land_forwards,
+  output logic [1:0][WAVES-1:0]       land_wave,
+  output logic [1:0][5:0]             land_vector,
+  output logic [1:0][5:0][4:0]        land_regs,
+  output logic [1:0]                  land_dep,
+  output logic [1:0][1:0]             land_forwards,
   output logic [WAVES-1:0]            head_new,
+  output logic [WAVES-1:0]            head_refilled,
   output logic [WAVES-1:0][7:0]       head_stamp,
   output logic                        refill_stamp_valid,
   output logic [7:0]                  refill_stamp,
@@ -140,9 +141,10 @@ module pair_buffer import vrf_pkg::*; (
 
   assign ram_pair = unpack(ram_data);
 
-  // landing bus: a refill wins over a bypassed arrival, which then stays in the queue
+  // Two landing paths, one from the queue memory and one for a bypassed arrival, so that an arrival for a
+  // wave with an empty queue reaches a head while a refill lands in another wave. Each wave takes its
+  // path by whether a refill of its own lands.
   logic                    from_ram;
-  logic [127:0]            bus;
   logic [WAVES-1:0]        bypass;
   logic [WAVES-1:0]        land;
 
@@ -150,19 +152,18 @@ module pair_buffer import vrf_pkg::*; (
   logic [WAVES-1:0]        bypass_taken;
 
   assign from_ram = refill_q;
-  assign bus = from_ram ? ram_data : capture_word;
 
   // a wave with both heads full takes a bypassed arrival only in the cycle its head 0 leaves
   always_comb begin
     for (int wave = 0; wave < WAVES; wave++) begin
-      bypass_taken[wave] = capture_hot_q[wave] && !from_ram && !stored_any[wave];
+      bypass_taken[wave] = capture_hot_q[wave] && !refill_hot_q[wave] && !stored_any[wave];
       bypass_free[wave] = bypass_taken[wave] && !(head0_valid_q[wave] && head1_valid_q[wave]);
       bypass[wave] = taken[wave] ? bypass_taken[wave] : bypass_free[wave];
       land[wave] = refill_hot_q[wave] || bypass[wave];
     end
   end
 
-  // landing checks, made on the queue data and the arrival apart so that they do not wait for the bus
+  // landing checks, made on the queue data and on the arrival
   function automatic logic legal_alone(logic [127:0] pair);
     logic [1:0]      op_valid;
     logic [5:0]      vector;
@@ -218,23 +219,24 @@ module pair_buffer import vrf_pkg::*; (
     return source != '0 || result != '0;
   endfunction
 
-  logic [1:0] bus_pending;
+  logic [1:0] ram_pending;
+  logic [1:0] arrival_pending;
 
   always_comb begin
     for (int entry = 0; entry < 2; entry++) begin
-      if (from_ram) begin
-        bus_pending[entry] = (refill_hot_q & pending_wave[entry]) != '0 && names(ram_pair, pending_reg[entry]);
-      end else begin
-        bus_pending[entry] = (capture_hot_q & pending_wave[entry]) != '0 && names(capture_data_q, pending_reg[entry]);
-      end
+      ram_pending[entry] = (refill_hot_q & pending_wave[entry]) != '0 && names(ram_pair, pending_reg[entry]);
+      arrival_pending[entry] = (capture_hot_q & pending_wave[entry]) != '0 && names(capture_data_q, pending_reg[entry]);
     end
   end
 
   logic [1:0][21:0]  ram_ahead;
   logic [1:0][21:0]  capture_ahead;
-  logic              bus_legal;
-  logic              bus_dep0;
-  logic              bus_dep1;
+  logic              ram_legal;
+  logic              ram_dep0;
+  logic              ram_dep1;
+  logic              arrival_legal;
+  logic              arrival_dep0;
+  logic              arrival_dep1;
 
   always_comb begin
     ram_ahead = '0;
@@ -245,15 +247,12 @@ module pair_buffer import vrf_pkg::*; (
       capture_ahead[0] = capture_ahead[0] | ({22{capture_hot_q[wave]}} & head0[wave][21:0]);
       capture_ahead[1] = capture_ahead[1] | ({22{capture_hot_q[wave]}} & head1[wave][21:0]);
     end
-    if (from_ram) begin
-      bus_legal = legal_alone(ram_pair);
-      bus_dep0 = reads_result(ram_pair[63:0], ram_ahead[0][21:0]);
-      bus_dep1 = reads_result(ram_pair[63:0], ram_ahead[1][21:0]);
-    end else begin
-      bus_legal = legal_alone(capture_data_q);
-      bus_dep0 = reads_result(capture_data_q[63:0], capture_ahead[0][21:0]);
-      bus_dep1 = reads_result(capture_data_q[63:0], capture_ahead[1][21:0]);
-    end
+    ram_legal = legal_alone(ram_pair);
+    ram_dep0 = reads_result(ram_pair[63:0], ram_ahead[0][21:0]);
+    ram_dep1 = reads_result(ram_pair[63:0], ram_ahead[1][21:0]);
+    arrival_legal = legal_alone(capture_data_q);
+    arrival_dep0 = reads_result(capture_data_q[63:0], capture_ahead[0][21:0]);
+    arrival_dep1 = reads_result(capture_data_q[63:0], capture_ahead[1][21:0]);
   end
 
   // forward candidates whose lanes cover each head's, for the next cycle
@@ -265,11 +264,11 @@ module pair_buffer import vrf_pkg::*; (
     return result;
   endfunction
 
-  logic [1:0]              bus_covered;
+  logic [1:0][1:0]         land_covered;
   logic [WAVES-1:0][1:0]   head_forwards_q;
 
-  assign bus_covered = from_ram ? lanes_within(ram_data[EXEC_LSB +: 32], forward_mask)
-                                : lanes_within(capture_data_q[EXEC_LSB +: 32], forward_mask);
+  assign land_covered[0] = lanes_within(ram_data[EXEC_LSB +: 32], forward_mask);
+  assign land_covered[1] = lanes_within(capture_data_q[EXEC_LSB +: 32], forward_mask);
 
   logic [WAVES-1:0][1:0] covered_stay;
   logic [WAVES-1:0][1:0] covered_take;
@@ -290,7 +289,7 @@ module pair_buffer import vrf_pkg::*; (
       if (taken[wave] ? head1_steer_q[wave] : head0_steer_q[wave]) begin
         head_forwards_q[wave] <= taken[wave] ? take_forwards[wave] : stay_forwards[wave];
       end else begin
-        head_forwards_q[wave] <= {2{land_wave[wave]}} & land_forwards;
+        head_forwards_q[wave] <= refill_hot_q[wave] ? land_forwards[0] : {2{capture_hot_q[wave]}} & land_forwards[1];
       end
     end
   end
@@ -320,7 +319,7 @@ module pair_buffer import vrf_pkg::*; (
 
   // refill reads. A taken wave without a second head reads first, so that one wave can issue every cycle.
   // A wave with pairs stored but no head comes next, ahead of other take reads, because its oldest pair is
-  // out of the select until it lands. A wave is left so when its arrival loses the landing bus to a refill.
+  // out of the select until it lands. A wave is left so when its arrival meets a refill of its own.
   // A wave that was dry in the last cycle goes before one that has just run dry, which keeps a high wave
   // from waiting behind lower ones. Without a dry wave the taken wave reads, and otherwise a wave with room.
   logic [WAVES-1:0] refill_idle;
@@ -467,7 +466,7 @@ module pair_buffer import vrf_pkg::*; (
   logic [1:0]                 read_stamp_q;
   logic [WAVES-1:0][1:0]      head0_stamp_q;
   logic [WAVES-1:0][1:0]      head1_stamp_q;
-  logic [1:0]                 bus_stamp;
+  logic [WAVES-1:0][1:0]      land_stamp;
 
   always_ff @(posedge clk) begin
     logic [1:0] take_stamp;
@@ -488,15 +487,19 @@ module pair_buffer import vrf_pkg::*; (
     read_stamp_q <= take_read ? take_stamp : idle_stamp;
   end
 
-  assign bus_stamp = from_ram ? read_stamp_q : capture_stamp_q[7:6];
+  always_comb begin
+    for (int wave = 0; wave < WAVES; wave++) begin
+      land_stamp[wave] = refill_hot_q[wave] ? read_stamp_q : capture_stamp_q[7:6];
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int wave = 0; wave < WAVES; wave++) begin
       if (load0[wave]) begin
-        head0_stamp_q[wave] <= head1_valid_q[wave] ? head1_stamp_q[wave] : bus_stamp;
+        head0_stamp_q[wave] <= head1_valid_q[wave] ? head1_stamp_q[wave] : land_stamp[wave];
       end
       if (load1[wave]) begin
-        head1_stamp_q[wave] <= bus_stamp;
+        head1_stamp_q[wave] <= land_stamp[wave];
       end
     end
   end
@@ -507,20 +510,26 @@ module pair_buffer import vrf_pkg::*; (
     refill_stamp = {read_stamp_q, ram_data[STAMP_LSB +: 6]};
     for (int wave = 0; wave < WAVES; wave++) begin
       head_stamp[wave] = {head0_stamp_q[wave], head0[wave][STAMP_LSB +: 6]};
-      next_known[wave] = head1_valid_q[wave] || from_ram;
+      next_known[wave] = head1_valid_q[wave] || refill_hot_q[wave];
       next_stamp[wave] = head1_valid_q[wave] ? {head1_stamp_q[wave], head1[wave][STAMP_LSB +: 6]} : refill_stamp;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int wave = 0; wave < WAVES; wave++) begin
+      logic land_dep0;
+      logic land_dep1;
+      logic land_legal;
+      land_dep0 = refill_hot_q[wave] ? ram_dep0 : arrival_dep0;
+      land_dep1 = refill_hot_q[wave] ? ram_dep1 : arrival_dep1;
+      land_legal = refill_hot_q[wave] ? ram_legal : arrival_legal;
       if (load0[wave]) begin
-        head0_dep_q[wave] <= head1_valid_q[wave] ? head1_dep_q[wave] : bus_dep0;
-        head0_legal_q[wave] <= head1_valid_q[wave] ? head1_legal_q[wave] : bus_legal;
+        head0_dep_q[wave] <= head1_valid_q[wave] ? head1_dep_q[wave] : land_dep0;
+        head0_legal_q[wave] <= head1_valid_q[wave] ? head1_legal_q[wave] : land_legal;
       end
       if (load1[wave]) begin
-        head1_dep_q[wave] <= taken[wave] ? bus_dep1 : bus_dep0;
-        head1_legal_q[wave] <= bus_legal;
+        head1_dep_q[wave] <= taken[wave] ? land_dep1 : land_dep0;
+        head1_legal_q[wave] <= land_legal;
       end
     end
   end
@@ -531,13 +540,15 @@ module pair_buffer import vrf_pkg::*; (
       head1_pending_q <= '0;
     end else begin
       for (int wave = 0; wave < WAVES; wave++) begin
+        logic [1:0] land_pending;
+        land_pending = refill_hot_q[wave] ? ram_pending : arrival_pending;
         if (load0[wave]) begin
-          head0_pending_q[wave] <= (head1_valid_q[wave] ? head1_pending_q[wave] : bus_pending) & ~pending_written;
+          head0_pending_q[wave] <= (head1_valid_q[wave] ? head1_pending_q[wave] : land_pending) & ~pending_written;
         end else begin
           head0_pending_q[wave] <= head0_pending_q[wave] & ~pending_written;
         end
         if (load1[wave]) begin
-          head1_pending_q[wave] <= bus_pending & ~pending_written;
+          head1_pending_q[wave] <= land_pending & ~pending_written;
         end else begin
           head1_pending_q[wave] <= head1_pending_q[wave] & ~pending_written;
         end
@@ -566,13 +577,16 @@ module pair_buffer import vrf_pkg::*; (
 
     logic [127:0] head0_q;
     logic [127:0] head1_q;
+    logic [127:0] land_word;
+
+    assign land_word = refill_hot_q[wave] ? ram_data : capture_word;
 
     always_ff @(posedge head0_clk) begin
-      head0_q <= head1_full_q[wave] ? head1[wave] : bus;
+      head0_q <= head1_full_q[wave] ? head1[wave] : land_word;
     end
 
     always_ff @(posedge head1_clk) begin
-      head1_q <= bus;
+      head1_q <= land_word;
     end
 
     assign head0[wave] = head0_q;
@@ -591,19 +605,16 @@ module pair_buffer import vrf_pkg::*; (
     return vector;
   endfunction
 
-  // landing pair sources, taken apart from the loaded landing bus
-
+  // landing pair sources, on each landing path
   always_comb begin
     logic [1:0] op_valid;
     op_valid[0] = capture_data_q[XOP_LSB +: 6] != 6'd0;
     op_valid[1] = capture_data_q[YOP_LSB +: 6] != 6'd0;
-    land_vector = vector_sources(ram_data);
+    land_vector[0] = vector_sources(ram_data);
     for (int src = 0; src < 6; src++) begin
-      land_regs[src] = ram_data[XSRC_LSB + CODE_W*src +: 5];
-      if (!from_ram) begin
-        land_vector[src] = op_valid[src / 3] && capture_data_q[XSRC_LSB + SRC_W*src + 5 +: 2] == SRC_VREG;
-        land_regs[src] = capture_data_q[XSRC_LSB + SRC_W*src +: 5];
-      end
+      land_regs[0][src] = ram_data[XSRC_LSB + CODE_W*src +: 5];
+      land_vector[1][src] = op_valid[src / 3] && capture_data_q[XSRC_LSB + SRC_W*src + 5 +: 2] == SRC_VREG;
+      land_regs[1][src] = capture_data_q[XSRC_LSB + SRC_W*src +: 5];
     end
   end
 
@@ -616,10 +627,14 @@ module pair_buffer import vrf_pkg::*; (
         take_regs[wave][src] = head1[wave][XSRC_LSB + CODE_W*src +: 5];
       end
     end
-    land_wave = from_ram ? refill_hot_q : capture_hot_q;
-    land_dep = bus_dep0;
-    for (int late = 0; late < 2; late++) begin
-      land_forwards[late] = (forward_wave[late] & land_wave) != '0 && bus_covered[late];
+    land_wave[0] = refill_hot_q;
+    land_wave[1] = capture_hot_q & ~refill_hot_q;
+    land_dep[0] = ram_dep0;
+    land_dep[1] = arrival_dep0;
+    for (int path = 0; path < 2; path++) begin
+      for (int late = 0; late < 2; late++) begin
+        land_forwards[path][late] = (forward_wave[late] & land_wave[path]) != '0 && land_covered[path][late];
+      end
     end
   end
 
@@ -628,6 +643,7 @@ module pair_buffer import vrf_pkg::*; (
 
   // a wave that gets a head after being empty
   assign head_new = (refill_hot_q | bypass_free) & ~head0_valid_q;
+  assign head_refilled = refill_hot_q & ~head0_valid_q;
   assign head_valid = head0_valid_q;
 
   always_comb begin

@@ -14,11 +14,11 @@ module scoreboard import vrf_pkg::*; (
   input  logic [WAVES-1:0][5:0]                take_vector,
   input  logic [WAVES-1:0][5:0][4:0]           take_regs,
   input  logic [WAVES-1:0][1:0]                take_forwards,
-  input  logic [WAVES-1:0]                     land_wave,
-  input  logic [5:0]                           land_vector,
-  input  logic [5:0][4:0]                      land_regs,
-  input  logic                                 land_dep,
-  input  logic [1:0]                           land_forwards,
+  input  logic [1:0][WAVES-1:0]                land_wave,
+  input  logic [1:0][5:0]                      land_vector,
+  input  logic [1:0][5:0][4:0]                 land_regs,
+  input  logic [1:0]                           land_dep,
+  input  logic [1:0][1:0]                      land_forwards,
   output logic [1:0][WAVES-1:0]                forward_wave,
   output logic [1:0][31:0]                     forward_mask,
   input  logic [WAVES-1:0]                     d_holds,
@@ -269,23 +269,29 @@ module scoreboard import vrf_pkg::*; (
   endfunction
 
   logic [WAVES-1:0] ready_stay;
-  logic             ready_land;
+  logic [1:0]       ready_land;
   logic             ready_take;
   logic [WAVES-1:0] ready_q;
 
+  // each landing path, from the queue memory and for a bypassed arrival
   always_comb begin
-    logic [VREGS-1:0] land_busy;
-    land_busy = '0;
-    for (int wave = 0; wave < WAVES; wave++) begin
-      land_busy = land_busy | ({VREGS{land_wave[wave]}} & busy_left[wave]);
+    for (int path = 0; path < 2; path++) begin
+      logic [VREGS-1:0] land_busy;
+      land_busy = '0;
+      for (int wave = 0; wave < WAVES; wave++) begin
+        land_busy = land_busy | ({VREGS{land_wave[path][wave]}} & busy_left[wave]);
+      end
+      ready_land[path] = !sources_wait(waiting_row(land_busy, land_forwards[path], candidate_next),
+                                       land_vector[path], land_regs[path]);
     end
-    ready_land = !sources_wait(waiting_row(land_busy, land_forwards, candidate_next), land_vector, land_regs);
     for (int wave = 0; wave < WAVES; wave++) begin
       if (stay_full[wave]) begin
         ready_stay[wave] = !sources_wait(waiting_row(busy_left[wave], stay_forwards[wave], candidate_next),
                                          stay_vector[wave], stay_regs[wave]) && !(head_dep[wave] && d_holds[wave]);
+      end else if (land_wave[0][wave]) begin
+        ready_stay[wave] = ready_land[0] && !(land_dep[0] && d_holds[wave]);
       end else begin
-        ready_stay[wave] = ready_land && !(land_dep && d_holds[wave]);
+        ready_stay[wave] = ready_land[1] && !(land_dep[1] && d_holds[wave]);
       end
     end
   end
@@ -298,6 +304,7 @@ module scoreboard import vrf_pkg::*; (
     logic [5:0][4:0]   regs;
     logic              follows_d;
     logic [5:0]        reads_d;
+    logic              from_queue;
     busy_row = '0;
     forwards = '0;
     full = 1'b0;
@@ -314,14 +321,16 @@ module scoreboard import vrf_pkg::*; (
       end
       follows_d = follows_d | (grant[wave] && d_holds[wave]);
     end
+    from_queue = (grant & land_wave[0]) != '0;
     if (!full) begin
-      vector = land_vector;
-      regs = land_regs;
+      vector = from_queue ? land_vector[0] : land_vector[1];
+      regs = from_queue ? land_regs[0] : land_regs[1];
     end
     for (int src = 0; src < 6; src++) begin
       reads_d[src] = vector[src] && ((d_ops[0] && regs[src] == d_dst[0]) || (d_ops[1] && regs[src] == d_dst[1]));
     end
-    ready_take = (full ? !sources_wait(waiting_row(busy_row, forwards, candidate_next), vector, regs) : ready_land)
+    ready_take = (full ? !sources_wait(waiting_row(busy_row, forwards, candidate_next), vector, regs)
+                       : from_queue ? ready_land[0] : ready_land[1])
               && !(follows_d && reads_d != '0);
   end
 

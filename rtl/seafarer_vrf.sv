@@ -219,17 +219,18 @@ module seafarer_vrf import vrf_pkg::*; (
   logic [WAVES-1:0][5:0]      take_vector;
   logic [WAVES-1:0][5:0][4:0] take_regs;
   logic [WAVES-1:0][1:0]      take_forwards;
-  logic [WAVES-1:0]           land_wave;
-  logic [5:0]                 land_vector;
-  logic [5:0][4:0]            land_regs;
-  logic                       land_dep;
-  logic [1:0]                 land_forwards;
+  logic [1:0][WAVES-1:0]      land_wave;
+  logic [1:0][5:0]            land_vector;
+  logic [1:0][5:0][4:0]       land_regs;
+  logic [1:0]                 land_dep;
+  logic [1:0][1:0]            land_forwards;
   logic [1:0][WAVES-1:0]    forward_wave;
   logic [1:0][31:0]         forward_mask;
   logic [1:0][WAVES-1:0]    lr_pending_wave;
   logic [1:0][4:0]          lr_pending_reg;
   logic [1:0]               lr_pending_written;
   logic [WAVES-1:0]         head_new;
+  logic [WAVES-1:0]         head_refilled;
   logic [WAVES-1:0][7:0]    head_stamp;
   logic                     refill_stamp_valid;
   logic [7:0]               refill_stamp;
@@ -284,6 +285,7 @@ module seafarer_vrf import vrf_pkg::*; (
     .land_dep      (land_dep),
     .land_forwards (land_forwards),
     .head_new     (head_new),
+    .head_refilled (head_refilled),
     .head_stamp   (head_stamp),
     .refill_stamp_valid (refill_stamp_valid),
     .refill_stamp (refill_stamp),
@@ -309,6 +311,7 @@ module seafarer_vrf import vrf_pkg::*; (
     .head_ready    (head_ready),
     .head_hold     (head_hold),
     .head_new      (head_new),
+    .head_refilled (head_refilled),
     .head_stamp    (head_stamp),
     .refill_stamp_valid (refill_stamp_valid),
     .refill_stamp  (refill_stamp),

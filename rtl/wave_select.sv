@@ -6,6 +6,7 @@ module wave_select import vrf_pkg::*; (
   input  logic [WAVES-1:0] head_ready,
   input  logic [WAVES-1:0] head_hold,
   input  logic [WAVES-1:0] head_new,
+  input  logic [WAVES-1:0] head_refilled,
   input  logic [WAVES-1:0][7:0] head_stamp,
   input  logic             refill_stamp_valid,
   input  logic [7:0]       refill_stamp,
@@ -35,7 +36,7 @@ module wave_select import vrf_pkg::*; (
   // age matrix, one bit per pair i < j, set when head i arrived first. New heads are placed by stamp
   // compare: a refill into an empty wave as it lands, and the head that replaces a taken one in its first
   // cycle from the stamp kept at the take, which keeps the compare out of the grant. A bypassed arrival is
-  // the youngest.
+  // the youngest, also against a refill that lands in the same cycle.
   logic [PAIRS-1:0]            older_q;
   logic [WAVES-1:0]            taken_q;
   logic [7:0]                  taken_stamp_q;
@@ -74,10 +75,12 @@ module wave_select import vrf_pkg::*; (
     end
     for (int first = 0; first < WAVES; first++) begin
       for (int second = first + 1; second < WAVES; second++) begin
-        if (head_new[first]) begin
-          older_next[pair_index(first, second)] = new_first[second];
+        if (head_new[first] && head_new[second]) begin
+          older_next[pair_index(first, second)] = head_refilled[first];
+        end else if (head_new[first]) begin
+          older_next[pair_index(first, second)] = head_refilled[first] && new_first[second];
         end else if (head_new[second]) begin
-          older_next[pair_index(first, second)] = !new_first[first];
+          older_next[pair_index(first, second)] = !(head_refilled[second] && new_first[first]);
         end else begin
           older_next[pair_index(first, second)] = older[first][second];
         end
