@@ -21,8 +21,9 @@ save_stage final
 set physical_only [insts_masters {TAPCELL* FILLER*}]
 write_verilog -remove_cells $physical_only [stage_file final.v]
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [stage_file final.spef]
+# The layout tool's own extraction gave this top 8.6% more capacitance than sign-off's, and
+# read its worst hold 1.4 ps better, so the final parasitics come from sign-off's extractor.
+extract_to_spef [stage_file final.def] [stage_file final.spef] [stage_file extract.log]
 read_spef [stage_file final.spef]
 report_clock_tree clock.txt $clock_name $macro_master $macro_clock_pins
 report_timing_summary timing.txt

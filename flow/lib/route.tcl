@@ -47,3 +47,14 @@ proc repair_hold_in_test_modes {delay_cells} {
   unset_dont_use $delay_cells
   read_clocked_constraints
 }
+
+# parasitics of the saved DEF, extracted in a separate session of the open extractor
+proc extract_to_spef {def spef log} {
+  set ::env(DEF_FILE) $def
+  set ::env(SPEF_FILE) $spef
+  if {[catch {exec openroad -no_splash -no_init -threads 1 -exit flow/scripts/extract.tcl > $log 2>@1}]
+      || ![file exists $spef]} {
+    flow_error "extraction failed, see $log"
+  }
+  puts "extracted $def into $spef"
+}

@@ -51,9 +51,9 @@ set setup_margin 10
 set hold_margin -0.1
 set test_hold_margin -0.1
 
-# On the routed wires the repair aims at +2 ps: on the first top with the north-strip grid,
-# sign-off read one end at FF 1.04 ps worse than the flow's extracted timing did (-0.04 ps
-# against +1.0 ps), and the flow's next ends stood within 3 ps.
+# On the routed wires the repair aims at +2 ps. It extracts with the layout tool's own
+# extractor, which gave this top 8.6% more capacitance than sign-off's and read its worst
+# hold at FF 1.4 to 1.7 ps better; the final stage then times with sign-off's extraction.
 if {[string match *8_repair [env_list STAGE_DIR]]} {
   set hold_margin 2.0
 }
