@@ -28,27 +28,27 @@ set top_edge [expr {$period - $test_period}]
 # issue, write and result-enable bundles from the top
 set from_top [get_ports {rd_* xb_* op_* wr_* wb_* res_en lr_load}]
 set_input_delay {*}$outside -max [expr {$top_edge + $test_period / 2}] $from_top
-set_input_delay {*}$outside -min 0 $from_top
+set_input_delay {*}$outside -min -5 $from_top
 set_output_delay {*}$outside -max [expr {$top_edge + $test_period / 2}] [get_ports ready]
 set_output_delay {*}$outside -min 0 [get_ports ready]
 
 # load-return data from the top's north register
 set top_register 150
 set_input_delay {*}$outside -max [expr {$top_edge + $top_register}] [get_ports lr_data]
-set_input_delay {*}$outside -min 0 [get_ports lr_data]
+set_input_delay {*}$outside -min -5 [get_ports lr_data]
 
 # south edge, through the top's port buffers
 set port_buffer 50
 set_input_delay {*}$outside -max [expr {$top_edge + 590 + $port_buffer}] [get_ports {res_x res_y}]
-set_input_delay {*}$outside -min 0 [get_ports {res_x res_y}]
+set_input_delay {*}$outside -min -30 [get_ports {res_x res_y}]
 set_output_delay {*}$outside -max [expr {$top_edge + 470 + $port_buffer}] [get_ports opnd_*]
-set_output_delay {*}$outside -min 0 [get_ports opnd_*]
+set_output_delay {*}$outside -min 10 [get_ports opnd_*]
 
 # scan enable, from the tester through the top's buffer tree
 set tester_budget 2000
 set top_tree 1250
 set_input_delay {*}$outside -max [expr {$top_edge + $tester_budget + $top_tree}] [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -min 130 [get_ports scan_en]
 
 # scan chains between neighbouring groups
 set feeder_fall $pulse
@@ -56,7 +56,7 @@ set receiver_edge $period
 set partition_share 1000
 set channel 500
 set_input_delay {*}$outside -max [expr {$feeder_fall + $partition_share + $channel}] [get_ports scan_in]
-set_input_delay {*}$outside -min 0 [get_ports scan_in]
+set_input_delay {*}$outside -min -15 [get_ports scan_in]
 set_output_delay {*}$outside -max [expr {$period - $receiver_edge + $channel + $partition_share}] [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
 
