@@ -171,8 +171,8 @@ $(BUILD)/%/8_repair/repair.odb: $(BUILD)/%/8_repair/inputs.sig
 	$(call run_stage,$*,routed_repair,$(@D),$(BUILD)/$*/8_route/route.odb)
 
 # fill, the final database, DEF and netlist, and the extracted parasitics
-$(BUILD)/%/9_final/inputs.sig: $(BUILD)/%/8_repair/repair.odb $$($$*_BLOCK_LIBS) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $($*_SDC) $($*_TEST_SDCS) flow/final.tcl $(FLOW_LIB) $(PNR_HOOKS) \
+$(BUILD)/%/9_final/inputs.sig: $(BUILD)/%/8_repair/repair.odb $$($$*_BLOCK_LIBS) $$($$*_BLOCK_LEFS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $($*_SDC) $($*_TEST_SDCS) flow/final.tcl flow/scripts/extract.tcl $(FLOW_LIB) $(PNR_HOOKS) $(RC_FILE) \
 	  flow/$*/setup.tcl flow/$*/clock.tcl -- $(kit_settings) RCX_RULES=$(RCX_RULES)
 
 $(BUILD)/%/9_final/final.odb $(BUILD)/%/9_final/final.v $(BUILD)/%/9_final/final.spef: $(BUILD)/%/9_final/inputs.sig
@@ -232,28 +232,6 @@ $(BUILD)/%/6_place/place.png: $(BUILD)/%/6_place/place.odb
 $(BUILD)/%/9_final/final.png: $(BUILD)/%/9_final/final.odb
 	$(call draw_layout,$(@D)/final.def,$@,$*)
 
-# the small pictures in the README, committed with this rule as their generator
-readme-image: $(BUILD)/vrf_part/9_final/final.odb $(BUILD)/seafarer_vrf/9_final/final.odb
-	@mkdir -p doc/images
-	IMAGE_RESOLUTION=0.25 $(call draw_layout,$(BUILD)/vrf_part/9_final/final.def,doc/images/vrf_part_routed.png,vrf_part)
-	IMAGE_RESOLUTION=0.4 $(call draw_layout,$(BUILD)/seafarer_vrf/9_final/final.def,doc/images/seafarer_vrf_routed.png,seafarer_vrf)
-	rm -f doc/images/image.log
-
-# hand-off views of both levels
-HANDOFF := $(BUILD)/handoff
-MODES := func shift capture
-handoff_files = $(BUILD)/$(1)/9_final/final.gds $(BUILD)/$(1)/9_final/final.v $(BUILD)/$(1)/9_final/final.spef \
-  $(call level_views,$(1)) $(BUILD)/$(1)/5_stitch/chains.map $(foreach mode,$(MODES),constraints/$(1)_$(mode).sdc)
-
-handoff: $(foreach level,$(LEVELS),$(call handoff_files,$(level)))
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	for level in $(LEVELS); do \
-	  for kind in gds v spef; do cp $(BUILD)/$$level/9_final/final.$$kind $(HANDOFF)/$$level.$$kind || exit 1; done; \
-	  cp $(BUILD)/$$level/5_stitch/chains.map $(HANDOFF)/$${level}_chains.map || exit 1; \
-	done
-	cp $(foreach level,$(LEVELS),$(call level_views,$(level)) $(foreach mode,$(MODES),constraints/$(level)_$(mode).sdc)) $(HANDOFF)/
-	ls -l $(HANDOFF)
-
 # the global router's congestion as a map over the die, from the last global route
 congestion-%:
 	$(PYTHON) flow/scripts/congestion_map.py $(BUILD)/$*/8_route/congestion.rpt --def $(BUILD)/$*/7_cts/cts.def
@@ -280,7 +258,7 @@ check-floorplan-top: $(BUILD)/seafarer_vrf/6_place/place.odb
 ci-flow: check-floorplan $(BUILD)/vrf_part/equiv/pass
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(HANDOFF)
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(HANDOFF) $(HANDOFF_CHECKS) $(BUILD)/exit
 
 print-%:
 	@echo $($*)
@@ -304,9 +282,11 @@ SCAN_MAP ?= $(BUILD)/seafarer_vrf/5_stitch/chains.map
 SCAN_FAULT ?=
 RESET_X_PATCH ?=
 
-.PHONY: checks check-scan-shift check-reset-x check-cells check-stagger check-flat-timing
+.PHONY: checks check-scan-shift check-reset-x check-cells check-stagger check-flat-timing check-port-context \
+  check-floorplan-final
 
-checks: check-scan-shift check-reset-x check-cells check-stagger check-flat-timing
+checks: check-scan-shift check-reset-x check-cells check-stagger check-flat-timing check-port-context \
+  check-floorplan-final
 
 # the kit models one threshold flavour of each cell, and the others differ in name alone
 KIT_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) \
@@ -381,6 +361,28 @@ check-flat-timing: $(filter $(CHECKS_DIR)/parasitics/%,$(CHECK_SPEFS))
 	done; done
 	$(PYTHON) flow/scripts/flat_timing.py $(CHECKS_DIR)/flat
 
+# the partition's minimum port delays against the arrivals that the assembled block gives its pins, at
+# FF in every mode. An input budget must leave room for the driving cell that the partition's own
+# constraints add, BUFx2 at FF, 11.2 ps at most into a partition pin.
+PARTITION_DRIVE_PS := 12
+check-port-context: $(filter $(CHECKS_DIR)/parasitics/%,$(CHECK_SPEFS))
+	@mkdir -p $(CHECKS_DIR)/context
+	rm -f $(CHECKS_DIR)/context/*.txt
+	for mode in func shift capture; do \
+	  MODE=$$mode CORNER=FF MODE_SDC=constraints/seafarer_vrf_$$mode.sdc REPORT_FILE=$(CHECKS_DIR)/context/$$mode.txt \
+	  $(flat_inputs) $(call run_pnr,flow/scripts/port_context.tcl,$(CHECKS_DIR)/context/$$mode.log); \
+	done
+	$(PYTHON) flow/scripts/port_context.py --drive $(PARTITION_DRIVE_PS) \
+	  $(foreach mode,func shift capture,--report $(mode)=$(CHECKS_DIR)/context/$(mode).txt \
+	  --sdc $(mode)=constraints/vrf_part_$(mode).sdc)
+
+# the floorplan check on the final layouts of both levels, every rule judged
+check-floorplan-final:
+	$(FLOORPLAN_CHECK) --level vrf_part --def $(CHECK_DEF_vrf_part) --settings flow/vrf_part/setup.tcl \
+	  --chains $(BUILD)/vrf_part/5_stitch/chains.map
+	$(FLOORPLAN_CHECK) $(seafarer_vrf_BLOCK_LEFS) --level seafarer_vrf --def $(CHECK_DEF_seafarer_vrf) \
+	  --settings flow/seafarer_vrf/setup.tcl --chains $(SCAN_MAP) --partition-def $(CHECK_DEF_vrf_part)
+
 # run-time macro view for power: internal power and leakage removed, since sign-off adds the
 # specification's figure to each instance
 $(BUILD)/macro/fakeregfile_128x64.lib: $(MACRO_LIB) signoff/strip_macro_power.py
@@ -408,32 +410,37 @@ ci: $(BUILD)/macro/fakeregfile_128x64.lib
 	  "synth_seafarer_vrf=$(MAKE) $(BUILD)/seafarer_vrf/1_synth/netlist.v" \
 	  "early_seafarer_vrf=$(call signoff_only,seafarer_vrf,early) --early $(BUILD)/seafarer_vrf/1_synth/netlist.v"
 
-# the whole sign-off: every level rebuilt to GDS with its hand-off views, each configuration run in
-# full, then the project's own checks on the routed results. The runs go one at a time, and the top's
-# on fewer cores, because a run of the top takes most of the machine's memory. Each configuration
-# writes where the levels check of the top looks for it, build/signoff/NAME.
+# the whole sign-off: every level rebuilt to GDS with its views, then each configuration run in full,
+# with the project's own checks on the routed results beside them, then the hand-off set and the exit
+# measurements, which read the sign-off runs' IR results. The four runs and the checks go in four lanes
+# side by side, the partition's two runs one after the other, within the machine's 15 cores and 48 GB.
+# Each configuration writes where the top's configurations look for it, build/signoff/NAME.
 SIGNOFF_DIR ?= $(BUILD)/signoff
-SIGNOFF_JOBS ?= 4
-SIGNOFF_TOP_JOBS ?= 2
+SIGNOFF_JOBS ?= 3
+SIGNOFF_TOP_JOBS ?= 5
 SIGNOFF_FLAGS ?=
 signoff_full = $(SIGNOFF) run signoff/$(1).toml -j $(2) --out $(SIGNOFF_DIR)/$(3) $(SIGNOFF_FLAGS)
 
 step_layout_vrf_part = $(MAKE) $(call handoff_files,vrf_part)
 step_layout_seafarer_vrf = $(MAKE) $(call handoff_files,seafarer_vrf)
-step_handoff = $(MAKE) handoff
-step_signoff_vrf_part = $(call signoff_full,vrf_part,$(SIGNOFF_JOBS),vrf_part)
-step_signoff_vrf_part_shift = $(call signoff_full,vrf_part_shift,$(SIGNOFF_JOBS),vrf_part-shift)
-step_signoff_seafarer_vrf = $(call signoff_full,seafarer_vrf,$(SIGNOFF_TOP_JOBS),seafarer_vrf)
-step_signoff_seafarer_vrf_shift = $(call signoff_full,seafarer_vrf_shift,$(SIGNOFF_TOP_JOBS),seafarer_vrf-shift)
-step_check_scan_shift = $(MAKE) check-scan-shift
-step_check_reset_x = $(MAKE) check-reset-x
-step_check_cells = $(MAKE) check-cells
-step_check_stagger = $(MAKE) check-stagger
-step_check_flat_timing = $(MAKE) check-flat-timing
+step_handoff = $(MAKE) THREADS=4 handoff
+step_exit = $(MAKE) THREADS=4 exit
+step_signoff_seafarer_vrf@top = $(call signoff_full,seafarer_vrf,$(SIGNOFF_TOP_JOBS),seafarer_vrf)
+step_signoff_seafarer_vrf_shift@top_shift = $(call signoff_full,seafarer_vrf_shift,$(SIGNOFF_TOP_JOBS),seafarer_vrf-shift)
+step_signoff_vrf_part@partition = $(call signoff_full,vrf_part,$(SIGNOFF_JOBS),vrf_part)
+step_signoff_vrf_part_shift@partition = $(call signoff_full,vrf_part_shift,$(SIGNOFF_JOBS),vrf_part-shift)
+step_check_scan_shift@checks = $(MAKE) THREADS=2 check-scan-shift
+step_check_reset_x@checks = $(MAKE) THREADS=2 check-reset-x
+step_check_cells@checks = $(MAKE) THREADS=2 check-cells
+step_check_stagger@checks = $(MAKE) THREADS=2 check-stagger
+step_check_flat_timing@checks = $(MAKE) THREADS=2 check-flat-timing
+step_check_port_context@checks = $(MAKE) THREADS=2 check-port-context
+step_check_floorplan_final@checks = $(MAKE) THREADS=2 check-floorplan-final
 
-SIGNOFF_STEPS ?= layout_vrf_part layout_seafarer_vrf handoff signoff_vrf_part signoff_vrf_part_shift \
-  signoff_seafarer_vrf signoff_seafarer_vrf_shift check_scan_shift check_reset_x check_cells check_stagger \
-  check_flat_timing
+SIGNOFF_STEPS ?= layout_vrf_part layout_seafarer_vrf signoff_seafarer_vrf@top \
+  signoff_seafarer_vrf_shift@top_shift signoff_vrf_part@partition signoff_vrf_part_shift@partition \
+  check_scan_shift@checks check_reset_x@checks check_cells@checks check_stagger@checks \
+  check_flat_timing@checks check_port_context@checks check_floorplan_final@checks handoff exit
 
 # a sign-off verdict other than SIGNOFF PASS fails its step, so the target passes only when every
 # level is signed off and every check passes
@@ -441,3 +448,5 @@ SIGNOFF_STEPS ?= layout_vrf_part layout_seafarer_vrf handoff signoff_vrf_part si
 signoff: $(BUILD)/macro/fakeregfile_128x64.lib
 	$(PYTHON) flow/scripts/run_steps.py --keep-going --strict --log-dir $(SIGNOFF_DIR)/logs \
 	  $(foreach step,$(SIGNOFF_STEPS),"$(step)=$(step_$(step))")
+
+include mk/handoff.mk mk/pictures.mk mk/exit.mk

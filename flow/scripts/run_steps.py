@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import pathlib
 import re
 import subprocess
@@ -40,27 +41,28 @@ def clip(text):
     return text if len(text) <= DETAIL_WIDTH else text[:DETAIL_WIDTH - 3] + "..."
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--log-dir", required=True)
-    parser.add_argument("--keep-going", action="store_true")
-    parser.add_argument("--strict", action="store_true",
-                        help="a sign-off verdict other than SIGNOFF PASS fails its step, whatever the exit status")
-    parser.add_argument("steps", nargs="+", help="NAME=COMMAND")
-    args = parser.parse_args()
-
-    log_dir = pathlib.Path(args.log_dir)
-    log_dir.mkdir(parents=True, exist_ok=True)
-    rows = []
-
-    for step in args.steps:
+def blocks_of(steps):
+    """Steps in blocks: an untagged step is a block of its own; consecutive steps tagged NAME@LANE
+    form one block, whose lanes run side by side."""
+    blocks = []
+    for step in steps:
         name, _, command = step.partition("=")
-        if not command:
-            print(f"step '{step}' has no command", flush=True)
-            rows.append((name, "FAIL", 0.0, "no command", False))
+        name, _, lane = name.partition("@")
+        if not lane:
+            blocks.append([[(name, command)]])
             continue
-        if rows and not args.keep_going and not rows[-1][4]:
-            rows.append((name, "not run", 0.0, "after a failure", False))
+        if not blocks or not isinstance(blocks[-1], dict):
+            blocks.append({})
+        blocks[-1].setdefault(lane, []).append((name, command))
+    return [list(block.values()) if isinstance(block, dict) else block for block in blocks]
+
+
+def run_lane(lane, log_dir, strict):
+    rows = []
+    for name, command in lane:
+        if not command:
+            print(f"step '{name}' has no command", flush=True)
+            rows.append((name, "FAIL", 0.0, "no command", False))
             continue
         log_file = log_dir / f"{name}.log"
         start = time.time()
@@ -69,12 +71,39 @@ def main():
             result = subprocess.run(command, shell=True, stdout=log, stderr=subprocess.STDOUT)
         seconds = time.time() - start
         lines = log_file.read_text(errors="replace").splitlines()
-        for line in lines[-15:]:
-            print(f"    {line}")
         word, detail = verdict_of(lines, result.returncode)
-        passed = result.returncode == 0 and (word == "PASS" or not args.strict)
-        print(f"--- {name}: {'PASS' if passed else 'FAIL'} ({word}) in {seconds:.0f} s, log {log_file}", flush=True)
+        passed = result.returncode == 0 and (word == "PASS" or not strict)
+        tail = "\n".join(f"    {line}" for line in lines[-15:])
+        print(f"{tail}\n--- {name}: {'PASS' if passed else 'FAIL'} ({word}) in {seconds:.0f} s, log {log_file}",
+              flush=True)
         rows.append((name, word, seconds, detail, passed))
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--log-dir", required=True)
+    parser.add_argument("--keep-going", action="store_true")
+    parser.add_argument("--strict", action="store_true",
+                        help="a sign-off verdict other than SIGNOFF PASS fails its step, whatever the exit status")
+    parser.add_argument("steps", nargs="+", help="NAME=COMMAND, or NAME@LANE=COMMAND for steps that run side by side")
+    args = parser.parse_args()
+
+    log_dir = pathlib.Path(args.log_dir)
+    log_dir.mkdir(parents=True, exist_ok=True)
+    rows = []
+
+    for block in blocks_of(args.steps):
+        if rows and not args.keep_going and not all(row[4] for row in rows):
+            rows += [(name, "not run", 0.0, "after a failure", False) for lane in block for name, _ in lane]
+            continue
+        if len(block) == 1:
+            rows += run_lane(block[0], log_dir, args.strict)
+            continue
+        # lanes of one block run side by side, the steps of a lane one after the other
+        with concurrent.futures.ThreadPoolExecutor(max_workers=len(block)) as pool:
+            for lane_rows in pool.map(lambda lane: run_lane(lane, log_dir, args.strict), block):
+                rows += lane_rows
 
     width = max(len(row[0]) for row in rows + [("step",)])
     print()

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""usage: scan_shift.py prepare --map MAP --out DIR --sources FILE... [--fault FILE]
-       scan_shift.py judge --map MAP --log LOG --netlists FILE..."""
+"""usage: scan_shift.py prepare --map MAP --out DIR --sources FILE... [--fault FILE] [--capture]
+       scan_shift.py judge --map MAP --log LOG --netlists FILE... [--capture]"""
 
 import argparse
 import collections
@@ -12,6 +12,11 @@ from chain_map import read_chain_map
 from inputs import described
 
 CHAINS = 16
+
+# A real capture from a random load changes a share of the flops far from none and from all,
+# and in every segment at least one flop ends apart from both the load and a shift of it.
+CAPTURE_LEAST = 1
+CAPTURE_SHARE = (0.1, 0.9)
 
 
 def fail(message):
@@ -64,6 +69,36 @@ def bench_path(instance):
     return f"{scope}\\{leaf} "
 
 
+INSTANCE = re.compile(r"^\s*(\S+)\s+\\?(\S+)\s*\(")
+
+
+def macro_paths(sources, macro="fakeregfile_128x64"):
+    """Instance paths of every macro in the design under the bench's dut."""
+    contents = {}
+    for source in sources:
+        module = None
+        for line in open(source):
+            if line.startswith("module "):
+                module = line.split()[1].split("(")[0]
+                contents[module] = []
+            elif line.startswith("endmodule"):
+                module = None
+            elif module and (match := INSTANCE.match(line)):
+                contents[module].append(match.groups())
+
+    def walk(module, prefix):
+        for cell, name in contents[module]:
+            if cell == macro:
+                yield prefix + name
+            elif cell in contents:
+                yield from walk(cell, prefix + name + "/")
+
+    designs = {cell for cells in contents.values() for cell, name in cells if name == "dut"}
+    if len(designs) != 1 or not designs <= contents.keys():
+        fail(f"the sources instantiate {len(designs)} designs as dut, not one")
+    return list(walk(designs.pop(), ""))
+
+
 def prepare(args):
     require([args.map] + args.sources + ([args.fault] if args.fault else []))
     chains = read_map(args.map)
@@ -84,6 +119,10 @@ def prepare(args):
             words = line.split()
             if not words or words[0].startswith("#"):
                 continue
+            if len(words) == 3 and words[0] == "force" and words[2] in ("0", "1"):
+                forces.append(f"force {bench_path(words[1])} = 1'b{words[2]};")
+                print(f"scan shift: planted {words[1]} held at {words[2]}")
+                continue
             if len(words) != 5 or words[0] != "stuck" or words[4] not in ("0", "1"):
                 fail(f"{args.fault}: cannot read '{line.strip()}'")
             chain, position, pin, value = int(words[1]), int(words[2]), words[3], words[4]
@@ -94,6 +133,18 @@ def prepare(args):
             print(f"scan shift: planted {pin} of {instance} (chain {chain}, position {position}) stuck at {value}")
     with open(os.path.join(args.out, "faults.svh"), "w") as faults:
         faults.write("".join(force + "\n" for force in forces))
+
+    # A row never written reads as x in the macro model, where silicon holds some value, and
+    # flops that capture a read would unload x. The capture run fills every macro at the start.
+    macros = macro_paths(args.sources) if args.capture else []
+    if args.capture and not macros:
+        fail("no register-file macro found in the sources")
+    with open(os.path.join(args.out, "macros.svh"), "w") as fill:
+        for macro in macros:
+            fill.write(f"for (int row = 0; row < 128; row++) {bench_path(macro)}.mem[row] = {{$urandom, $urandom}};\n")
+            fill.write(f"{bench_path(macro)}.rdata_out = {{$urandom, $urandom}};\n")
+    if args.capture:
+        print(f"scan shift: {len(macros)} macros filled with random words")
 
     print(f"scan shift: {CHAINS} chains of {min(lengths.values())} to {max(lengths.values())} flops, "
           f"{rounds} rounds a load")
@@ -118,14 +169,24 @@ def judge(args):
     state = empty_chains()
     checked = [[0, 0] for _ in range(CHAINS)]
     errors = [[] for _ in range(CHAINS)]
+    loaded = None
+    unloaded = [[None] * length for length in lengths]
     captures = 0
     rounds = 0
+    since_capture = 0
     ended = False
     for number, line in enumerate(open(args.log), start=1):
         words = line.split()
-        if words == ["C"]:
-            state = empty_chains()
+        if words[:1] == ["C"] and len(words) <= 2:
             captures += 1
+            if captures == 3 and args.capture:
+                if len(words) != 2 or not re.fullmatch(r"[01xz]{16}", words[1]):
+                    fail(f"{args.log}:{number} gives no scan_out after the capture: {line.strip()}")
+                loaded = [list(chain_state) for chain_state in state]
+                for chain in range(CHAINS):
+                    unloaded[chain][-1] = words[1][15 - chain]
+            state = empty_chains()
+            since_capture = 0
             continue
         if words == ["END"]:
             ended = True
@@ -135,9 +196,13 @@ def judge(args):
         if len(words) != 3 or not re.fullmatch(r"[01]{16}", words[1]) or not re.fullmatch(r"[01xz]{16}", words[2]):
             fail(f"{args.log}:{number} cannot be read: {line.strip()}")
         rounds += 1
+        since_capture += 1
         for chain in range(CHAINS):
             bit_in = int(words[1][15 - chain])
             seen = words[2][15 - chain]
+            # the k-th round after the capture brings the state captured k places before the last flop
+            if loaded is not None and since_capture < lengths[chain]:
+                unloaded[chain][lengths[chain] - 1 - since_capture] = seen
             state[chain].appendleft(bit_in)
             held = state[chain][-1]
             if held is None:
@@ -171,7 +236,70 @@ def judge(args):
                   f"would give the opposite")
     if failed:
         fail(f"{failed} of {CHAINS} chains wrong")
+    if args.capture:
+        judge_capture(chains, inverted, loaded, unloaded)
     print(f"scan shift: pass, {CHAINS} chains, {sum(map(sum, checked))} bits checked at scan_out")
+
+
+def segment_of(instance):
+    return instance.split("/")[0] if "/" in instance else "top"
+
+
+def judge_capture(chains, inverted, loaded, unloaded):
+    """Compares the state unloaded after the capture with the load before it, flop by flop, in
+    terms of the scan_in bit that would come out the same way. A capture that did not clock
+    leaves the load, and one taken as a shift leaves the load moved one place along."""
+    if loaded is None:
+        fail("the log gives no scan_out at the capture between the loads")
+    rows = []
+    unknown = []
+    unseen = 0
+    idle = []
+    for chain in range(CHAINS):
+        flops = [element["instance"] for element in chains[chain] if element["cell"].startswith("SDFH")]
+        segments = collections.defaultdict(lambda: [0, 0, 0])
+        for position, seen in enumerate(unloaded[chain]):
+            if seen is None:
+                unseen += 1
+                continue
+            if seen not in ("0", "1"):
+                unknown.append((chain, position, flops[position], seen))
+                continue
+            bit = int(seen) ^ inverted[chain]
+            counts = segments[segment_of(flops[position])]
+            counts[0] += 1
+            counts[1] += bit != loaded[chain][position]
+            counts[2] += position > 0 and bit != loaded[chain][position - 1]
+        for segment, (read, changed, unshifted) in sorted(segments.items()):
+            rows.append((chain, segment, read, changed, unshifted))
+            if changed < CAPTURE_LEAST or unshifted < CAPTURE_LEAST:
+                idle.append((chain, segment, changed, unshifted))
+
+    print(f"{'chain':>5}  {'segment':<8}  {'read':>5}  {'changed':>7}  {'not a shift':>11}")
+    for chain, segment, read, changed, unshifted in rows:
+        print(f"{chain:>5}  {segment:<8}  {read:>5}  {changed:>7}  {unshifted:>11}")
+    read = sum(row[2] for row in rows)
+    changed = sum(row[3] for row in rows)
+    share = changed / read if read else 0.0
+    print(f"scan shift: capture changed {changed} of {read} flops ({100 * share:.1f}%), "
+          f"{len(unknown)} unloaded unknown")
+    for chain, position, instance, seen in unknown[:10]:
+        print(f"       chain {chain} flop {position} ({instance}) unloaded {seen}")
+    failures = []
+    if unknown:
+        failures.append(f"{len(unknown)} captured bits unloaded as x or z")
+    if unseen:
+        failures.append(f"{unseen} captured bits never reached scan_out")
+    for chain, segment, changed_bits, unshifted in idle:
+        failures.append(f"chain {chain} in {segment}: the capture changed {changed_bits} flops and left "
+                        f"{unshifted} apart from a shift")
+    if not CAPTURE_SHARE[0] <= share <= CAPTURE_SHARE[1]:
+        failures.append(f"the capture changed {100 * share:.1f}% of the flops, outside "
+                        f"{100 * CAPTURE_SHARE[0]:.0f}% to {100 * CAPTURE_SHARE[1]:.0f}%")
+    for failure in failures[:20]:
+        print(f"scan shift: FAIL: {failure}")
+    if failures:
+        fail(f"{len(failures)} capture faults")
 
 
 def main():
@@ -182,10 +310,12 @@ def main():
     step.add_argument("--out", required=True)
     step.add_argument("--sources", nargs="+", required=True)
     step.add_argument("--fault")
+    step.add_argument("--capture", action="store_true")
     step = commands.add_parser("judge")
     step.add_argument("--map", required=True)
     step.add_argument("--log", required=True)
     step.add_argument("--netlists", nargs="+", required=True)
+    step.add_argument("--capture", action="store_true")
     args = parser.parse_args()
     if args.command == "prepare":
         prepare(args)

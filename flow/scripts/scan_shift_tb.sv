@@ -71,7 +71,7 @@ module scan_shift_tb;
     scan_en = 1'b0;
     tick();
     scan_en = 1'b1;
-    $display("C");
+    $display("C %b", scan_out);
   endtask
 
   int rounds;
@@ -86,6 +86,7 @@ module scan_shift_tb;
     end
     void'($urandom(seed));
     `include "faults.svh"
+    `include "macros.svh"
 
     // the rotation registers start unknown, and a capture sets them to the top group
     #2.5;

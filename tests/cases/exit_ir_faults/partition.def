@@ -1,0 +1,1 @@
+DESIGN vrf_part ;

@@ -1,0 +1,1 @@
+DESIGN seafarer_vrf ;
