@@ -412,12 +412,13 @@ ci: $(BUILD)/macro/fakeregfile_128x64.lib
 
 # the whole sign-off: every level rebuilt to GDS with its views, then each configuration run in full,
 # with the project's own checks on the routed results beside them, then the hand-off set and the exit
-# measurements, which read the sign-off runs' IR results. The four runs and the checks go in four lanes
-# side by side, the partition's two runs one after the other, within the machine's 15 cores and 48 GB.
-# Each configuration writes where the top's configurations look for it, build/signoff/NAME.
+# measurements, which read the sign-off runs' IR results. Each workload's runs go in a lane of their own,
+# the partition's before the top's, whose power and levels checks read the partition's run; the checks
+# go in a third lane beside them, within the machine's 15 cores and 48 GB. Each configuration writes
+# where the top's configurations look for it, build/signoff/NAME.
 SIGNOFF_DIR ?= $(BUILD)/signoff
-SIGNOFF_JOBS ?= 3
-SIGNOFF_TOP_JOBS ?= 5
+SIGNOFF_JOBS ?= 6
+SIGNOFF_TOP_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 signoff_full = $(SIGNOFF) run signoff/$(1).toml -j $(2) --out $(SIGNOFF_DIR)/$(3) $(SIGNOFF_FLAGS)
 
@@ -425,10 +426,10 @@ step_layout_vrf_part = $(MAKE) $(call handoff_files,vrf_part)
 step_layout_seafarer_vrf = $(MAKE) $(call handoff_files,seafarer_vrf)
 step_handoff = $(MAKE) THREADS=4 handoff
 step_exit = $(MAKE) THREADS=4 exit
-step_signoff_seafarer_vrf@top = $(call signoff_full,seafarer_vrf,$(SIGNOFF_TOP_JOBS),seafarer_vrf)
-step_signoff_seafarer_vrf_shift@top_shift = $(call signoff_full,seafarer_vrf_shift,$(SIGNOFF_TOP_JOBS),seafarer_vrf-shift)
-step_signoff_vrf_part@partition = $(call signoff_full,vrf_part,$(SIGNOFF_JOBS),vrf_part)
-step_signoff_vrf_part_shift@partition = $(call signoff_full,vrf_part_shift,$(SIGNOFF_JOBS),vrf_part-shift)
+step_signoff_vrf_part@func = $(call signoff_full,vrf_part,$(SIGNOFF_JOBS),vrf_part)
+step_signoff_seafarer_vrf@func = $(call signoff_full,seafarer_vrf,$(SIGNOFF_TOP_JOBS),seafarer_vrf)
+step_signoff_vrf_part_shift@shift = $(call signoff_full,vrf_part_shift,$(SIGNOFF_JOBS),vrf_part-shift)
+step_signoff_seafarer_vrf_shift@shift = $(call signoff_full,seafarer_vrf_shift,$(SIGNOFF_TOP_JOBS),seafarer_vrf-shift)
 step_check_scan_shift@checks = $(MAKE) THREADS=2 check-scan-shift
 step_check_reset_x@checks = $(MAKE) THREADS=2 check-reset-x
 step_check_cells@checks = $(MAKE) THREADS=2 check-cells
@@ -437,9 +438,8 @@ step_check_flat_timing@checks = $(MAKE) THREADS=2 check-flat-timing
 step_check_port_context@checks = $(MAKE) THREADS=2 check-port-context
 step_check_floorplan_final@checks = $(MAKE) THREADS=2 check-floorplan-final
 
-SIGNOFF_STEPS ?= layout_vrf_part layout_seafarer_vrf signoff_seafarer_vrf@top \
-  signoff_seafarer_vrf_shift@top_shift signoff_vrf_part@partition signoff_vrf_part_shift@partition \
-  check_scan_shift@checks check_reset_x@checks check_cells@checks check_stagger@checks \
+SIGNOFF_STEPS ?= layout_vrf_part layout_seafarer_vrf signoff_vrf_part@func signoff_seafarer_vrf@func \
+  signoff_vrf_part_shift@shift signoff_seafarer_vrf_shift@shift check_scan_shift@checks check_reset_x@checks check_cells@checks check_stagger@checks \
   check_flat_timing@checks check_port_context@checks check_floorplan_final@checks handoff exit
 
 # a sign-off verdict other than SIGNOFF PASS fails its step, so the target passes only when every
