@@ -102,7 +102,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $north_m6
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch $m7_strap_pitch -offset $m7_strap_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing $m8_strap_spacing -pitch $m8_strap_pitch -offset $m8_strap_offset \
   -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch $m9_strap_pitch -offset $m9_strap_offset
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing $m9_strap_spacing -pitch $m9_strap_pitch -offset $m9_strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -129,30 +129,65 @@ pdngen
 
 # The rows under the macros carry the east-west wires past them, and the stacks from the M7
 # pairs down to the M2 rails there left shorts that the router could not mend. Those stacks
-# go; the rails in that band are fed from the pairs in the channel and beside the macros.
+# go. So do the M7 pairs' stacks elsewhere in the north strip: its M5 and M6 straps feed the
+# rails, and the dense logic round the pair buffer's landing paths left shorts along every
+# pair whose stacks stood in its rows. The pairs keep their stacks in the rows along the
+# north edge, where the M5 straps under the north pins end short, and in the rows just under
+# the macros' edge between them, which reach no M5 strap stack.
 set band_y0 [dbu $part_top]
 set band_y1 [dbu $macro_y]
+set span_x0 [dbu [expr {$left_x - $macro_halo}]]
+set span_x1 [dbu [expr {$right_x + $macro_width + $macro_halo}]]
+set pair_y1 [dbu [expr {$macro_y - 4 * 0.27}]]
+set north_y1 [dbu [expr {$core_y1 - 8 * 0.27}]]
+set m7_pairs {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
+        lappend m7_pairs [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
 set removed 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box yMin] < $band_y0 || [$box yMax] > $band_y1} {
+      if {[$box yMin] < $band_y0} {
         continue
       }
       if {![$box isVia] && [lsearch {M3 M4 M5 M6} [[$box getTechLayer] getName]] < 0} {
         continue
       }
-      foreach x0 [list $left_x $right_x] {
-        if {[$box xMin] >= [dbu [expr {$x0 - $macro_halo}]] && [$box xMax] <= [dbu [expr {$x0 + $macro_width + $macro_halo}]]} {
-          odb::dbSBox_destroy $box
-          incr removed
-          break
+      set under_macro 0
+      if {[$box yMax] <= $band_y1} {
+        foreach x0 [list $left_x $right_x] {
+          if {[$box xMin] >= [dbu [expr {$x0 - $macro_halo}]] && [$box xMax] <= [dbu [expr {$x0 + $macro_width + $macro_halo}]]} {
+            set under_macro 1
+          }
         }
+      }
+      set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set top [expr {$center_x >= $span_x0 && $center_x <= $span_x1 ? $pair_y1 : $north_y1}]
+      set on_pair 0
+      if {[$box yMax] <= $top && max([$box getDX], [$box getDY]) < [dbu 1] && ([$box isVia] || [[$box getTechLayer] getName] ne "M6")} {
+        foreach pair $m7_pairs {
+          if {$center_x >= [lindex $pair 0] && $center_x <= [lindex $pair 1]} {
+            set via [expr {[$box isVia] ? [$box getTechVia] : "NULL"}]
+            set name [expr {$via eq "NULL" ? ([$box isVia] ? [[$box getBlockVia] getName] : "") : [$via getName]}]
+            set on_pair [expr {![string match -nocase via6* $name]}]
+          }
+        }
+      }
+      if {$under_macro || $on_pair} {
+        odb::dbSBox_destroy $box
+        incr removed
       }
     }
   }
 }
-puts "supply vias and their pads removed under the macros: $removed"
+puts "supply vias and their pads removed under the macros and along the M7 pairs of the north strip: $removed"
 
 # The south strip and the channels between partitions keep no M5 or M6: every strap and
 # stack between M2 and M7 there goes (the partitions' own joins to the M7 straps stay), and

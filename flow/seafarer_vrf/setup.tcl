@@ -1,16 +1,16 @@
-# die and core; the partitions' edges and the macros sit on multiples of 0.144 um in x
+# die and core, 3:1; the partitions' edges and the macros sit on multiples of 0.144 um in x
 # and 2.16 um in y, where the tracks of M3 to M6 and the rows of both levels line up. The
-# pair-buffer macros stand at the north edge of the strip and block M2 to M4 across most
-# of its height, so the strip keeps about 32 um of rows under them for the horizontal wires
+# pair-buffer macros stand at the north edge of the strip and block M2 to M4 across half
+# of its height, so the strip keeps 32 um of rows under them for the horizontal wires
 # from the issue logic to the far partitions. With 22 um the horizontal layers overflowed
-# there after repair, and the block's utilization stood at 51%.
-set die_area {0 0 495.072 185.22}
-set core_area {0.864 0.54 494.208 184.68}
+# there after repair, and with 24 um detailed routing stalled round the macros.
+set die_area {0 0 526.752 174.96}
+set core_area {0.864 0.54 525.906 174.42}
 
 # partitions in a row above the strip of south port buffers
 set partition_master vrf_part
 set partition_origin {0.864 4.32}
-set partition_pitch 125.28
+set partition_pitch 133.2
 set partition_halo 0.54
 set row_min_width 7.0
 
@@ -80,16 +80,23 @@ set noise_cures 0
 # The M7 pairs line up on the macros' centres (floorplan), since pairs beside a macro edge,
 # with their stacks down to the M2 rails, left shorts that the router could not mend.
 set m7_strap_pitch 10.8
-set m9_strap_pitch 50.0
+
+# M9 carries the current north and south from the bump rows, 50 um apart on each rail, and
+# its sheet resistance is that of M7. With one strap of each rail every 50 um the top dropped
+# 3.1% at the partitions in the functional workload, so each rail has a strap every 10 um,
+# the bumps standing on every fifth.
+set m9_strap_pitch 10.0
+set m9_strap_spacing 3.4
 set m9_strap_offset 12.5
 
-# The bump rows stand 25 um apart, VDD and VSS in turn. M8 carries no signal, so its pairs
-# repeat every 50/7 um with a VDD strap under every VDD row and a VSS strap under every VSS
-# row (the first VDD strap 5.11 um above the die's south edge), and a bump's current goes
-# down from M9 at the bump itself, not along 12 um of the thin M9 strap first.
+# The bump rows stand 25 um apart, VDD and VSS in turn, the northmost a VSS row 5.11 um
+# inside the north edge. M8 carries no signal, so its pairs repeat every 50/7 um with a VDD
+# strap under every VDD row (the first 44.85 um above the die's south edge) and a VSS strap
+# under every VSS row, and a bump's current goes down from M9 at the bump itself, not along
+# 12 um of the thin M9 strap first.
 set m8_strap_pitch 7.1429
 set m8_strap_spacing 1.971
-set m8_strap_offset 4.57
+set m8_strap_offset 1.4526
 
 # The north strip's rows take M5 and M6 straps as the partition's do: its clock buffers,
 # port buffers and pair heads draw most of the top's current, and its M2 rails, fed only at

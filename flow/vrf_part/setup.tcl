@@ -1,7 +1,9 @@
-# die and core. The width gives four lane-pair columns of 28.8 um, and the height leaves
-# the top's north strip room for the wires that pass under its pair-buffer macros.
-set die_area {0 0 117.504 112.32}
-set core_area {1.08 1.08 116.424 111.24}
+# die and core. Four partitions and their three channels span the top's 3:1 die, which
+# gives four lane-pair columns of 30.816 um, and the partition is as short as that width
+# allows, so that the top's north strip keeps room for the wires that pass under its
+# pair-buffer macros.
+set die_area {0 0 125.424 103.68}
+set core_area {1.08 1.08 124.308 102.6}
 set columns 4
 
 # macros: four per lane pair, facing pairs with their pins toward the column's channel.
