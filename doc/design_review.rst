@@ -4,7 +4,8 @@ Seafarer-VRF Design Review
 The plan was reviewed before any design work by three readers who had only the requirements and the plan.
 One worked through ordinary operation, one through limits, errors and mode changes, and one through the
 budgets. Each worked concrete cases through the plan and reported only faults that it could show, and the plan
-was changed for every finding below. A second review added two cases, SR-1 and SR-2. The Seafarer-VRF
+was changed for every finding below. A second review added two cases, SR-1 and SR-2, and a directed test of
+the select order added SR-3. The Seafarer-VRF
 Specification and the Seafarer-VRF Interface describe the design after these changes.
 
 The RTL is frozen at commit 3a7dcd4. All ten testbench runs pass on it in sign-off's bench check, and on
@@ -216,6 +217,16 @@ test at the ports reaches it.
        leaves the old mode in force in the fabric and in the core.
      - ``core_reset``
      - Passes.
+   * - SR-3
+     - serious
+     - A wave is selected in every cycle, so the pair buffer lands a refill in every cycle, while pairs arrive
+       for two or more waves with empty queues. With one landing path into the heads those arrivals stayed
+       in the queue, and up to 15 younger pairs of other waves were selected ahead of them.
+     - The heads load over two landing paths, one from the pair buffer and one for the arrival, and the age
+       matrix places an arrival behind a refill that lands in the same cycle.
+     - ``splits``, its dry-wave case of 56 directed cases with a select-order check
+     - Failed on RTL 3a7dcd4 in 11 of 56 cases with the default seed. Passes on RTL 9558555, with seeds 1 to
+       20 in Verilator.
 
 One point was noted and not changed. The locked cell ceilings of 48,000 for the partition and 30,000 for the
 top are twice each level's estimate from the requirements on purpose. They stop a runaway synthesis, while

@@ -331,16 +331,16 @@ the Seafarer-VRF Integration Notes, section Port budgets.
 Floorplan and clocking
 ----------------------
 
-The die is 495.072 x 185.22 µm (2.67:1), sized for 48% utilization, counted as all standard cells of every
-level plus all 66 macros over the core. The four partitions, each 117.504 x 112.32 µm, sit in a row 4.32 µm
-above the south edge with channels of 7.776 µm between them. Below them a strip of top rows holds the
-buffers of the south ports. The top takes a strip 68.04 µm tall along the north edge. Its logic and both
+The die is 526.752 x 174.96 µm (3.01:1), sized for 48% utilization, counted as all standard cells of every
+level plus all 66 macros over the core. The four partitions, each 125.424 x 103.68 µm, sit in a row 4.32 µm
+above the south edge with channels of 7.776 µm between them, and span the core's width. Below them a strip
+of top rows holds the buffers of the south ports. The top takes a strip 66.42 µm tall along the north edge. Its logic and both
 pair-buffer macros sit at the centre, next to the pair pins, with the macros against the north edge, a
 channel of 24.04 µm between them and 32.4 µm of rows under them. The load-return pins and registers for
 partition k lie above partition k. The AHB and test pins are on the west edge, with the ``scan_in`` pins level
 with the south strip. Section Sizes and margins derives these figures and the die's departure from 3:1.
 
-Inside a partition data flows from north to south. Each lane pair is a column 28.8 µm wide that holds its
+Inside a partition data flows from north to south. Each lane pair is a column 30.672 µm wide that holds its
 four macros, one per bank, as two facing pairs with their pin edges toward a logic channel. Below the macros
 are the column's part of the crossbar, its slot registers and its south pins. Control from the top enters at
 the middle of the partition's north edge and is registered once per column, because each select drives 256
@@ -364,10 +364,14 @@ The partitions have M1 and M2 rails and sparse M5 and M6 straps, which leave mos
 crossbar, with their supply pins on M6. The top joins them from M7 straps under a dense M8 and M9 mesh. The
 mesh is fed from bumps at a 50 µm pitch over the whole block, VDD and VSS alternating, with the rows of
 each rail 50 µm apart and the rails' rows 25 µm apart. M8 pairs repeat every 50/7 µm, so that a strap of the
-bump's own rail runs under every bump row. The top's north strip, where its clock, port and pair-head cells
+bump's own rail runs under every bump row. M9, whose sheet resistance in sign-off is that of M7, carries the
+current north and south from the bump rows, so each rail has an M9 strap every 10 µm, with a bump on every
+fifth. The top's north strip, where its clock, port and pair-head cells
 draw most of its current, has M5 straps every 4.8 µm and M6 straps every 10.8 µm, as the partition's rows
 do; its south strip, where the operand and result wires take nearly every M5 track, joins its rails to the
-M7 straps by stacks alone. No cell stands in the rows between a pair-buffer macro's top and the north edge,
+M7 straps by stacks alone. In the north strip the M7 pairs keep no stacks down to the rails, except in the rows
+along the north edge and just under the macros' edge between them: the strip's M5 and M6 straps feed its
+rails, and the stacks stood in the rows where the pair buffer's landing paths leave for the heads. No cell stands in the rows between a pair-buffer macro's top and the north edge,
 whose rails the macro's own grid leaves fed from their ends. Static IR drop is
 checked in two workloads, the full-rate functional run and the shift run. For analysis each SRAM draws 1.5 mW
 at full activity and 0.1 mW idle. The macro's own Liberty charges internal energy on every clock edge, so
@@ -448,20 +452,25 @@ Die outline
 The measured rows come from the project's floorplan check on the routed partition and the routed top of the
 run Top: routed to GDS.
 
-The row of partitions sets the width. A partition holds four lane-pair columns of 28.8 µm inside margins of
-1.08 µm, which makes it 117.504 µm wide, and four partitions with three channels of 7.776 µm make a core
-493.344 µm wide. The height is the south strip of 3.78 µm (14 rows), the partitions' 112.32 µm and the north
-strip's 68.04 µm, 184.14 µm in all. Margins of 0.864 µm at the sides and 0.54 µm at the top and bottom give
-the die of 495.072 x 185.22 µm. The core is 90,844 µm², and the contents above fill 48.3% of it. The
-floorplan check accepts 48% within 1.5 points and an aspect ratio from 2.8 to 3.2.
+The die's shape of 3:1 sets the width, and the row of partitions fills it. Four partitions with three
+channels of 7.776 µm span the core, so each partition is 125.424 µm wide and holds four lane-pair columns of
+30.672 µm inside margins of 1.08 µm. The height is the south strip of 3.78 µm (14 rows), the partitions'
+103.68 µm and the north strip's 66.42 µm, 173.88 µm in all. Margins of 0.864 µm at the west, 0.846 µm at
+the east and 0.54 µm at the top and bottom give the die of 526.752 x 174.96 µm, 3.01:1 and 92,161 µm²,
+within the 92,300 µm² that the contents above need at 48% with these margins. The floorplan check accepts
+48% within 1.5 points and an aspect ratio from 2.8 to 3.2.
 
-The north strip sets the height. Each pair-buffer macro stands on the 2.16 µm grid just below the core's
-north edge, from 149.04 µm to 182.64 µm in y, which leaves 32.4 µm of rows between the partitions and the
-macros. The macros block M2 to M4, and those rows carry the east-west wires from the issue logic at the
-centre past the macros to the far partitions. With 21.6 µm of rows, on a die 174.42 µm tall, the horizontal
-layers overflowed by 27 to 55 in the gcell column of an M7 strap pair beside the right macro, and the block
-stood at 50.8%. The die is therefore 10.8 µm (five rows) taller, which also brings the block to 48.3% (run
-Top: routed to GDS).
+The north strip sets the partitions' height. Each pair-buffer macro stands on the 2.16 µm grid just below
+the core's north edge, from 140.4 µm to 174.0 µm in y, which leaves 32.4 µm of rows between the partitions
+and the macros. The macros block M2 to M4, and those rows carry the east-west wires from the issue logic at
+the centre past the macros to the far partitions. On the first 3:1 die the partitions were 112.32 µm tall
+and those rows 21.6 µm: the horizontal layers overflowed by 27 to 55 in the gcell column of an M7 strap pair
+beside the right macro, and with the partitions centred on a die of 526.752 x 174.42 µm detailed routing
+stalled at 1,112 violations round the macros. The die was then made 185.22 µm tall (2.67:1) for a while.
+The partitions now give up the height instead. At 105.84 µm the rows under the macros were 30.24 µm and
+the top, with the second landing path of the pair buffer, overflowed by 2,936 in global routing at the
+macros' outer edges; at 103.68 µm it routed globally, and detailed routing closed once the M7 pairs of the
+north strip lost their stacks down to the rails (record 2026-12-21-13).
 
 The channel between the two macros is 24.04 µm, three M7 strap pitches of 10.8 µm less a macro width. The
 north pin row, 145 pins at 0.108 µm, stands over it, so that no pin is above a macro, where its wire would
@@ -469,15 +478,7 @@ have to run along the north edge to get round the macro. With a channel of 11.23
 above the macros, and the first global route on the taller die overflowed by 588. The same width lets the
 core's M7 pairs, 10.8 µm apart, run over the middle of each macro and through the channel, and none beside a
 macro edge. A pair beside a macro edge, with its stack down to the M2 rails, left shorts that the router
-could not mend. For the same reason the supply vias of the pairs are left out in the band of rows under the
-macros, whose rails are fed from the pairs in the channel and beside the macros.
-
-The die is 2.67:1. That is short of the rectangle of about 3:1 that the requirements ask for, and it fails
-the floorplan check's aspect rule. A 3:1 die at 48% is 526.752 x 174.42 µm, with the partitions centred, and
-at that height the rows under the macros are again 21.6 µm. A trial of it routed globally without
-overflow and missed setup at SS by 0.9 ps, but detailed routing stalled at 1,112 violations round the macros
-after 5 minutes and was stopped (run Top: routed to GDS). The taller die is kept, and the utilization of 48%
-is met.
+could not mend.
 
 The partitions' edges, the column pitch and the back edge of every macro lie on multiples of 0.144 µm in x,
 where the M3 and M5 tracks repeat, and on multiples of 2.16 µm in y, where the M4 tracks and the rows of both
@@ -524,10 +525,10 @@ Columns and channels
 ~~~~~~~~~~~~~~~~~~~~
 
 Four macros side by side would need 33.4 µm, more than a column, so each column stacks two facing pairs. A
-facing pair takes 16.72 µm, and the column of 28.8 µm leaves a logic channel of 12.08 µm between the two
+facing pair takes 16.72 µm, and the column of 30.672 µm leaves a logic channel of 13.952 µm between the two
 macros. The column pitch is the largest multiple of 0.144 µm that fits four columns into the partition's
-core width of 115.344 µm. The two pairs take 67.2 µm at the top of the core's 110.16 µm height and leave
-about 40 µm for the crossbar, slot and result registers. The channels between partitions are 7.776 µm,
+core width of 123.228 µm. The two pairs take 67.2 µm at the top of the core's 101.52 µm height and leave
+31.32 µm for the crossbar, slot and result registers. The channels between partitions are 7.776 µm,
 within the 8 µm limit. The partitions do not connect to each other and every connection from the top enters
 a partition from the north, so the channels carry wires alone and keep no rows.
 

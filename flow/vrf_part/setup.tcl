@@ -1,5 +1,5 @@
 # die and core. Four partitions and their three channels span the top's 3:1 die, which
-# gives four lane-pair columns of 30.816 um, and the partition is as short as that width
+# gives four lane-pair columns of 30.672 um, and the partition is as short as that width
 # allows, so that the top's north strip keeps room for the wires that pass under its
 # pair-buffer macros.
 set die_area {0 0 125.424 103.68}
