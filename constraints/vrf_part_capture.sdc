@@ -42,13 +42,13 @@ set port_buffer 50
 set_input_delay {*}$outside -max [expr {$top_edge + 590 + $port_buffer}] [get_ports {res_x res_y}]
 set_input_delay {*}$outside -min -30 [get_ports {res_x res_y}]
 set_output_delay {*}$outside -max [expr {$top_edge + 470 + $port_buffer}] [get_ports opnd_*]
-set_output_delay {*}$outside -min 10 [get_ports opnd_*]
+set_output_delay {*}$outside -min 0 [get_ports opnd_*]
 
 # scan enable, from the tester through the top's buffer tree
 set tester_budget 2000
 set top_tree 1250
 set_input_delay {*}$outside -max [expr {$top_edge + $tester_budget + $top_tree}] [get_ports scan_en]
-set_input_delay {*}$outside -min 130 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # scan chains between neighbouring groups
 set feeder_fall $pulse

@@ -24,14 +24,14 @@ set outside [at_mean_arrival clk]
 # issue, write and result-enable bundles from the top
 set from_top [get_ports {rd_* xb_* op_* wr_* wb_* res_en lr_load}]
 set_input_delay {*}$outside -max [expr {$period / 2}] $from_top
-set_input_delay {*}$outside -min 5 $from_top
+set_input_delay {*}$outside -min 0 $from_top
 set_output_delay {*}$outside -max [expr {$period / 2}] [get_ports ready]
 set_output_delay {*}$outside -min 0 [get_ports ready]
 
 # load-return data from the top's north register
 set top_register 150
 set_input_delay {*}$outside -max $top_register [get_ports lr_data]
-set_input_delay {*}$outside -min 5 [get_ports lr_data]
+set_input_delay {*}$outside -min 0 [get_ports lr_data]
 
 # south edge, through the top's port buffers
 set port_buffer 50
@@ -39,7 +39,7 @@ set_input_delay {*}$outside -max [expr {590 + $port_buffer}] [get_ports {res_x r
 # the top's port strip has no room for hold buffers, so the partition takes the top's early share here
 set_input_delay {*}$outside -min -20 [get_ports {res_x res_y}]
 set_output_delay {*}$outside -max [expr {470 + $port_buffer}] [get_ports opnd_*]
-set_output_delay {*}$outside -min 10 [get_ports opnd_*]
+set_output_delay {*}$outside -min 0 [get_ports opnd_*]
 
 # scan chains between neighbouring levels
 set feeder_fall [expr {$period / 2}]
