@@ -419,7 +419,9 @@ ci: $(BUILD)/macro/fakeregfile_128x64.lib
 SIGNOFF_DIR ?= $(BUILD)/signoff
 SIGNOFF_JOBS ?= 6
 SIGNOFF_TOP_JOBS ?= 6
-SIGNOFF_FLAGS ?=
+# each whole run writes its figures to runs/signoff.csv, which the run's record commits, rather than
+# comparing them with the figures of an earlier layout
+SIGNOFF_FLAGS ?= --record
 signoff_full = $(SIGNOFF) run signoff/$(1).toml -j $(2) --out $(SIGNOFF_DIR)/$(3) $(SIGNOFF_FLAGS)
 
 step_layout_vrf_part = $(MAKE) $(call handoff_files,vrf_part)
