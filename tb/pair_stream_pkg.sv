@@ -756,6 +756,25 @@ package pair_stream_pkg;
       end
     endfunction
 
+    // Sent in order: three-cycle ops of the stall wave, then a plain pair, a three-cycle op and a plain pair
+    // of the wave under test, which fill its two heads and leave one pair in the queue memory.
+    function void refill_pairs(input int stall_wave, input int stall_ops, input int wave);
+      pair_t pair;
+      int bank;
+      for (int index = 0; index < stall_ops; index++) begin
+        bank = 2 + below(2);
+        pair = blank();
+        set_x(pair, vector_source(bank), vector_source(bank + 4), vector_source(bank + 8), 16 + 4 * below(4) + bank);
+        add(stall_wave, pair);
+      end
+      add(wave, plain_pair());
+      bank = 2 + below(2);
+      pair = blank();
+      set_x(pair, vector_source(bank), vector_source(bank + 4), vector_source(bank + 8), 16 + 4 * below(4) + bank);
+      add(wave, pair);
+      add(wave, plain_pair());
+    endfunction
+
     // legal pairs without vector sources
     function void scalar_pairs(input int wave, input int count);
       for (int index = 0; index < count; index++) begin

@@ -489,6 +489,27 @@ module seafarer_vrf_tb;
     end
   endtask
 
+  // The wave's three-cycle op is taken right behind its first pair, in the cycle in which the refill of its
+  // third pair lands. A fourth pair that arrives in that cycle goes to the queue memory, and while stage D
+  // holds the long op it can reach the free head only through a refill read in a cycle without a select.
+  task automatic idle_refill(input int stall_ops, input int gap);
+    int order [$];
+    int stall_wave;
+    int wave;
+    drain();
+    for (int index = 0; index < WAVES; index++) order.insert(stream.below(index + 1), index);
+    stall_wave = order[0];
+    wave = order[1];
+    u_sequencer.ordered = 1'b1;
+    stream.refill_pairs(stall_wave, stall_ops, wave);
+    release_stream();
+    while (u_sequencer.backlog() != 0) tick();
+    if (gap > 0) tick(gap);
+    for (int index = 0; index < 3; index++) stream.add(wave, stream.plain_pair());
+    drain();
+    u_sequencer.ordered = 1'b0;
+  endtask
+
   task automatic run_splits();
     int cases [$];
     logic [31:0] splits;
@@ -563,6 +584,11 @@ module seafarer_vrf_tb;
           for (int gap = 0; gap <= 6; gap++) dry_heads(counts[size], stall_ops, gap);
         end
       end
+    end
+
+    // a pair left in the queue memory while stage D holds its wave's long op, at every phase
+    for (int stall_ops = 1; stall_ops <= 2; stall_ops++) begin
+      for (int gap = 0; gap <= 6; gap++) idle_refill(stall_ops, gap);
     end
 
     // untimed over three waves, with empty pairs
