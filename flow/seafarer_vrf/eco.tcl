@@ -29,8 +29,9 @@ move_cell_to u_clk_mux_top.u_sel_inv [expr {($x0 + $x1) / 2 - 39}] [expr {$part_
 # beside each mux from west to east, each driving its mux and the next link. On the net that
 # placement's rebuffering left, one inverter reached nine select pins across 190 um, with a
 # slew of 0.366 ns at SS against the 0.32 ns limit; every mode holds test_mode constant, so
-# no repair saw that net's slew.
-set select_cell BUFx4f_ASAP7_75t_R
+# no repair saw that net's slew. On the 3:1 die the muxes stand 133 um apart, and a BUFx4f
+# link reached 0.373 ns there.
+set select_cell BUFx12f_ASAP7_75t_R
 set select_muxes [lsort -real -index 1 [lmap mux {u_clk_mux_p0 u_clk_mux_p1 u_clk_mux_p2 u_clk_mux_p3 u_clk_mux_top} {
   list $mux [microns [lindex [[[ord::get_db_block] findInst $mux.u_cell] getLocation] 0]]
 }]]
