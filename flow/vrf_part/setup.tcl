@@ -49,10 +49,13 @@ set routing_adjustments {}
 # Power grid. The M6 straps are the supply pins, so a cell's drop is what it sees up to
 # the nearest M6 strap: their pitch bounds the run along the thin M5 straps, and the last
 # pair lies under 1 um from the north edge of the core. The M5 pitch is a sixth of the
-# column pitch, so every lane-pair column sees the same straps.
+# column pitch, so every lane-pair column sees the same straps, and the offset keeps each
+# pair 0.5 um or more from a macro's pin edge: with 4.8 um on the 30.672 um columns a VSS
+# strap stood 8 nm from the pins of one macro, and its vias to the macro's M4 supply bars
+# broke M4 spacing to them (M4.S.2, sign-off's drc of the top).
 set supply_pin_layer M6
-set m5_strap_pitch 4.8
-set m5_strap_offset 2.0
+set m5_strap_pitch 5.112
+set m5_strap_offset 2.5
 set m6_strap_pitch 5.4
 set m6_strap_offset 1.0
 
