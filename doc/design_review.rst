@@ -8,16 +8,15 @@ was changed for every finding below. A second review added two cases, SR-1 and S
 the select order added SR-3. The Seafarer-VRF
 Specification and the Seafarer-VRF Interface describe the design after these changes.
 
-The RTL is frozen at commit 3a7dcd4. All ten testbench runs pass on it in sign-off's bench check, and on
-the partition's synthesized and routed netlists in sign-off's gate-level simulation. Both levels are routed
-to GDS with no router violations and meet setup and hold in every mode (runs Partition: slew, scan enable,
-grid and south-port hold, and Top: routed to GDS). The partition's whole sign-off runs in both workloads end
-SIGNOFF PASS, and the whole runs of the top in both workloads are recorded in the run First whole sign-off
-of both levels. The project's own checks pass on the final routed netlists and parasitics (the same run),
-except the floorplan check's die-shape rule, which the 2.67:1 die fails.
+The RTL is at commit 9558555, which gave the pair buffer's heads a second landing path (SR-3). All ten
+testbench runs pass on it in sign-off's bench check, and on the synthesized and routed netlists of both
+levels in sign-off's gate-level simulation (run Closure: select order, port budgets, extraction and the 3:1
+outline). Both levels are routed to GDS with no router violations on the die of 3:1, and meet setup and hold
+in every mode at SS and FF in sign-off. Their whole sign-off runs in that run end SIGNOFF FAIL, on items
+that the run's record and the project's pending list give.
 
 Mutant testing meets both bars at both levels: the partition catches 27 of 30 over all modules and 5 of 7
-in control logic, the top 27 of 30 and 19 of 20. The testbench description lists each survivor and why no
+in control logic, the top 27 of 30 and 19 of 20 on RTL 9558555 with the bench's idle-refill case. The testbench description lists each survivor and why no
 test at the ports reaches it.
 
 .. list-table::

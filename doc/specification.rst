@@ -383,8 +383,9 @@ Sizes and margins
 -----------------
 
 The cell counts and the outline below are measured on the routed layouts of both levels, and each names the
-run record that it comes from. The RTL is frozen at commit 3a7dcd4, and every figure of a routed level is
-for that RTL. Timing margins are planned estimates except for the figures under Timing from layout.
+run record that it comes from. Every figure of a routed level is for RTL 9558555, in the layouts of the
+clean make signoff of commit a98793b (run Closure: select order, port budgets, extraction and the 3:1
+outline). Timing margins are planned estimates except for the figures under Timing from layout.
 
 Cell counts
 ~~~~~~~~~~~
@@ -401,30 +402,29 @@ Cell counts
    * - ``vrf_part``
      - 24,000
      - 20,000 (3,800 flops)
-     - 20,027
-     - 30,340 routed
+     - 20,011
+     - 29,137 routed
    * - ``seafarer_vrf``, own cells
      - 15,000
      - 22,000 (7,000 flops)
-     - 39,314 (9,200 registers)
-     - 57,726 routed
+     - 42,254 (9,200 registers)
+     - 61,756 routed
    * - Block
      - 111,000
      - 110,000
      -
-     - 179,086
+     - 178,304
 
-The partition's RTL has not changed since commit e57fda5, at which it was synthesized, and its routed count
-comes from the run Partition: slew, scan enable, grid and south-port hold. The top's counts come from the
-run Top: routed to GDS. The block count takes the routed partition four times and the routed top once, and
-leaves out tap and filler cells.
+The partition's RTL has not changed since commit e57fda5. The block count takes the routed partition four
+times and the routed top once, and leaves out tap and filler cells.
 
 The partition synthesized at the plan's estimate and under the requirements'. Port buffers, repair, the clock
-tree and hold buffers bring the routed partition 26% over the requirements' 24,000. The top synthesized at
-2.6 times the requirements' estimate and 1.8 times the plan's, and routed at 3.8 times the requirements'. In
-its first synthesis the largest groups were the AO32 multiplexers of the pair heads and the flops (run Top:
-first synthesis and die size). The block as laid out is 1.6 times the requirements' 111,000 cells, and about
-42,700 of the 68,100 cells over that figure are in the top.
+tree and hold buffers bring the routed partition 21% over the requirements' 24,000. The top synthesized at
+2.8 times the requirements' estimate and 1.9 times the plan's, and routed at 4.1 times the requirements'.
+In its first synthesis the largest groups were the AO32 multiplexers of the pair heads and the flops (run
+Top: first synthesis and die size), and the heads' second landing path added about 2,900 cells. The block as
+laid out is 1.6 times the requirements' 111,000 cells, and about 46,800 of the 67,300 cells over that figure
+are in the top.
 
 Die outline
 ~~~~~~~~~~~
@@ -439,18 +439,18 @@ Die outline
    * - 66 macros of 8.36 x 33.6 µm
      - 18,539
      - macro LEF
-   * - Four routed partitions, 4 x 4,336
-     - 17,344
+   * - Four routed partitions, 4 x 4,258
+     - 17,032
      - measured
    * - Routed top cells, including a buffer on each of 9,633 port bits
-     - 7,961
+     - 8,342
      - measured
    * - Total
-     - 43,844
+     - 43,913
      -
 
-The measured rows come from the project's floorplan check on the routed partition and the routed top of the
-run Top: routed to GDS.
+The measured rows come from the project's floorplan check on the final DEFs of both levels, which counts tap
+cells too, and the total fills 48.1% of the core of 91,294 µm².
 
 The die's shape of 3:1 sets the width, and the row of partitions fills it. Four partitions with three
 channels of 7.776 µm span the core, so each partition is 125.424 µm wide and holds four lane-pair columns of

@@ -252,6 +252,39 @@ route overflow and router violations. A record of each run is linked in the last
      - drc pass
      - 7,896
      - 2026-12-20-12
+   * - 2026-12-21
+     - 9558555
+     - seafarer_vrf
+     - routed trial on a 3:1 die, partitions of 125.424 x 103.68 µm
+     - +16.5
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 8,238
+     - 2026-12-21-13
+   * - 2026-12-21
+     - a98793b
+     - vrf_part
+     - clean make signoff: routed; whole sign-off in both workloads SIGNOFF FAIL (sdc, record)
+     - +24.8
+     - 0
+     - +2.2
+     - 0
+     - drc pass
+     - 4,183
+     - 2026-12-21-13
+   * - 2026-12-21
+     - a98793b
+     - seafarer_vrf
+     - clean make signoff: routed; whole sign-off in both workloads SIGNOFF FAIL (TOPFAIL)
+     - +43.1
+     - 0
+     - +6.8
+     - 0
+     - drc fail (20)
+     - 8,238
+     - 2026-12-21-13
 
 Bench runs are recorded in 2026-12-20-06 (select order). The area of the top's synthesis row includes its two
 macros. Figures marked n/a were not produced by that run.
@@ -259,5 +292,6 @@ macros. Figures marked n/a were not produced by that run.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3a7dcd4 (pair buffer refill order). Every layout and sign-off run from here on is
-of that RTL.
+The RTL was frozen at commit 3a7dcd4 (pair buffer refill order) until the bench's dry-wave case failed on it.
+Commit 9558555 gives the heads a second landing path, and every layout and sign-off run from record
+2026-12-21-13 on is of that RTL.

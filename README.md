@@ -8,59 +8,88 @@ control; four hardened partitions (`vrf_part`, eight lanes each) hold the banks 
 crossbar. The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-**Both levels are signed off: every whole sign-off run of both levels ends SIGNOFF PASS.** Both are routed to
-GDS with their views. The open items below remain. The partition's whole sign-off runs end SIGNOFF PASS in the
-functional and the shift workload (run 2026-12-20-11). The top was laid out again with M5 and M6 straps in its
-north strip, M8 pairs under every bump row and a buffer at each clock mux's select, and routes with no
-violations (run 2026-12-20-12); its whole sign-off runs end SIGNOFF PASS in the functional and the shift
-workload, with nothing pending (run 2026-12-20-12). The project's own checks pass on the routed layouts,
-except the floorplan check's die-shape rule, because the die is 2.67:1, short of the 3:1 that the requirements
-ask for. Every run that decided something is in [runs/](runs/README.rst).
+**The design is not yet signed off.** The first `make signoff` from a clean checkout (run 2026-12-21-13, of
+commit a98793b) rebuilt both levels and ended with SIGNOFF FAIL at both: the partition's runs failed only
+the sdc and record checks, and the top's functional run also failed its IR drop and the slew on the clock
+muxes' select chain. The open items below, each with its figure, stand in [signoff/pending](signoff/pending).
+Later commits answer the sdc, record and slew failures and have had no whole run yet. Every run that decided
+something is in [runs/](runs/README.rst).
 
-RTL freeze: commit 3a7dcd4. Every layout and sign-off run since is of that RTL.
+The die is 526.752 x 174.96 µm (3.01:1), with the four partitions reshaped to 125.424 x 103.68 µm so that
+their row spans it. Both levels route to GDS with no router violations. In run 2026-12-21-13 the
+partition's setup and hold meet in every mode at SS and FF (+24.8 ps and +2.2 ps in sign-off), and so do
+the top's (sign-off's slack check passes in every mode); the project's own checks pass, except the
+port-context check of the partition's minimum port delays.
 
-![vrf_part, routed](doc/images/vrf_part_routed.png)
-
-*vrf_part as routed: four lane-pair columns of facing macros over the crossbar and the slot registers, south
-pins along the bottom edge.*
+RTL: commit 9558555, which gave the pair buffer's heads a second landing path after the bench's dry-wave
+case showed pairs selected out of order on the RTL before it. Every layout and sign-off run since is of that
+RTL.
 
 ![seafarer_vrf, routed](doc/images/seafarer_vrf_routed.png)
 
-*seafarer_vrf as routed: the four partitions, drawn as their abstracts, in a row along the south edge, under
-the north strip with the top's logic and its two pair-buffer macros.*
+*seafarer_vrf as routed, with the four partitions (red outlines) in a row along the south edge, each drawn
+from the partition's own layout, under the north strip with the top's logic and its two pair-buffer macros,
+and the narrow south strip of port buffers below them. Cell density is shown in 2.16 µm bins from white
+(empty) to dark blue (full), the 66 register-file macros in orange and the pins as green ticks on the die
+edges. Signal routing is not drawn.*
+
+![vrf_part, routed](doc/images/vrf_part_routed.png)
+
+*vrf_part as routed, with cell density in 1.08 µm bins, the 16 register-file macros in orange, and the pins
+as green ticks on the die edges (operands and results along the south edge, load return and control along
+the north edge, scan on the west and east edges).*
 
 ## Targets and measured results
 
+Figures are from run 2026-12-21-13 (commit a98793b, RTL 9558555) unless the row names another run.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| issue rate, conflict-free stream (16 waves) | at least 0.95 pairs per cycle | 1.000 | bench `workload` in sign-off, RTL 3a7dcd4, run 2026-12-20-11 |
-| issue rate, one wave alone | at least 0.95 | 1.000 | bench `one_wave`, as above |
-| illegal pairs split | every one | every one (split counter equals the bench's count) | bench `splits`, as above |
-| core clock | 850 MHz (1.1765 ns) at SS 0.63 V 100 C, hold at FF | partition: setup +55.9 ps SS, hold +6.4 ps FF (sign-off); top: setup +42.9 ps SS, hold +0.87 ps FF (sign-off) | runs 2026-12-20-09, -12 |
-| partition cells | 24,000 (estimate) | 20,027 synthesized, 30,340 routed | run 2026-12-20-09 |
-| top cells of its own | 15,000 (estimate) | 39,314 synthesized, 58,452 routed | run 2026-12-20-12 |
-| die shape | a rectangle of about 3:1 | 495.072 x 185.22 µm, 2.67:1 | floorplan check, runs 2026-12-20-10, -12 |
-| utilization | 48% | 48.3% routed (block) | cell-mix check, run 2026-12-20-12 |
-| channels between partitions | at most 8 µm | 7.776 µm | cell-mix check, run 2026-12-20-12 |
-| SLVT share | at most 32% of cells | 1.4% routed (block) | cell-mix check, run 2026-12-20-12 |
-| hold buffers | under 8% of cell area | 7.52% routed (block; top 4.61%, partition 8.87%) | cell-mix check, run 2026-12-20-12 |
-| scan chains balanced | within 5% | 1,729 to 1,734 flops (0.29%) routed | floorplan check, run 2026-12-20-12 |
-| stagger between groups | at least 0.5 ns at SS and FF | at least 4.82 ns, routed; shift hold at least +4.8 ps | stagger check, run 2026-12-20-12 |
-| static IR drop | at most 3% at 1.25x power on each rail, each workload (1.5% of it in the top's grid, 0.9% in a partition) | partition 0.50% (VSS) in the functional workload, 0.028% (VSS) in the shift workload; top 1.06% (VDD) in the functional workload, 0.53% (VSS) in the shift workload | runs 2026-12-20-09, -11, -12 |
+| issue rate, conflict-free stream (16 waves) | at least 0.95 pairs per cycle | 1.000 | bench `workload` in sign-off |
+| issue rate, one wave alone | at least 0.95 | 1.000 | bench `one_wave` in sign-off |
+| illegal pairs split | every one | every one (split counter equals the bench's count) | bench `splits` in sign-off |
+| core clock | 850 MHz (1.1765 ns) at SS 0.63 V 100 C, hold at FF | partition: setup +24.8 ps SS, hold +2.2 ps FF; top: setup +43.1 ps SS, hold +6.8 ps FF | sign-off slack checks |
+| partition cells | 24,000 (estimate) | 20,011 synthesized, 29,137 routed | sign-off size check, cell-mix check |
+| top cells of its own | 15,000 (estimate) | 42,254 synthesized, 61,756 routed | synthesis, cell-mix check |
+| die shape | a rectangle of about 3:1 | 526.752 x 174.96 µm, 3.01:1, 92,161 µm² (goal at most 92,300) | floorplan check on the final DEFs |
+| utilization | 48% | 48.1% routed (block) | cell-mix check |
+| channels between partitions | at most 8 µm | 7.776 µm | cell-mix check |
+| SLVT share | at most 32% of cells | 1.7% routed (block) | cell-mix check |
+| hold buffers | under 8% of cell area | partition 7.41%, top 4.01%, block 6.29% | cell-mix check |
+| scan chains balanced | within 5% | 1,729 to 1,734 flops (0.29%) | floorplan check |
+| stagger between groups | at least 0.5 ns at SS and FF | at least 4.83 ns; shift hold at least +6.8 ps | stagger check |
+| static IR drop | at most 3% at 1.25x power on each rail, each workload (1.5% of it in the top's grid, 0.9% in a partition, at 1.0x) | partition 0.48% (functional), 0.04% (shift); top 3.23% on VDD and 3.22% on VSS in the functional workload (fails), 0.68% (VDD) in the shift workload | sign-off ir checks |
 
-The requirements' cell estimates were far below the design: the top's pair heads alone are 4,096 flops. The
-die was sized from the first synthesis and made taller for routing (Specification, section Sizes and
-margins).
+The requirements' cell estimates were far below the design: the top's pair heads alone are 4,096 flops, and
+its second landing path added about 2,900 cells. The die was sized from the synthesized contents at 48%
+(Specification, section Sizes and margins).
 
 ## Open items
 
-- The die is 2.67:1 and fails the floorplan check's aspect rule (2.8 to 3.2). A 3:1 die of 526.752 x
-  174.42 µm stalled in detailed routing at 1,112 violations round the pair-buffer macros (run 2026-12-20-10).
-- The cell counts are over the requirements' estimates: the routed partition by 26%, the routed top 3.9
-  times, the block 179,812 cells against 111,000.
-- The top meets hold at FF by 0.9 ps in sign-off, where the layout flow reads +2.3 ps: the flow's extracted
-  timing has read hold about 1 ps better than sign-off's on this layout, so the routed repair aims at +2 ps.
-- `make signoff` exists and its pieces have run; the target has not run end to end from a clean checkout.
+- The top's static IR drop in the functional workload is 3.23% on VDD and 3.22% on VSS, against the top's
+  1.5%, worst at the partitions. Until commit 1027778 the top's functional run counted each partition at its
+  shift power (3.18 mW instead of 41.35 mW), which is why the runs of the 2.67:1 layout passed. With each
+  bump modelled as a 20 µm pad instead of a point the drop is 2.23%. Each partition's current enters the
+  analysis at one node near its centre.
+- The partition's minimum port delays: the port-context check fails on 35 port groups by up to 9.9 ps on the
+  3:1 layout, whose top delivers data to the partitions' pins 8 to 16 ps earlier than the layout the budgets
+  were taken from. Flat timing holds in every mode with at least 4.4 ps. Budgets taken again from the new
+  context gave the partition 8.89% hold buffers in a trial, over the 8% limit.
+- The partition's whole runs failed sdc, since the budgets were positive where its port limits allow at most
+  0 (fixed in commit 45df447, 7.92% hold buffers in a routed trial, no whole run yet), and record, since
+  runs/signoff.csv held the figures of the 2.67:1 layouts (`make signoff` records each run's figures since
+  commit 101b08f).
+- The top's functional and shift runs failed electrical: eight pins of the clock muxes' select chain over the
+  0.32 ns slew limit at SS (0.373 ns), since the muxes stand 133 µm apart on the 3:1 die. The chain now takes
+  BUFx12f (commit eff8465); in a routed trial its worst slew at SS is 54 ps in the flow's own flat timing,
+  with test_mode released.
+- The top's whole runs failed drc with 20 M4 spacing markers inside partition 0, along one macro's pin edge,
+  where an M5 strap of the partition stood 8 nm from the pins. The partition's straps now keep 0.5 µm from
+  every pin edge (commit a83a904); a routed trial passed sign-off's drc.
+- The partition's hold buffers are 7.41% of its cell area in the run of record, but 7.92% and 8.48% in
+  routed trials of the later commits, against 8%.
+- The cell counts are over the requirements' estimates: the routed partition by 21%, the routed top 4.1
+  times, the block 178,304 cells against 111,000.
 
 ## Build and test
 
@@ -73,11 +102,12 @@ tools named in [tools/README.rst](tools/README.rst), with the ASAP7 platform of 
 | `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks on both levels, the model's tests, the partition's flow through placement with its floorplan check and equivalence proof, the partition views, and sign-off's early checks on both levels; it prints `N passed, N failed` |
 | `make place` | both levels through synthesis, floorplan, scan swap, global placement, scan stitch and detailed placement |
 | `make views` | the partition through routing to GDS, then its LEF and its SS, TT and FF Liberty |
-| `make checks` | the project's own checks on the routed results: scan shift through all 16 chains, unknown control outputs after reset, cell mix, scan stagger, flat timing |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC for each mode, into `build/handoff/` |
+| `make checks` | the project's own checks on the routed results: scan shift through all 16 chains, unknown control outputs after reset, cell mix, scan stagger, flat timing, the partition's port context, and the floorplan check on the final DEFs |
+| `make handoff` | the hand-off set in `build/handoff/`: GDS, LEF and SS, TT and FF Liberty of both levels, netlists and SPEF, each mode's SDC as written and resolved to numbers at each corner, the block's chain table, the IR reports of both workloads and a drop map |
+| `make exit` | the exit measurements on the routed layouts and the whole sign-off runs: stagger and shift hold, IR drop of both workloads at 1.25 times their power, scan load, capture and unload through all 16 chains, pair rate and split count on the RTL and the final netlists |
 | `make readme-image` | the two pictures above, from the routed layouts of both levels |
 | `signoff run signoff/NAME.toml` | a whole sign-off run of one level (NAME is `vrf_part`, `seafarer_vrf`, or their `_shift` workloads) |
-| `make signoff` | every level rebuilt to GDS with the hand-off views, a whole sign-off run of each of the four configurations into `build/signoff/`, then `make checks`. It prints a table of every verdict, and fails unless every level gives SIGNOFF PASS and every check passes |
+| `make signoff` | every level rebuilt to GDS with its views, a whole sign-off run of each of the four configurations into `build/signoff/` with the own checks beside them, then `make handoff` and `make exit`. It prints a table of every verdict, and fails unless every level gives SIGNOFF PASS and every check passes. It took about four hours in run 2026-12-21-13 |
 
 Every stage saves a database and a DEF and is rebuilt only when the content of its inputs changes.
 
