@@ -581,35 +581,33 @@ Timing from layout
      - Run
    * - ``vrf_part``
      - func
-     - +55.9 ps SS, +115.5 ps FF
-     - +28.5 ps SS, +6.4 ps FF
-     - Partition: slew, scan enable, grid and south-port hold
+     - +24.8 ps SS, +116.3 ps FF
+     - +22.8 ps SS, +7.3 ps FF
+     - Closure: select order, port budgets, extraction and the 3:1 outline
    * - ``vrf_part``
      - shift
-     - +1,343 ps SS
-     - +6.4 ps FF
-     - Partition: slew, scan enable, grid and south-port hold
+     - +1,423.9 ps SS
+     - +7.3 ps FF
+     - the same
    * - ``vrf_part``
      - capture
-     - +611 ps SS
-     - +6.4 ps FF
-     - Partition: slew, scan enable, grid and south-port hold
+     - +580.1 ps SS
+     - +2.2 ps FF
+     - the same
    * - ``seafarer_vrf``
      - func
-     - +38.2 ps SS, +96.8 ps FF
-     - +17.9 ps SS, +3.1 ps FF
-     - Top: routed to GDS
+     - +43.1 ps SS, +105.6 ps FF
+     - +23.8 ps SS, +6.8 ps FF
+     - the same
    * - ``seafarer_vrf``
      - shift and capture
-     - +214.7 ps SS
-     - +3.1 ps FF
-     - Top: routed to GDS
+     - +247.0 ps SS
+     - +6.8 ps FF
+     - the same
 
-The partition's figures are sign-off's own timing of the routed partition, and the top's are the flow's
-timing on the extracted wires of the routed top, with the partitions as their timing views. Neither level
-has total negative slack in any mode or router violations. The scan ports of both levels meet the functional
-budgets that follow from the lockup latch. Sign-off's timing of the routed top is given in the run First
-whole sign-off of both levels.
+All figures are sign-off's own timing of the routed level, the top with the partitions as their timing
+views, on the layouts of commit a98793b. Neither level has total negative slack in any mode or router
+violations. The scan ports of both levels meet the functional budgets that follow from the lockup latch.
 
 Stagger separation
 ~~~~~~~~~~~~~~~~~~
@@ -619,8 +617,8 @@ made of delay cells alone cannot do this. A delay cell is about 2.0 times slower
 ps against 34 ps at light load), and OCV makes that 2.2. Gaps of 0.5 ns at FF therefore grow to 1.1 ns at SS,
 and five such gaps need 5.5 ns within one 5 ns period. The rotation launches the groups on successive rising
 edges of ``test_clk`` instead, 5 ns apart at every corner less the skew between the group trees, which may
-therefore be as large as 4.5 ns. On the routed layouts of commit b34c015 the groups launch at least 4,829.7 ps apart at SS and
-4,865.2 ps at FF (run First whole sign-off of both levels).
+therefore be as large as 4.5 ns. On the routed layouts of commit a98793b the groups launch at least 4,833.6 ps
+apart (run Closure: select order, port budgets, extraction and the 3:1 outline).
 
 Scan output in capture
 ~~~~~~~~~~~~~~~~~~~~~~
