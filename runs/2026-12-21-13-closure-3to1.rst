@@ -212,9 +212,9 @@ drove too slowly. Commit eff8465 makes the links BUFx12f; in a routed trial the 
 IR: the drop is worst at the partitions, whose 41.35 mW each the analysis draws at one node on their supply
 pins near their centres, and the top's own cells read up to 2.3% in the south strip. The M9 straps every 10
 µm changed little (3.23% against 3.14% on the 2.67:1 layout). With each bump given as 15 points under a 20 µm
-pad, on the three M9 straps of its rail that the pad covers, the same layout read 2.23% on VDD, 1.56% and
-1.57% at the partitions whose centre lies under an M7 pair and 2.09% and 2.23% at the two whose centre does
-not, and 1.42% at the top's own cells (``--only power,ir`` in a scratch checkout of a98793b). M8 straps 2.0 µm
+pad, on the three M9 straps of its rail that the pad covers, the same layout read 2.23% on VDD and 2.15% on
+VSS. On VDD that is 1.56% and 1.57% at the partitions whose centre lies under an M7 pair, 2.09% and 2.23% at
+the two whose centre does not, and 1.42% at the top's own cells (``--only power,ir`` in a scratch checkout of a98793b). M8 straps 2.0 µm
 wide, the layer's maximum, left 51 router violations in a trial of the top and were not kept.
 
 DRC: the 20 markers lie in partition 0 along the pin edge of bank 1's macro in lane-pair column 2. The

@@ -69,7 +69,7 @@ its second landing path added about 2,900 cells. The die was sized from the synt
 - The top's static IR drop in the functional workload is 3.23% on VDD and 3.22% on VSS, against the top's
   1.5%, worst at the partitions. Until commit 1027778 the top's functional run counted each partition at its
   shift power (3.18 mW instead of 41.35 mW), which is why the runs of the 2.67:1 layout passed. With each
-  bump modelled as a 20 µm pad instead of a point the drop is 2.23%. Each partition's current enters the
+  bump modelled as a 20 µm pad instead of a point the drop is 2.23% on VDD and 2.15% on VSS. Each partition's current enters the
   analysis at one node near its centre.
 - The partition's minimum port delays: the port-context check fails on 35 port groups by up to 9.9 ps on the
   3:1 layout, whose top delivers data to the partitions' pins 8 to 16 ps earlier than the layout the budgets
@@ -121,6 +121,7 @@ Every stage saves a database and a DEF and is rebuilt only when the content of i
 | `constraints/` | SDC for each level and mode (func, shift, capture), with the budgets derived |
 | `flow/` | the Tcl flow library, per-level setup, floorplan, clock and ECO files, and Python scripts |
 | `tools/` | everything that names a tool: the make include, the synthesis script, hooks, versions |
+| `mk/` | make includes for the hand-off set, the exit measurements and the README pictures |
 | `signoff/`, `designs/` | sign-off configurations with the locked limits, the open items, the design descriptions |
 | `doc/` | specification, interface, integration notes and the review table |
 | `runs/` | the run table and a record of each run that decided something |
