@@ -190,8 +190,20 @@ worst setup +18.5 ps at SS), and the floorplan check on the final DEFs of both l
    capture  output opnd_x0        10.0       3.5     -6.5  u_part0/opnd_x0[207]  FAIL
    port context: FAIL, 35 port groups take data earlier than their budgets allow
 
-The top's whole runs (functional and shift workloads) passed slack in every mode and corner, and failed
-these:
+The top's whole runs ended:
+
+::
+
+   SIGNOFF FAIL seafarer_vrf (not signed off): 25 passed; failed: ir, drc, electrical, levels, record;
+   not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL seafarer_vrf-shift (not signed off): 26 passed; failed: drc, electrical, levels, record;
+   not applicable: frozen, antenna, rebuilt, faults
+
+Both passed slack in every mode and corner (setup +43.1 ps at SS, hold +6.8 ps at FF), the goals (die area
+92,161 µm², pair rate 1.000), bench, coverage, mutants, gatesim, equiv, lvs, routing, sdc, constrained,
+exceptions and clocks; the shift workload passed ir (0.68% on VDD, 0.39% on VSS, at 16.8 mW). levels failed
+because the partition's runs had failed, and record on the wire length (765,960 µm against the 701,280 µm
+recorded for the 2.67:1 layout). The other failures:
 
 ::
 

@@ -277,7 +277,7 @@ route overflow and router violations. A record of each run is linked in the last
    * - 2026-12-21
      - a98793b
      - seafarer_vrf
-     - clean make signoff: routed; whole sign-off in both workloads SIGNOFF FAIL (TOPFAIL)
+     - clean make signoff: routed; whole sign-off in both workloads SIGNOFF FAIL (electrical, drc, levels, record; ir in the functional workload)
      - +43.1
      - 0
      - +6.8

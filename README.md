@@ -10,9 +10,10 @@ crossbar. The specification is in [doc/specification.rst](doc/specification.rst)
 
 **The design is not yet signed off.** The first `make signoff` from a clean checkout (run 2026-12-21-13, of
 commit a98793b) rebuilt both levels and ended with SIGNOFF FAIL at both: the partition's runs failed only
-the sdc and record checks, and the top's functional run also failed its IR drop and the slew on the clock
-muxes' select chain. The open items below, each with its figure, stand in [signoff/pending](signoff/pending).
-Later commits answer the sdc, record and slew failures and have had no whole run yet. Every run that decided
+the sdc and record checks, and the top's runs failed electrical (the slew on the clock muxes' select chain),
+drc (20 markers inside a partition), levels (the partition's runs had failed) and record, and in the
+functional workload its IR drop. The open items below, each with its figure, stand in [signoff/pending](signoff/pending).
+Later commits answer the sdc, record, electrical and drc failures and have had no whole run yet. Every run that decided
 something is in [runs/](runs/README.rst).
 
 The die is 526.752 x 174.96 µm (3.01:1), with the four partitions reshaped to 125.424 x 103.68 µm so that
