@@ -263,3 +263,52 @@ is a whole sign-off run.
      - Partition 8.89% hold buffers
    * - Top M8 straps 2.0 µm wide
      - 51 router violations
+
+The whole make signoff
+----------------------
+
+The run ended after 3 hours 40 minutes (13,220 s) with ``9 passed, 6 failed``:
+
+::
+
+   step                        verdict      time  detail
+   layout_vrf_part             PASS        196 s
+   layout_seafarer_vrf         PASS        712 s
+   signoff_vrf_part            FAIL       1322 s  26 passed; failed: sdc, record
+   signoff_seafarer_vrf        FAIL      10650 s  25 passed; failed: ir, drc, electrical, levels, record
+   signoff_vrf_part_shift      FAIL       1457 s  26 passed; failed: sdc, record
+   signoff_seafarer_vrf_shift  FAIL      10384 s  26 passed; failed: drc, electrical, levels, record
+   check_scan_shift            PASS         11 s  scan shift: pass, 16 chains, 55738 bits checked at scan_out
+   check_reset_x               PASS          2 s  reset x: pass
+   check_cells                 PASS         19 s  cells: pass
+   check_stagger               PASS         39 s  stagger: pass, groups at least 4833.6 ps apart
+   check_flat_timing           PASS        102 s  flat timing: pass in 3 modes at 2 corners
+   check_port_context          FAIL         51 s  port context: FAIL, 35 port groups
+   check_floorplan_final       PASS         10 s
+   handoff                     PASS        292 s  handoff readme: pass, 45 files described
+   exit                        FAIL         48 s  exit ir: FAIL, 18 figures
+
+The top's constraint audits were the long pole: about 70 minutes for each of the functional and shift modes
+side by side, then 75 for capture mode. ``make handoff`` wrote the 45 files and its README into
+build/handoff/: GDS, LEF, SS, TT and FF Liberty, netlist and SPEF of both levels, each mode's SDC as written
+and resolved at each corner, the block's chain table (16 chains of 1,729 to 1,734 flops), both IR reports of
+each level and the block's drop map, which is committed beside this record (2026-12-21-13-ir-func.png, from
+``flow/scripts/handoff_ir.py``).
+
+``make exit`` measured, on the same layouts:
+
+::
+
+   stagger.separation.SS.p0-p1                 4833.6 ps    >= 500 ps  PASS
+   stagger.hold.SS.flop_to_flop                +23.86 ps      >= 0 ps  PASS  27619 links
+   scan.bits_after_capture                         27869   all intact  PASS
+   scan.capture_changed                    7806 of 27699   10 to 90 %  PASS
+   rate.pair_rate.block_netlist                    1.000     >= 0.95  PASS
+   rate.splits.block_netlist                  547 of 547   all split  PASS
+   ir.func.block.VDD                             4.623 %    <= 3.000 %  FAIL  1.25 x (top 3.233 % + partition 0.466 %)
+   ir.shift.block.VDD                            0.899 %    <= 3.000 %  FAIL  1.25 x (top 0.677 % + partition 0.043 %),
+                                                                             from a run that does not stand
+
+Every figure that it reads from a sign-off run is marked failed, because those runs end SIGNOFF FAIL.
+
+Not run in this record: a whole sign-off of the commits after a98793b.

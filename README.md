@@ -59,7 +59,8 @@ Figures are from run 2026-12-21-13 (commit a98793b, RTL 9558555) unless the row 
 | hold buffers | under 8% of cell area | partition 7.41%, top 4.01%, block 6.29% | cell-mix check |
 | scan chains balanced | within 5% | 1,729 to 1,734 flops (0.29%) | floorplan check |
 | stagger between groups | at least 0.5 ns at SS and FF | at least 4.83 ns; shift hold at least +6.8 ps | stagger check |
-| static IR drop | at most 3% at 1.25x power on each rail, each workload (1.5% of it in the top's grid, 0.9% in a partition, at 1.0x) | partition 0.48% (functional), 0.04% (shift); top 3.23% on VDD and 3.22% on VSS in the functional workload (fails), 0.68% (VDD) in the shift workload | sign-off ir checks |
+| static IR drop | at most 3% at 1.25x power on each rail, each workload (1.5% of it in the top's grid, 0.9% in a partition, at 1.0x) | partition 0.48% (functional), 0.04% (shift); top 3.23% on VDD and 3.22% on VSS in the functional workload (fails), 0.68% (VDD) in the shift workload; block at 1.25x 4.62% (functional, fails) and 0.90% (shift) | sign-off ir checks, `make exit` |
+| scan shift on the final netlist | all 16 chains, with a capture between loads | 16 chains of 1,729 to 1,734 flops intact before and after a capture that changed 28.2% of the flops | `make exit`, scan shift check |
 
 The requirements' cell estimates were far below the design: the top's pair heads alone are 4,096 flops, and
 its second landing path added about 2,900 cells. The die was sized from the synthesized contents at 48%
@@ -108,7 +109,7 @@ tools named in [tools/README.rst](tools/README.rst), with the ASAP7 platform of 
 | `make exit` | the exit measurements on the routed layouts and the whole sign-off runs: stagger and shift hold, IR drop of both workloads at 1.25 times their power, scan load, capture and unload through all 16 chains, pair rate and split count on the RTL and the final netlists |
 | `make readme-image` | the two pictures above, from the routed layouts of both levels |
 | `signoff run signoff/NAME.toml` | a whole sign-off run of one level (NAME is `vrf_part`, `seafarer_vrf`, or their `_shift` workloads) |
-| `make signoff` | every level rebuilt to GDS with its views, a whole sign-off run of each of the four configurations into `build/signoff/` with the own checks beside them, then `make handoff` and `make exit`. It prints a table of every verdict, and fails unless every level gives SIGNOFF PASS and every check passes. It took about four hours in run 2026-12-21-13 |
+| `make signoff` | every level rebuilt to GDS with its views, a whole sign-off run of each of the four configurations into `build/signoff/` with the own checks beside them, then `make handoff` and `make exit`. It prints a table of every verdict, and fails unless every level gives SIGNOFF PASS and every check passes. It took 3 hours 40 minutes in run 2026-12-21-13 |
 
 Every stage saves a database and a DEF and is rebuilt only when the content of its inputs changes.
 
