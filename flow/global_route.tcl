@@ -40,7 +40,7 @@ repair_timing -setup -setup_margin $setup_margin
 if {[info exists slew_margin]} {
   repair_design {*}[slew_margin_options]
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[tool_options hold_repair]
 repair_hold_in_test_modes $hold_cells
 detailed_placement
 check_placement -verbose

@@ -35,14 +35,15 @@ proc count_route_violations {file} {
 
 # Hold is repaired in the test modes too, whose constraints time the scan paths on the
 # group clocks, and the functional constraints are read again afterwards. Buffers pad these
-# paths, not the delay cells, and without a margin: the scan inputs also carry a functional
-# setup budget, and the delay cells are about two and a half times slower at SS than at FF.
+# paths, not the delay cells, to the level's test margin (none unless it sets one): the scan
+# inputs also carry a functional setup budget, and the delay cells are about two and a half
+# times slower at SS than at FF.
 proc repair_hold_in_test_modes {delay_cells} {
   set_dont_use $delay_cells
   foreach sdc [env_list TEST_SDC_FILES] {
     read_constraints $sdc
     set_propagated_clock [all_clocks]
-    repair_timing -hold -hold_margin [expr {[info exists ::test_hold_margin] ? $::test_hold_margin : 0}]
+    repair_timing -hold -hold_margin [expr {[info exists ::test_hold_margin] ? $::test_hold_margin : 0}] {*}[tool_options hold_repair]
   }
   unset_dont_use $delay_cells
   read_clocked_constraints

@@ -34,9 +34,13 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
 
 # Repair after the tree keeps a hold margin for flat timing at the top, where a partition's
 # hold reads a few picoseconds worse than in the partition alone. The kit's delay cells,
-# which synthesis may not use, pad hold at half the area of buffers.
+# which synthesis may not use, pad hold at half the area of buffers. Hold repair pads only
+# the ends under the margin, so the routed wires move the last picoseconds, and a repair on
+# the extracted routes brings every mode back to its margin.
 set setup_margin 10
 set hold_margin 8
+set test_hold_margin 3
+set routed_repair 1
 
 # Repairs keep a fifth of every slew limit in hand, because long nets read slower
 # extracted than they did on the estimates they were repaired on.
