@@ -35,12 +35,12 @@ set_output_delay {*}$outside -min 0 [get_ports ready]
 # load-return data from the top's north register
 set top_register 150
 set_input_delay {*}$outside -max [expr {$top_edge + $top_register}] [get_ports lr_data]
-set_input_delay {*}$outside -min -5 [get_ports lr_data]
+set_input_delay {*}$outside -min -8 [get_ports lr_data]
 
 # south edge, through the top's port buffers
 set port_buffer 50
 set_input_delay {*}$outside -max [expr {$top_edge + 590 + $port_buffer}] [get_ports {res_x res_y}]
-set_input_delay {*}$outside -min -30 [get_ports {res_x res_y}]
+set_input_delay {*}$outside -min -40 [get_ports {res_x res_y}]
 set_output_delay {*}$outside -max [expr {$top_edge + 470 + $port_buffer}] [get_ports opnd_*]
 set_output_delay {*}$outside -min 0 [get_ports opnd_*]
 
