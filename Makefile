@@ -257,6 +257,34 @@ check-floorplan-top: $(BUILD)/seafarer_vrf/6_place/place.odb
 
 ci-flow: check-floorplan $(BUILD)/vrf_part/equiv/pass
 
+# Supply sources of the top's drop analysis in sign-off: the M9 straps under each bump's pad.
+# The bumps stand 50 um apart in rows that alternate between VDD and VSS every 25 um, each row
+# 25 um along from its neighbours.
+BUMP_ARGS = --pitch 50 --pad 20 --step 4 --bump VDD 48.364 44.85 --bump VSS 23.364 19.85
+BUMP_SOURCES = signoff/seafarer_vrf.bumps.toml
+
+bump-sources: $(BUILD)/seafarer_vrf/2_floorplan/floorplan.odb
+	$(PYTHON) flow/scripts/bump_sources.py --def $(BUILD)/seafarer_vrf/2_floorplan/floorplan.def $(BUMP_ARGS) \
+	  --out $(BUMP_SOURCES)
+
+# An estimate of the top's drop on its floorplan, to judge grid and bump ideas before layout: the
+# partitions and macros at their functional power (mW), the top's cells not yet placed. It runs in
+# OpenROAD, whose analysis draws a block's current from the middle of each of its supply pins as
+# sign-off's does; the layout tool's spreads it over the pins and read a third of the drop.
+GRID_DROP_DIR = $(BUILD)/grid_drop
+GRID_DROP_MW ?= vrf_part 41.35 fakeregfile_128x64 1.5
+grid-drop: $(BUILD)/seafarer_vrf/2_floorplan/floorplan.odb
+	@mkdir -p $(GRID_DROP_DIR)
+	$(PYTHON) flow/scripts/bump_sources.py --def $(BUILD)/seafarer_vrf/2_floorplan/floorplan.def $(BUMP_ARGS) \
+	  --out $(GRID_DROP_DIR)/bumps.toml --vsrc $(GRID_DROP_DIR)
+	LEFS="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(seafarer_vrf_BLOCK_LEFS)" DEF_FILE=$(BUILD)/seafarer_vrf/2_floorplan/floorplan.def \
+	  OUT_DIR=$(GRID_DROP_DIR) VOLTS=0.7 BLOCK_MW="$(GRID_DROP_MW)" \
+	  openroad -no_splash -threads 2 -exit flow/scripts/grid_drop.tcl > $(GRID_DROP_DIR)/grid_drop.log 2>&1 \
+	  || { tail $(GRID_DROP_DIR)/grid_drop.log; exit 1; }
+	@for net in VDD VSS; do awk -F, -v net=$$net 'NR > 1 && $$1 ~ /^u_part[0-9]$$/ { drop = net == "VDD" ? 0.7 - $$6 : $$6; \
+	  printf "%s %s %.3f%%\n", net, $$1, 100 * drop / 0.7 }' $(GRID_DROP_DIR)/$$net.voltage.csv; done
+	@grep -E "^Net|Percentage" $(GRID_DROP_DIR)/grid_drop.log
+
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(HANDOFF) $(HANDOFF_CHECKS) $(BUILD)/exit
 
@@ -283,10 +311,18 @@ SCAN_FAULT ?=
 RESET_X_PATCH ?=
 
 .PHONY: checks check-scan-shift check-reset-x check-cells check-stagger check-flat-timing check-port-context \
-  check-floorplan-final
+  check-floorplan-final check-bump-sources bump-sources grid-drop
 
 checks: check-scan-shift check-reset-x check-cells check-stagger check-flat-timing check-port-context \
-  check-floorplan-final
+  check-floorplan-final check-bump-sources
+
+# the committed sources of sign-off's drop analysis against the M9 straps of the final top
+check-bump-sources:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) flow/scripts/bump_sources.py --def $(CHECK_DEF_seafarer_vrf) $(BUMP_ARGS) --out $(CHECKS_DIR)/bumps.toml
+	@diff $(BUMP_SOURCES) $(CHECKS_DIR)/bumps.toml > $(CHECKS_DIR)/bumps.diff \
+	  && echo "bump sources: $(BUMP_SOURCES) matches the final top's M9 straps" \
+	  || { head -20 $(CHECKS_DIR)/bumps.diff; echo "bump sources: $(BUMP_SOURCES) differs from the final top, see make bump-sources"; exit 1; }
 
 # the kit models one threshold flavour of each cell, and the others differ in name alone
 KIT_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) \
@@ -439,10 +475,12 @@ step_check_stagger@checks = $(MAKE) THREADS=2 check-stagger
 step_check_flat_timing@checks = $(MAKE) THREADS=2 check-flat-timing
 step_check_port_context@checks = $(MAKE) THREADS=2 check-port-context
 step_check_floorplan_final@checks = $(MAKE) THREADS=2 check-floorplan-final
+step_check_bump_sources@checks = $(MAKE) THREADS=2 check-bump-sources
 
 SIGNOFF_STEPS ?= layout_vrf_part layout_seafarer_vrf signoff_vrf_part@func signoff_seafarer_vrf@func \
   signoff_vrf_part_shift@shift signoff_seafarer_vrf_shift@shift check_scan_shift@checks check_reset_x@checks check_cells@checks check_stagger@checks \
-  check_flat_timing@checks check_port_context@checks check_floorplan_final@checks handoff exit
+  check_flat_timing@checks check_port_context@checks check_floorplan_final@checks check_bump_sources@checks \
+  handoff exit
 
 # a sign-off verdict other than SIGNOFF PASS fails its step, so the target passes only when every
 # level is signed off and every check passes

@@ -354,8 +354,8 @@ Power
 
 The block has one supply, VDD, and its ground, VSS. M8 and M9 carry power only, as a dense mesh over the whole
 block, and the chip routes no signal over the block on any layer. The block expects its feed from bumps at a
-50 µm pitch over its whole area, VDD and VSS alternating, each landing on an M9 strap of its rail above an M8
-strap of the same rail.
+50 µm pitch over its whole area, VDD and VSS alternating, each centred on an M9 strap of its rail above an M8
+strap of the same rail. Each bump's pad, 20 µm square, joins the three M9 straps of its rail that run under it.
 
 .. list-table:: Bump places (µm from the south-west corner)
    :header-rows: 1
@@ -367,11 +367,11 @@ strap of the same rail.
      - Bumps
    * - VDD
      - 44.85, 94.85, 144.85
-     - 38.364 to 488.364, every 50
+     - 48.364 to 498.364, every 50
      - 30
    * - VSS
      - 19.85, 69.85, 119.85, 169.85
-     - 13.364 to 513.364, every 50
+     - 23.364 to 523.364, every 50
      - 44
 
 The supply pins are the block's M9 straps, 1.6 µm wide and running from y = 0.531 to 174.429 µm, one of each
@@ -405,8 +405,9 @@ Some figures that the chip receives rest on estimates and must be read as such:
   the internal power that the macro's own Liberty charges on every clock edge and adds that figure to each
   macro, 1.5 mW in the functional workload and 0.1 mW in the shift workload. The workload power and the IR
   drop rest on it.
-- The IR figures rest on one feed point at each bump place in the table above. The bumps and the package
-  are not modelled.
+- The IR figures rest on the bump places in the table above, each bump fed as 20 µm pad on the M9 straps
+  under it (``make bump-sources`` writes these feed points for sign-off). The bumps' own resistance and the
+  package are not modelled.
 
 Delivered views
 ---------------

@@ -361,12 +361,17 @@ Power grid
 ----------
 
 The partitions have M1 and M2 rails and sparse M5 and M6 straps, which leave most of those tracks to the
-crossbar, with their supply pins on M6. The top joins them from M7 straps under a dense M8 and M9 mesh. The
+crossbar, with their supply pins on M6. The top joins them from M7 pairs every 11.1 µm, one pair over the
+middle of each partition, under a dense M8 and M9 mesh. Sign-off's drop analysis draws a partition's current
+from the middle of each of its M6 straps, so the pair there takes it straight up. The
 mesh is fed from bumps at a 50 µm pitch over the whole block, VDD and VSS alternating, with the rows of
 each rail 50 µm apart and the rails' rows 25 µm apart. M8 pairs repeat every 50/7 µm, so that a strap of the
 bump's own rail runs under every bump row. M9, whose sheet resistance in sign-off is that of M7, carries the
 current north and south from the bump rows, so each rail has an M9 strap every 10 µm, with a bump on every
-fifth. The top's north strip, where its clock, port and pair-head cells
+fifth. A bump's pad, 20 µm square, joins the three M9 straps of its rail under it. Of the column places over the
+M9 straps, VDD at x = 48.364 + 50n µm and VSS at x = 23.364 + 50n µm gave the least drop at the worst
+partition, since the current of each partition rises along its middle and the nearest column of each rail
+lies at most 23.4 µm from it. The top's north strip, where its clock, port and pair-head cells
 draw most of its current, has M5 straps every 4.8 µm and M6 straps every 10.8 µm, as the partition's rows
 do; its south strip, where the operand and result wires take nearly every M5 track, joins its rails to the
 M7 straps by stacks alone. In the north strip the M7 pairs keep no stacks down to the rails, except in the rows

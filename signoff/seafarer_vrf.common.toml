@@ -139,32 +139,3 @@ name = ["ahb_*"]
 modes = ["shift", "capture"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
-
-[power]
-# bumps on the M9 straps, 50 um apart on each rail, with the VSS rows 25 um off the VDD rows so that the
-# rails alternate; the northmost row, of VSS, stands 5.11 um in from the north edge of the 174.96 um die
-sources.VDD = [
-  ["M9", 38.364, 44.85], ["M9", 38.364, 94.85], ["M9", 38.364, 144.85],
-  ["M9", 88.364, 44.85], ["M9", 88.364, 94.85], ["M9", 88.364, 144.85],
-  ["M9", 138.364, 44.85], ["M9", 138.364, 94.85], ["M9", 138.364, 144.85],
-  ["M9", 188.364, 44.85], ["M9", 188.364, 94.85], ["M9", 188.364, 144.85],
-  ["M9", 238.364, 44.85], ["M9", 238.364, 94.85], ["M9", 238.364, 144.85],
-  ["M9", 288.364, 44.85], ["M9", 288.364, 94.85], ["M9", 288.364, 144.85],
-  ["M9", 338.364, 44.85], ["M9", 338.364, 94.85], ["M9", 338.364, 144.85],
-  ["M9", 388.364, 44.85], ["M9", 388.364, 94.85], ["M9", 388.364, 144.85],
-  ["M9", 438.364, 44.85], ["M9", 438.364, 94.85], ["M9", 438.364, 144.85],
-  ["M9", 488.364, 44.85], ["M9", 488.364, 94.85], ["M9", 488.364, 144.85]
-]
-sources.VSS = [
-  ["M9", 13.364, 19.85], ["M9", 13.364, 69.85], ["M9", 13.364, 119.85], ["M9", 13.364, 169.85],
-  ["M9", 63.364, 19.85], ["M9", 63.364, 69.85], ["M9", 63.364, 119.85], ["M9", 63.364, 169.85],
-  ["M9", 113.364, 19.85], ["M9", 113.364, 69.85], ["M9", 113.364, 119.85], ["M9", 113.364, 169.85],
-  ["M9", 163.364, 19.85], ["M9", 163.364, 69.85], ["M9", 163.364, 119.85], ["M9", 163.364, 169.85],
-  ["M9", 213.364, 19.85], ["M9", 213.364, 69.85], ["M9", 213.364, 119.85], ["M9", 213.364, 169.85],
-  ["M9", 263.364, 19.85], ["M9", 263.364, 69.85], ["M9", 263.364, 119.85], ["M9", 263.364, 169.85],
-  ["M9", 313.364, 19.85], ["M9", 313.364, 69.85], ["M9", 313.364, 119.85], ["M9", 313.364, 169.85],
-  ["M9", 363.364, 19.85], ["M9", 363.364, 69.85], ["M9", 363.364, 119.85], ["M9", 363.364, 169.85],
-  ["M9", 413.364, 19.85], ["M9", 413.364, 69.85], ["M9", 413.364, 119.85], ["M9", 413.364, 169.85],
-  ["M9", 463.364, 19.85], ["M9", 463.364, 69.85], ["M9", 463.364, 119.85], ["M9", 463.364, 169.85],
-  ["M9", 513.364, 19.85], ["M9", 513.364, 69.85], ["M9", 513.364, 119.85], ["M9", 513.364, 169.85]
-]

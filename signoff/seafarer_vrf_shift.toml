@@ -1,4 +1,4 @@
-include = "signoff/seafarer_vrf.common.toml"
+include = ["signoff/seafarer_vrf.common.toml", "signoff/seafarer_vrf.bumps.toml"]
 name = "seafarer_vrf-shift"
 
 [[macro]]

@@ -38,9 +38,9 @@ foreach x0 [list $left_x $right_x] {
     [dbu [expr {$x0 + $macro_width + $macro_halo}]] [dbu $core_y1]
 }
 
-# the core's M7 pairs, VDD then VSS, centred on the macros
+# the core's M7 pairs, VDD then VSS, centred on every partition
 set m7_pair_half [expr {(0.544 + 0.096) / 2}]
-set m7_strap_offset [expr {fmod($left_x + $macro_width / 2 - $m7_pair_half - $core_x0, $m7_strap_pitch)}]
+set m7_strap_offset [expr {fmod($part_x + $part_width / 2 - $m7_pair_half - $core_x0, $m7_strap_pitch)}]
 
 
 # south edge: every operand and result pin straight under the pin of its partition

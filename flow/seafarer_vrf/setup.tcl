@@ -51,11 +51,11 @@ set setup_margin 10
 set hold_margin -0.1
 set test_hold_margin -0.1
 
-# On the routed wires the repair aims at +2 ps. It extracts with the layout tool's own
-# extractor, which gave this top 8.6% more capacitance than sign-off's and read its worst
-# hold at FF 1.4 to 1.7 ps better; the final stage then times with sign-off's extraction.
+# On the routed wires the repair aims at +6 ps. With +2 ps, flat timing of the block read
+# the top's load-return port paths in the test modes 4.2 ps worse than the top alone, and
+# missed hold by 2.4 ps at FF.
 if {[string match *8_repair [env_list STAGE_DIR]]} {
-  set hold_margin 2.0
+  set hold_margin 6.0
 }
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
@@ -77,9 +77,10 @@ set noise_cures 0
 
 # power grid: M7 straps join the partitions' M6 pins, under an M8 and M9 mesh that the
 # bumps feed at a 50 um pitch
-# The M7 pairs line up on the macros' centres (floorplan), since pairs beside a macro edge,
-# with their stacks down to the M2 rails, left shorts that the router could not mend.
-set m7_strap_pitch 10.8
+# A partition's supply pins are M6 straps across its width, and sign-off's drop analysis
+# draws each partition's current from the middle of every strap. So an M7 pair stands over
+# the middle of each partition, and the pitch divides the partitions' pitch (133.2 um) by 12.
+set m7_strap_pitch 11.1
 
 # M9 carries the current north and south from the bump rows, 50 um apart on each rail, and
 # its sheet resistance is that of M7. With one strap of each rail every 50 um the top dropped
