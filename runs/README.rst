@@ -285,6 +285,28 @@ route overflow and router violations. A record of each run is linked in the last
      - drc fail (20)
      - 8,238
      - 2026-12-21-13
+   * - 2026-12-21
+     - 4d3211e + trial P3
+     - vrf_part
+     - GDS (hold padding trials)
+     - +42.8
+     - 0
+     - +2.4
+     - n/a
+     - 0
+     - 4,196
+     - 2026-12-21-14
+   * - 2026-12-21
+     - 4d3211e + trial R3
+     - seafarer_vrf
+     - GDS (grid trials)
+     - +36.9
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 8,182
+     - 2026-12-21-14
 
 Bench runs are recorded in 2026-12-20-06 (select order). The area of the top's synthesis row includes its two
 macros. Figures marked n/a were not produced by that run.
