@@ -28,11 +28,11 @@ proc hook_clock_after_route {} {
   repair_clock_tree -max_skew $::clock_max_skew -max_slew $::clock_max_slew -judge_by worst_slack
 }
 
-# repair on extracted wires, with the level's setup margin and the hold margin that the flow
-# sets for the mode at hand; each round is routed and extracted again and kept only if it gains
+# repair on extracted wires, with the level's setup and hold margins in every mode; each round
+# is routed and extracted again and kept only if it gains
 proc hook_routed_repair {} {
-  repair_routed_timing -setup_margin $::setup_margin -hold_margin $::routed_hold_margin \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_args [list -hold_margin $::routed_hold_margin -hold_missed_only]
+  repair_routed_timing -setup_margin $::setup_margin -hold_margin $::hold_margin \
+    -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_args [list -hold_margin $::hold_margin -hold_missed_only]
 }
 
 # Hold repair pads only the ends that miss the margin. By default it also pads ends that
