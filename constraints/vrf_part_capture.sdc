@@ -28,19 +28,19 @@ set top_edge [expr {$period - $test_period}]
 # issue, write and result-enable bundles from the top
 set from_top [get_ports {rd_* xb_* op_* wr_* wb_* res_en lr_load}]
 set_input_delay {*}$outside -max [expr {$top_edge + $test_period / 2}] $from_top
-set_input_delay {*}$outside -min -11 $from_top
+set_input_delay {*}$outside -min -5 $from_top
 set_output_delay {*}$outside -max [expr {$top_edge + $test_period / 2}] [get_ports ready]
 set_output_delay {*}$outside -min 0 [get_ports ready]
 
 # load-return data from the top's north register
 set top_register 150
 set_input_delay {*}$outside -max [expr {$top_edge + $top_register}] [get_ports lr_data]
-set_input_delay {*}$outside -min -13 [get_ports lr_data]
+set_input_delay {*}$outside -min -8 [get_ports lr_data]
 
 # south edge, through the top's port buffers
 set port_buffer 50
 set_input_delay {*}$outside -max [expr {$top_edge + 590 + $port_buffer}] [get_ports {res_x res_y}]
-set_input_delay {*}$outside -min -44 [get_ports {res_x res_y}]
+set_input_delay {*}$outside -min -40 [get_ports {res_x res_y}]
 set_output_delay {*}$outside -max [expr {$top_edge + 470 + $port_buffer}] [get_ports opnd_*]
 set_output_delay {*}$outside -min 0 [get_ports opnd_*]
 

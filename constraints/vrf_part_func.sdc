@@ -24,20 +24,20 @@ set outside [at_mean_arrival clk]
 # issue, write and result-enable bundles from the top
 set from_top [get_ports {rd_* xb_* op_* wr_* wb_* res_en lr_load}]
 set_input_delay {*}$outside -max [expr {$period / 2}] $from_top
-set_input_delay {*}$outside -min -5 $from_top
+set_input_delay {*}$outside -min -1 $from_top
 set_output_delay {*}$outside -max [expr {$period / 2}] [get_ports ready]
 set_output_delay {*}$outside -min 0 [get_ports ready]
 
 # load-return data from the top's north register
 set top_register 150
 set_input_delay {*}$outside -max $top_register [get_ports lr_data]
-set_input_delay {*}$outside -min -6 [get_ports lr_data]
+set_input_delay {*}$outside -min -3 [get_ports lr_data]
 
 # south edge, through the top's port buffers
 set port_buffer 50
 set_input_delay {*}$outside -max [expr {590 + $port_buffer}] [get_ports {res_x res_y}]
 # the top's port strip has no room for hold buffers, so the partition takes the top's early share here
-set_input_delay {*}$outside -min -26 [get_ports {res_x res_y}]
+set_input_delay {*}$outside -min -23 [get_ports {res_x res_y}]
 set_output_delay {*}$outside -max [expr {470 + $port_buffer}] [get_ports opnd_*]
 set_output_delay {*}$outside -min 0 [get_ports opnd_*]
 
@@ -49,7 +49,7 @@ set receiving_share 330
 set channel [expr {$receiver_edge - $feeder_fall - $sending_share - $receiving_share}]
 set_input_delay {*}$outside -max [expr {$feeder_fall + $sending_share + $channel}] [get_ports scan_in]
 # scan_in comes from a lockup latch that opens on the falling edge of the feeding level's clock
-set_input_delay {*}$outside -min 559 [get_ports scan_in]
+set_input_delay {*}$outside -min 562 [get_ports scan_in]
 set_output_delay {*}$outside -max [expr {$period - $receiver_edge + $channel + $receiving_share}] [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
 

@@ -14,9 +14,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # they lose. The functional mode goes first; the test modes then need hold alone, since
 # their clocks are slow.
 if {[info exists routed_repair] && $routed_repair} {
-  set ::routed_hold_margin $hold_margin
   run_hook routed_repair
-  set ::routed_hold_margin [expr {[info exists test_hold_margin] ? $test_hold_margin : 0}]
   foreach sdc [env_list TEST_SDC_FILES] {
     read_constraints $sdc
     set_propagated_clock [all_clocks]

@@ -36,7 +36,7 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
 # hold reads a few picoseconds worse than in the partition alone. The kit's delay cells,
 # which synthesis may not use, pad hold at half the area of buffers. Hold repair pads only
 # the ends under the margin, so the routed wires move the last picoseconds, and a repair on
-# the extracted routes brings every mode back to its margin.
+# the extracted routes brings every mode back to the functional margin.
 set setup_margin 10
 set hold_margin 8
 set test_hold_margin 3
