@@ -98,7 +98,20 @@ In trial P the test modes' routed repair padded the scan paths to 8 ps, and one 
 ``g_column[0].g_lr[1].u_entry.q[3]/SI``, left the functional mode 6.2 ps of setup slack. The budgets of K
 (commit b7ccbce) lay within the context of the first 3:1 layouts by the 12 ps of the driving cell alone;
 the port-context check on the routed top of trial R found 15 port groups up to 2.2 ps outside them, so
-commit fe0010c keeps 3 ps more (constraints/README.rst).
+commit fe0010c kept 3 ps more (trial P3, with P2's routed repair). A ``make signoff`` from a clean clone of
+commit adc04d4 built that partition exactly as trial P3 (29,224 cells, 7.35%), but its top stopped at
+global route: with the new partition views the tree left one partition's clock pin 8 ps earlier at FF
+(84.5 to 103.3 ps against 92.5 to 102.9 ps in trial R3), the capture mode's hold repair inserted 8,455
+buffers for 3,702 ends, most of them the opnd outputs at the south edge (worst -20.0 ps), and the route
+after the repairs overflowed by 1,420::
+
+    [INFO RSZ-0046] Found 3702 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -19.951 | -27163.663 | opnd_p2_y1[128]
+        final |       1 |    8455 |            0 |    +1.1% |   0.585 |   0.000 | opnd_p0_y2[197]
+    FLOW ERROR: repairs left an overflow of 1420, see congestion.rpt
+
+Commit 50234c8 therefore returns to the tested pair, the partition of trial P and the top of trial R3, and
+the 15 port groups stay in the pending list with their figures.
 
 The top's drop under the partitions
 -----------------------------------
