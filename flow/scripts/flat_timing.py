@@ -77,8 +77,8 @@ def main(argv):
             slack = report[f"{side}_wns_ps"]
             if slack >= NO_PATH_PS:
                 failures.append(f"{mode} {corner}: no {side} path is timed")
-            elif slack < 0:
-                failures.append(f"{mode} {corner}: {side} misses by {-slack:.1f} ps")
+            elif slack < 0 or report[f"{side}_tns_ps"] < 0:
+                failures.append(f"{mode} {corner}: {side} misses by {-slack:.3f} ps")
     if "ideal" in clocks:
         print("note: ideal clocks, so clock skew and insertion delay are left out")
     for failure in failures:

@@ -11,10 +11,11 @@ puts $report "corner $::env(CORNER)"
 puts $report "clocks $::env(CLOCKS)"
 write_inputs $report
 puts $report "unannotated_drivers $unannotated"
-puts $report "setup_wns_ps [format %.1f [worst_slack -max]]"
-puts $report "setup_tns_ps [format %.1f [total_negative_slack -max]]"
-puts $report "hold_wns_ps [format %.1f [worst_slack -min]]"
-puts $report "hold_tns_ps [format %.1f [total_negative_slack -min]]"
+# to a femtosecond, so that a miss of a few femtoseconds does not read as -0.0 and pass
+puts $report "setup_wns_ps [format %.3f [worst_slack -max]]"
+puts $report "setup_tns_ps [format %.3f [total_negative_slack -max]]"
+puts $report "hold_wns_ps [format %.3f [worst_slack -min]]"
+puts $report "hold_tns_ps [format %.3f [total_negative_slack -min]]"
 close $report
 
 set stem [file rootname $::env(REPORT_FILE)]
