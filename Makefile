@@ -311,7 +311,7 @@ SCAN_FAULT ?=
 RESET_X_PATCH ?=
 
 .PHONY: checks check-scan-shift check-reset-x check-cells check-stagger check-flat-timing check-port-context \
-  check-floorplan-final check-bump-sources bump-sources grid-drop
+  check-floorplan-final check-bump-sources bump-sources grid-drop clock-latency
 
 checks: check-scan-shift check-reset-x check-cells check-stagger check-flat-timing check-port-context \
   check-floorplan-final check-bump-sources
@@ -396,6 +396,17 @@ check-flat-timing: $(filter $(CHECKS_DIR)/parasitics/%,$(CHECK_SPEFS))
 	  $(call run_pnr,flow/scripts/flat_timing.tcl,$(CHECKS_DIR)/flat/$${mode}_$$corner.log); \
 	done; done
 	$(PYTHON) flow/scripts/flat_timing.py $(CHECKS_DIR)/flat
+
+# clock insertion delays of the assembled block at every sink, for the integration notes' table
+clock-latency: $(filter $(CHECKS_DIR)/parasitics/%,$(CHECK_SPEFS))
+	@mkdir -p $(CHECKS_DIR)/latency
+	rm -f $(CHECKS_DIR)/latency/*.txt
+	for mode in func capture; do for corner in SS FF; do \
+	  MODE=$$mode CORNER=$$corner MODE_SDC=constraints/seafarer_vrf_$$mode.sdc \
+	  REPORT_FILE=$(CHECKS_DIR)/latency/$${mode}_$$corner.txt $(flat_inputs) \
+	  $(call run_pnr,flow/scripts/clock_latency.tcl,$(CHECKS_DIR)/latency/$${mode}_$$corner.log); \
+	done; done
+	$(PYTHON) flow/scripts/clock_latency.py $(CHECKS_DIR)/latency
 
 # the partition's minimum port delays against the arrivals that the assembled block gives its pins, at
 # FF in every mode. An input budget must leave room for the driving cell that the partition's own
