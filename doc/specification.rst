@@ -477,13 +477,15 @@ the top, with the second landing path of the pair buffer, overflowed by 2,936 in
 macros' outer edges; at 103.68 µm it routed globally, and detailed routing closed once the M7 pairs of the
 north strip lost their stacks down to the rails (record 2026-12-21-13).
 
-The channel between the two macros is 24.04 µm, three M7 strap pitches of 10.8 µm less a macro width. The
-north pin row, 145 pins at 0.108 µm, stands over it, so that no pin is above a macro, where its wire would
-have to run along the north edge to get round the macro. With a channel of 11.232 µm about 50 pins stood
-above the macros, and the first global route on the taller die overflowed by 588. The same width lets the
-core's M7 pairs, 10.8 µm apart, run over the middle of each macro and through the channel, and none beside a
-macro edge. A pair beside a macro edge, with its stack down to the M2 rails, left shorts that the router
-could not mend.
+The channel between the two macros is 24.04 µm. The north pin row, 145 pins at 0.108 µm, stands over it,
+so that no pin is above a macro, where its wire would have to run along the north edge to get round the
+macro. With a channel of 11.232 µm about 50 pins stood above the macros, and the first global route on the
+taller die overflowed by 588. The width was first chosen as three M7 pitches of 10.8 µm less a macro width,
+so that the core's M7 pairs ran over the middle of each macro and through the channel, since a pair beside a
+macro edge with its stack down to the M2 rails left shorts that the router could not mend. The pairs now
+stand over the partitions' middles (section Power grid), and each macro carries a pair of its own. In the
+north strip the pairs keep no stacks down to the rails except along the north edge and just under the
+macros, and the top of the present grid routed with no violations (record 2026-12-21-14).
 
 The partitions' edges, the column pitch and the back edge of every macro lie on multiples of 0.144 µm in x,
 where the M3 and M5 tracks repeat, and on multiples of 2.16 µm in y, where the M4 tracks and the rows of both
