@@ -17,19 +17,23 @@ read_verilog $::env(PART_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design seafarer_vrf
 
-# port budgets follow the tree once there is one
+# parasitics of each level, one partition file for all four copies
+read_spef $::env(TOP_SPEF)
+foreach part {u_part0 u_part1 u_part2 u_part3} {
+  read_spef -path $part $::env(PART_SPEF)
+}
+
+# Port budgets follow the tree once there is one. Each names as its reference the register
+# nearest the clock's mean arrival, chosen when the constraints are read, so they are read
+# after the parasitics, as sign-off reads them: read before, the choice rests on arrivals
+# without wires, and on the layouts of commit 50234c8 it named a top register 3.9 ps earlier
+# than sign-off's choice at FF, which read the load-return inputs in the test modes 3.9 ps worse.
 if {$::env(CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
 }
 read_constraints $::env(MODE_SDC)
 if {$::env(CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
-}
-
-# parasitics of each level, one partition file for all four copies
-read_spef $::env(TOP_SPEF)
-foreach part {u_part0 u_part1 u_part2 u_part3} {
-  read_spef -path $part $::env(PART_SPEF)
 }
 
 # the layouts read, each with the time it was written, for the report
