@@ -51,9 +51,11 @@ set setup_margin 10
 set hold_margin -0.1
 set test_hold_margin -0.1
 
-# On the routed wires the repair aims at +6 ps. With +2 ps, flat timing of the block read
-# the top's load-return port paths in the test modes 4.2 ps worse than the top alone, and
-# missed hold by 2.4 ps at FF.
+# On the routed wires the repair aims at +6 ps. With +2 ps, flat timing of the block missed
+# hold on the top's load-return port paths in the test modes by 2.4 ps at FF; that check
+# then read the constraints before the parasitics, which names an earlier reference register
+# than sign-off does (3.9 ps earlier on the layouts of commit 50234c8). This session, with
+# SS and FF loaded together, reads those paths about 0.9 ps better than FF alone.
 if {[string match *8_repair [env_list STAGE_DIR]]} {
   set hold_margin 6.0
 }
