@@ -148,7 +148,7 @@ $(BUILD)/%/7_cts/cts.odb: $(BUILD)/%/7_cts/inputs.sig
 # global route, with repair on the routed wires; any overflow stops here
 $(BUILD)/%/8_route/groute.sig: $(BUILD)/%/7_cts/cts.odb $$($$*_BLOCK_LIBS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $($*_SDC) $($*_TEST_SDCS) flow/global_route.tcl $(FLOW_LIB) $(PNR_HOOKS) \
-	  flow/$*/setup.tcl flow/$*/clock.tcl -- $(kit_settings)
+	  flow/$*/setup.tcl flow/$*/clock.tcl $(wildcard flow/$*/route_eco.tcl) -- $(kit_settings)
 
 $(BUILD)/%/8_route/groute.odb: $(BUILD)/%/8_route/groute.sig
 	$(call run_stage,$*,global_route,$(@D),$(BUILD)/$*/7_cts/cts.odb)

@@ -9,6 +9,9 @@ unset_dont_use $hold_cells
 source flow/$::env(LEVEL)/clock.tcl
 read_clocked_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
+if {[file exists flow/$::env(LEVEL)/route_eco.tcl]} {
+  source flow/$::env(LEVEL)/route_eco.tcl
+}
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
