@@ -92,13 +92,13 @@ functional mode ``test_clk`` reaches only the five flops of the group rotation, 
 Clock latencies
 ~~~~~~~~~~~~~~~
 
-The insertion delays below were measured on the final layouts of commit 50234c8, with both levels loaded
+The insertion delays below were measured on the final layouts of commit 4098f39, with both levels loaded
 flat in the layout tool, their final netlists and extracted parasitics read, and the clocks propagated. Each
 register's arrival is taken midway between its early and its late arrival under the 5% OCV. The delays count
 from the clock's edge at the input of the BUFx2_ASAP7_75t_R that the constraints place on every input, so
 they include that buffer, 8 to 12 ps at SS and 4 to 5 ps at FF on ``clk`` and ``hclk``.
 
-.. list-table:: Clock insertion delay from the port (ps), final layouts of commit 50234c8 (``make clock-latency``)
+.. list-table:: Clock insertion delay from the port (ps), final layouts of commit 4098f39 (``make clock-latency``)
    :header-rows: 1
    :widths: 12 10 30 16 16
 
@@ -110,34 +110,34 @@ they include that buffer, 8 to 12 ps at SS and 4 to 5 ps at FF on ``clk`` and ``
    * - ``clk``
      - func
      - 27,658 flops
-     - 315.2 / 340.3 / 359.3
-     - 213.3 / 234.3 / 249.1
+     - 316.5 / 342.9 / 362.0
+     - 214.4 / 236.8 / 251.5
    * - ``clk``
      - func
      - 66 SRAM macro clock pins
-     - 249.8 / 266.2 / 323.9
-     - 157.7 / 174.0 / 216.0
+     - 252.5 / 269.0 / 328.7
+     - 160.4 / 176.8 / 220.3
    * - ``hclk``
      - func
      - 65 flops
-     - 84.3 / 84.9 / 85.4
-     - 50.5 / 51.2 / 51.7
+     - 84.0 / 84.6 / 85.1
+     - 50.3 / 51.0 / 51.5
    * - ``test_clk``
      - func
      - 5 rotation flops
-     - 455.9 / 455.9 / 455.9
-     - 314.6 / 314.6 / 314.7
+     - 450.7 / 450.7 / 450.7
+     - 310.2 / 310.2 / 310.2
    * - ``test_clk``
      - capture
      - 27,728 flops, all groups and the rotation
-     - 388.5 / 427.1 / 455.9
-     - 265.7 / 295.0 / 314.7
+     - 384.9 / 423.8 / 450.7
+     - 262.7 / 292.3 / 310.2
 
-In functional mode the top's own 9,130 ``clk`` flops average 330.0 ps at SS and 222.8 ps at FF, and the
-four partitions' flops average 340.0 to 349.9 ps at SS and 234.3 to 243.9 ps at FF. The macros of the
+In functional mode the top's own 9,130 ``clk`` flops average 332.0 ps at SS and 224.7 ps at FF, and the
+four partitions' flops average 342.7 to 352.6 ps at SS and 237.0 to 246.3 ps at FF. The macros of the
 register banks take an early branch of the tree (Seafarer-VRF Specification, section Early macro clock),
-which gives the low end of the macro row. In capture mode the top's group averages 418.9 ps at SS and
-286.5 ps at FF, and the partitions' groups 428.9 to 434.0 ps at SS and 295.0 to 303.5 ps at FF. The group
+which gives the low end of the macro row. In capture mode the top's group averages 415.1 ps at SS and
+283.2 ps at FF, and the partitions' groups 424.0 to 432.8 ps at SS and 290.7 to 300.6 ps at FF. The group
 clocks take the same trees in shift.
 
 Resets
@@ -339,7 +339,7 @@ have no hold check.
 
 There are 16 chains, balanced within 5% in length. Each runs from ``scan_in[n]`` through the partitions p0 to
 p3 and the top to ``scan_out[n]``, and each bit moves one cell every five ``test_clk`` edges. The edge order is
-given in the Seafarer-VRF Interface, section Test mode. On the final layouts of commit 50234c8 the chains hold
+given in the Seafarer-VRF Interface, section Test mode. On the final layouts of commit 4098f39 the chains hold
 1,729 to 1,734 scan flops, so a full load takes 5 x 1,734 ``test_clk`` periods, about 43 µs.
 
 The chain map (``seafarer_vrf_chains.map``) lists every element of each chain in shift order from

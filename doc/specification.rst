@@ -389,8 +389,8 @@ Sizes and margins
 
 The cell counts and the outline below are measured on the routed layouts of both levels, and each names the
 run record that it comes from. Every figure of a routed level is for RTL 9558555, in the layouts of the
-clean make signoff of commit a98793b (run Closure: select order, port budgets, extraction and the 3:1
-outline). Timing margins are planned estimates except for the figures under Timing from layout.
+clean make signoff of commit 4098f39 (run Reference registers of the port delays, and the clean make
+signoff). Timing margins are planned estimates except for the figures under Timing from layout.
 
 Cell counts
 ~~~~~~~~~~~
@@ -408,27 +408,27 @@ Cell counts
      - 24,000
      - 20,000 (3,800 flops)
      - 20,011
-     - 29,137 routed
+     - 28,438 routed
    * - ``seafarer_vrf``, own cells
      - 15,000
      - 22,000 (7,000 flops)
      - 42,254 (9,200 registers)
-     - 61,756 routed
+     - 60,400 routed
    * - Block
      - 111,000
      - 110,000
      -
-     - 178,304
+     - 174,152
 
 The partition's RTL has not changed since commit e57fda5. The block count takes the routed partition four
 times and the routed top once, and leaves out tap and filler cells.
 
 The partition synthesized at the plan's estimate and under the requirements'. Port buffers, repair, the clock
-tree and hold buffers bring the routed partition 21% over the requirements' 24,000. The top synthesized at
-2.8 times the requirements' estimate and 1.9 times the plan's, and routed at 4.1 times the requirements'.
+tree and hold buffers bring the routed partition 18.5% over the requirements' 24,000. The top synthesized at
+2.8 times the requirements' estimate and 1.9 times the plan's, and routed at 4.0 times the requirements'.
 In its first synthesis the largest groups were the AO32 multiplexers of the pair heads and the flops (run
 Top: first synthesis and die size), and the heads' second landing path added about 2,900 cells. The block as
-laid out is 1.6 times the requirements' 111,000 cells, and about 46,800 of the 67,300 cells over that figure
+laid out is 1.6 times the requirements' 111,000 cells, and about 45,400 of the 63,200 cells over that figure
 are in the top.
 
 Die outline
@@ -624,8 +624,8 @@ made of delay cells alone cannot do this. A delay cell is about 2.0 times slower
 ps against 34 ps at light load), and OCV makes that 2.2. Gaps of 0.5 ns at FF therefore grow to 1.1 ns at SS,
 and five such gaps need 5.5 ns within one 5 ns period. The rotation launches the groups on successive rising
 edges of ``test_clk`` instead, 5 ns apart at every corner less the skew between the group trees, which may
-therefore be as large as 4.5 ns. On the routed layouts of commit a98793b the groups launch at least 4,833.6 ps
-apart (run Closure: select order, port budgets, extraction and the 3:1 outline).
+therefore be as large as 4.5 ns. On the routed layouts of commit 4098f39 the groups launch at least 4,836.9 ps
+apart (run Reference registers of the port delays, and the clean make signoff).
 
 Scan output in capture
 ~~~~~~~~~~~~~~~~~~~~~~
