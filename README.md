@@ -6,21 +6,20 @@ reads its sources from four register banks and places them on six 256-bit operan
 lane partitions. A top (`seafarer_vrf`) holds the pair buffer, the select, the scoreboard and the issue
 control; four hardened partitions (`vrf_part`, eight lanes each) hold the banks (64 SRAM macros) and the
 crossbar. The specification is in [doc/specification.rst](doc/specification.rst), the ports and registers in
-[doc/interface.rst](doc/interface.rst).
+[doc/interface.rst](doc/interface.rst), what the chip must provide in
+[doc/integration.rst](doc/integration.rst), and the release in [doc/release_notes.rst](doc/release_notes.rst).
 
-**The design is not yet signed off.** The first `make signoff` from a clean checkout (run 2026-12-21-13, of
-commit a98793b) rebuilt both levels and ended with SIGNOFF FAIL at both: the partition's runs failed only
-the sdc and record checks, and the top's runs failed electrical (the slew on the clock muxes' select chain),
-drc (20 markers inside a partition), levels (the partition's runs had failed) and record, and in the
-functional workload its IR drop. The open items below, each with its figure, stand in [signoff/pending](signoff/pending).
-Later commits answer the sdc, record, electrical and drc failures and have had no whole run yet. Every run that decided
-something is in [runs/](runs/README.rst).
+**The design is not yet signed off.** The clean `make signoff` of commit 4098f39 (record
+2026-12-21-15) rebuilt both levels to GDS with no router violations and gave SIGNOFF PASS for the partition
+in the functional and the shift workload. Its own checks passed but one, the partition's port context.
+The top's whole sign-off runs of that build had not ended when this README was last written, so the top,
+the hand-off set and the exit measurements stand open, with the port context, in
+[signoff/pending](signoff/pending). Every run that decided something is in [runs/](runs/README.rst).
 
-The die is 526.752 x 174.96 µm (3.01:1), with the four partitions reshaped to 125.424 x 103.68 µm so that
-their row spans it. Both levels route to GDS with no router violations. In run 2026-12-21-13 the
-partition's setup and hold meet in every mode at SS and FF (+24.8 ps and +2.2 ps in sign-off), and so do
-the top's (sign-off's slack check passes in every mode); the project's own checks pass, except the
-port-context check of the partition's minimum port delays.
+The die is 526.752 x 174.96 µm (3.01:1, 92,161 µm²), with the four partitions of 125.424 x 103.68 µm in a row
+along its south edge under a strip with the top's logic and its two pair-buffer macros. Both levels route
+to GDS with no router violations. The power grid reaches M9, with an M7 pair over the middle of each
+partition, and is fed from bumps at a 50 µm pitch whose places the integration notes give.
 
 RTL: commit 9558555, which gave the pair buffer's heads a second landing path after the bench's dry-wave
 case showed pairs selected out of order on the RTL before it. Every layout and sign-off run since is of that
@@ -42,25 +41,27 @@ the north edge, scan on the west and east edges).*
 
 ## Targets and measured results
 
-Figures are from run 2026-12-21-13 (commit a98793b, RTL 9558555) unless the row names another run.
+Figures are from the clean `make signoff` of commit 4098f39 (record 2026-12-21-15, RTL 9558555) unless the
+row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| issue rate, conflict-free stream (16 waves) | at least 0.95 pairs per cycle | 1.000 | bench `workload` in sign-off |
+| issue rate, conflict-free stream (16 waves) | at least 0.95 pairs per cycle | 1.000 on RTL; the final netlists by `make exit` (not yet run on this build) | bench `workload` in sign-off; `make exit` |
 | issue rate, one wave alone | at least 0.95 | 1.000 | bench `one_wave` in sign-off |
-| illegal pairs split | every one | every one (split counter equals the bench's count) | bench `splits` in sign-off |
-| core clock | 850 MHz (1.1765 ns) at SS 0.63 V 100 C, hold at FF | partition: setup +24.8 ps SS, hold +2.2 ps FF; top: setup +43.1 ps SS, hold +6.8 ps FF | sign-off slack checks |
-| partition cells | 24,000 (estimate) | 20,011 synthesized, 29,137 routed | sign-off size check, cell-mix check |
-| top cells of its own | 15,000 (estimate) | 42,254 synthesized, 61,756 routed | synthesis, cell-mix check |
-| die shape | a rectangle of about 3:1 | 526.752 x 174.96 µm, 3.01:1, 92,161 µm² (goal at most 92,300) | floorplan check on the final DEFs |
-| utilization | 48% | 48.1% routed (block) | cell-mix check |
+| illegal pairs split | every one | every one (split counter equals the bench's count) | bench `splits` in sign-off; `make exit` |
+| core clock | 850 MHz (1.1765 ns) at SS 0.63 V 100 C, hold at FF | partition: setup +4.5 ps SS, hold +6.9 ps FF; top: whole runs not yet ended; setup and hold met in every mode and corner by sign-off's slack check alone (`--only`); block timed flat: setup +36.0 ps SS, hold +4.6 ps FF | sign-off slack checks; flat-timing check |
+| partition cells | 24,000 (estimate) | 20,011 synthesized, 28,438 routed | sign-off size check, cell-mix check |
+| top cells of its own | 15,000 (estimate) | 42,254 synthesized, 60,400 routed | synthesis, cell-mix check |
+| die shape | a rectangle of about 3:1 | 526.752 x 174.96 µm, 3.01:1, 92,161 µm² (goal at most 92,300) | floorplan check on the final DEFs, sign-off goals |
+| utilization | 48% | 47.8% routed (block) | cell-mix check |
 | channels between partitions | at most 8 µm | 7.776 µm | cell-mix check |
-| SLVT share | at most 32% of cells | 1.7% routed (block) | cell-mix check |
-| hold buffers | under 8% of cell area | partition 7.41%, top 4.01%, block 6.29% | cell-mix check |
+| SLVT share | at most 32% of cells | 1.8% routed (block) | cell-mix check |
+| hold buffers | under 8% of cell area | partition 6.06%, top 3.19%, block 5.11% | cell-mix check |
 | scan chains balanced | within 5% | 1,729 to 1,734 flops (0.29%) | floorplan check |
-| stagger between groups | at least 0.5 ns at SS and FF | at least 4.83 ns; shift hold at least +6.8 ps | stagger check |
-| static IR drop | at most 3% at 1.25x power on each rail, each workload (1.5% of it in the top's grid, 0.9% in a partition, at 1.0x) | partition 0.48% (functional), 0.04% (shift); top 3.23% on VDD and 3.22% on VSS in the functional workload (fails), 0.68% (VDD) in the shift workload; block at 1.25x 4.62% (functional, fails) and 0.90% (shift) | sign-off ir checks, `make exit` |
-| scan shift on the final netlist | all 16 chains, with a capture between loads | 16 chains of 1,729 to 1,734 flops intact before and after a capture that changed 28.2% of the flops | `make exit`, scan shift check |
+| stagger between groups | at least 0.5 ns at SS and FF | at least 4.84 ns; shift hold at least +5.0 ps | stagger check |
+| static IR drop | at most 3% at 1.25x power on each rail, each workload (1.5% of it in the top's grid, 0.9% in a partition, at 1.0x) | partition 0.72% VDD and 0.65% VSS (functional), 0.04% (shift); top and block: whole runs not yet ended | sign-off ir checks, `make exit` |
+| scan shift on the final netlist | all 16 chains, with a capture between loads | 16 chains of 1,729 to 1,734 flops shift intact on the final netlists (scan shift check); the capture between loads is part of `make exit`, not yet run on this build | `make exit`, scan shift check |
+| power | (no limit) | partition 41.68 mW functional, 3.22 mW shift; block not yet measured | sign-off power checks |
 
 The requirements' cell estimates were far below the design: the top's pair heads alone are 4,096 flops, and
 its second landing path added about 2,900 cells. The die was sized from the synthesized contents at 48%
@@ -68,30 +69,17 @@ its second landing path added about 2,900 cells. The die was sized from the synt
 
 ## Open items
 
-- The top's static IR drop in the functional workload is 3.23% on VDD and 3.22% on VSS, against the top's
-  1.5%, worst at the partitions. Until commit 1027778 the top's functional run counted each partition at its
-  shift power (3.18 mW instead of 41.35 mW), which is why the runs of the 2.67:1 layout passed. With each
-  bump modelled as a 20 µm pad instead of a point the drop is 2.23% on VDD and 2.15% on VSS. Each partition's current enters the
-  analysis at one node near its centre.
-- The partition's minimum port delays: the port-context check fails on 35 port groups by up to 9.9 ps on the
-  3:1 layout, whose top delivers data to the partitions' pins 8 to 16 ps earlier than the layout the budgets
-  were taken from. Flat timing holds in every mode with at least 4.4 ps. Budgets taken again from the new
-  context gave the partition 8.89% hold buffers in a trial, over the 8% limit.
-- The partition's whole runs failed sdc, since the budgets were positive where its port limits allow at most
-  0 (fixed in commit 45df447, 7.92% hold buffers in a routed trial, no whole run yet), and record, since
-  runs/signoff.csv held the figures of the 2.67:1 layouts (`make signoff` records each run's figures since
-  commit 101b08f).
-- The top's functional and shift runs failed electrical: eight pins of the clock muxes' select chain over the
-  0.32 ns slew limit at SS (0.373 ns), since the muxes stand 133 µm apart on the 3:1 die. The chain now takes
-  BUFx12f (commit eff8465); in a routed trial its worst slew at SS is 54 ps in the flow's own flat timing,
-  with test_mode released.
-- The top's whole runs failed drc with 20 M4 spacing markers inside partition 0, along one macro's pin edge,
-  where an M5 strap of the partition stood 8 nm from the pins. The partition's straps now keep 0.5 µm from
-  every pin edge (commit a83a904); a routed trial passed sign-off's drc.
-- The partition's hold buffers are 7.41% of its cell area in the run of record, but 7.92% and 8.48% in
-  routed trials of the later commits, against 8%.
-- The cell counts are over the requirements' estimates: the routed partition by 21%, the routed top 4.1
-  times, the block 178,304 cells against 111,000.
+- The top's whole sign-off runs of commit 4098f39 in both workloads, and then `make handoff` and `make
+  exit` on that build. In the layouts of commit 556dd34 sign-off's electrical check found the first link of
+  the test_mode select chain resized to an HB1xp67 (0.337 ns of slew at SS against 0.32 ns) and lr_valid
+  with no port buffer; commit 4098f39 keeps those cells, and a sign-off run of its top with only the
+  slack, electrical and clocks checks passed all three.
+- The partition's port context: its minimum port delays lie outside the block's context at FF in 15 port
+  groups, by up to 3.7 ps (capture op_yop), while flat timing of the whole block holds at FF in every mode
+  with at least 4.6 ps. Budgets taken again from the context gave the partition 8.45% and 8.89% hold
+  buffers against 8%, and budgets 3 ps lower overflowed the top's global route.
+- The cell counts are over the requirements' estimates: the routed partition by 18.5%, the routed top 4.0
+  times, the block 174,152 cells against 111,000.
 
 ## Build and test
 
@@ -104,14 +92,18 @@ tools named in [tools/README.rst](tools/README.rst), with the ASAP7 platform of 
 | `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks on both levels, the model's tests, the partition's flow through placement with its floorplan check and equivalence proof, the partition views, and sign-off's early checks on both levels; it prints `N passed, N failed` |
 | `make place` | both levels through synthesis, floorplan, scan swap, global placement, scan stitch and detailed placement |
 | `make views` | the partition through routing to GDS, then its LEF and its SS, TT and FF Liberty |
-| `make checks` | the project's own checks on the routed results: scan shift through all 16 chains, unknown control outputs after reset, cell mix, scan stagger, flat timing, the partition's port context, and the floorplan check on the final DEFs |
+| `make checks` | the project's own checks on the routed results: scan shift through all 16 chains, unknown control outputs after reset, cell mix, scan stagger, flat timing of the block, the partition's port context, the floorplan check on the final DEFs, and the bump feed points against the top's M9 straps |
 | `make handoff` | the hand-off set in `build/handoff/`: GDS, LEF and SS, TT and FF Liberty of both levels, netlists and SPEF, each mode's SDC as written and resolved to numbers at each corner, the block's chain table, the IR reports of both workloads and a drop map |
 | `make exit` | the exit measurements on the routed layouts and the whole sign-off runs: stagger and shift hold, IR drop of both workloads at 1.25 times their power, scan load, capture and unload through all 16 chains, pair rate and split count on the RTL and the final netlists |
 | `make readme-image` | the two pictures above, from the routed layouts of both levels |
+| `make clock-latency` | the integration notes' table of clock insertion delays, from the block timed flat |
+| `make grid-drop` | an estimate of the top grid's static drop on the floorplan, each bump a 20 µm source |
+| `make bump-sources` | the bump feed points for sign-off's drop analysis, written into `signoff/seafarer_vrf.bumps.toml` |
 | `signoff run signoff/NAME.toml` | a whole sign-off run of one level (NAME is `vrf_part`, `seafarer_vrf`, or their `_shift` workloads) |
-| `make signoff` | every level rebuilt to GDS with its views, a whole sign-off run of each of the four configurations into `build/signoff/` with the own checks beside them, then `make handoff` and `make exit`. It prints a table of every verdict, and fails unless every level gives SIGNOFF PASS and every check passes. It took 3 hours 40 minutes in run 2026-12-21-13 |
+| `make signoff` | every level rebuilt to GDS with its views, a whole sign-off run of each of the four configurations into `build/signoff/` with the own checks beside them, then `make handoff` and `make exit`. It prints a table of every verdict, and fails unless every level gives SIGNOFF PASS and every check passes. It took 3 hours 40 minutes in run 2026-12-21-13, most of it in the top's drc. |
 
-Every stage saves a database and a DEF and is rebuilt only when the content of its inputs changes.
+Every stage saves a database and a DEF and is rebuilt only when the content of its inputs changes. Layouts
+are built with the partition at 4 threads and the top at 8, and repeat exactly at those counts.
 
 ## Layout of the repository
 
@@ -125,6 +117,6 @@ Every stage saves a database and a DEF and is rebuilt only when the content of i
 | `tools/` | everything that names a tool: the make include, the synthesis script, hooks, versions |
 | `mk/` | make includes for the hand-off set, the exit measurements and the README pictures |
 | `signoff/`, `designs/` | sign-off configurations with the locked limits, the open items, the design descriptions |
-| `doc/` | specification, interface, integration notes and the review table |
+| `doc/` | specification, interface, integration notes, release notes and the review table |
 | `runs/` | the run table and a record of each run that decided something |
 | `tests/cases/` | planted faults that the project's own checks must catch |
