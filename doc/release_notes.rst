@@ -1,0 +1,129 @@
+Seafarer-VRF Release Notes
+==========================
+
+Release 1.0
+-----------
+
+Seafarer-VRF is the dual-issue stage, vector register file and operand crossbar of one GPU SIMD, built in
+ASAP7 for an 850 MHz core clock. It takes decoded pairs of wave32 operations for 16 waves from the sequencer,
+issues the oldest ready pair each cycle and places its sources on six 256-bit operand slots under each of four
+lane partitions. The block (``seafarer_vrf``) is a hard macro of 526.752 x 174.96 µm that holds four
+instances of one hardened partition (``vrf_part``), 66 SRAM macros and 16 scan chains. Its ports and behaviour
+are given in the Seafarer-VRF Interface, and what the chip must provide in the Seafarer-VRF Integration Notes.
+
+Release 1.0 is not yet signed off. It rests on commit 4098f39 and its clean ``make signoff`` (run record
+2026-12-21-15), which rebuilt both levels to GDS with no router violations and gave SIGNOFF PASS for the
+partition in the functional and the shift workload. The top's whole sign-off runs, the hand-off set and the
+exit measurements of that build had not ended when these notes were last written.
+
+Hand-off set
+------------
+
+``make handoff`` writes the files below into ``build/handoff/``. Each is made from the final layout of its
+level, from the project's constraints or from the whole sign-off runs of both workloads, and any other file
+found in the folder is removed.
+
+===============================  =======================================================================================
+File                             Contents
+===============================  =======================================================================================
+``seafarer_vrf.gds``             Layout of the block, with the partition's layout merged in at its four places
+``seafarer_vrf.lef``             Abstract of the block: outline, pins, obstructions and supply pins
+``seafarer_vrf.v``               Final netlist of the block with scan, the partitions as ``vrf_part`` instances
+``seafarer_vrf.spef``            Parasitics of the block's own layout, for SS, TT and FF
+``seafarer_vrf_ss.lib``          Timing model of the block at SS, 0.63 V, 100 C
+``seafarer_vrf_tt.lib``          Timing model of the block at TT, 0.70 V, 25 C
+``seafarer_vrf_ff.lib``          Timing model of the block at FF, 0.77 V, 0 C
+``seafarer_vrf_func.sdc``        Constraints of the block in functional mode, as the sign-off command reads them
+``seafarer_vrf_func_ss.sdc``     The same, with port delays resolved at SS for any timer
+``seafarer_vrf_func_tt.sdc``     The same, with port delays resolved at TT for any timer
+``seafarer_vrf_func_ff.sdc``     The same, with port delays resolved at FF for any timer
+``seafarer_vrf_shift.sdc``       Constraints of the block in shift mode, as the sign-off command reads them
+``seafarer_vrf_shift_ss.sdc``    The same, with port delays resolved at SS for any timer
+``seafarer_vrf_shift_tt.sdc``    The same, with port delays resolved at TT for any timer
+``seafarer_vrf_shift_ff.sdc``    The same, with port delays resolved at FF for any timer
+``seafarer_vrf_capture.sdc``     Constraints of the block in capture mode, as the sign-off command reads them
+``seafarer_vrf_capture_ss.sdc``  The same, with port delays resolved at SS for any timer
+``seafarer_vrf_capture_tt.sdc``  The same, with port delays resolved at TT for any timer
+``seafarer_vrf_capture_ff.sdc``  The same, with port delays resolved at FF for any timer
+``seafarer_vrf_ir_func.txt``     Static IR drop of the block in the functional workload, both rails
+``seafarer_vrf_ir_shift.txt``    Static IR drop of the block in the shift workload, both rails
+``vrf_part.gds``                 Layout of the partition
+``vrf_part.lef``                 Abstract of the partition: outline, pins, obstructions and supply pins
+``vrf_part.v``                   Final netlist of the partition, with scan
+``vrf_part.spef``                Parasitics of the partition's own layout, for SS, TT and FF
+``vrf_part_ss.lib``              Timing model of the partition at SS, 0.63 V, 100 C
+``vrf_part_tt.lib``              Timing model of the partition at TT, 0.70 V, 25 C
+``vrf_part_ff.lib``              Timing model of the partition at FF, 0.77 V, 0 C
+``vrf_part_func.sdc``            Constraints of the partition in functional mode, as the sign-off command reads them
+``vrf_part_func_ss.sdc``         The same, with port delays resolved at SS for any timer
+``vrf_part_func_tt.sdc``         The same, with port delays resolved at TT for any timer
+``vrf_part_func_ff.sdc``         The same, with port delays resolved at FF for any timer
+``vrf_part_shift.sdc``           Constraints of the partition in shift mode, as the sign-off command reads them
+``vrf_part_shift_ss.sdc``        The same, with port delays resolved at SS for any timer
+``vrf_part_shift_tt.sdc``        The same, with port delays resolved at TT for any timer
+``vrf_part_shift_ff.sdc``        The same, with port delays resolved at FF for any timer
+``vrf_part_capture.sdc``         Constraints of the partition in capture mode, as the sign-off command reads them
+``vrf_part_capture_ss.sdc``      The same, with port delays resolved at SS for any timer
+``vrf_part_capture_tt.sdc``      The same, with port delays resolved at TT for any timer
+``vrf_part_capture_ff.sdc``      The same, with port delays resolved at FF for any timer
+``vrf_part_ir_func.txt``         Static IR drop of the partition in the functional workload, both rails
+``vrf_part_ir_shift.txt``        Static IR drop of the partition in the shift workload, both rails
+``seafarer_vrf_ir_func.png``     Drop map of the block's worse rail in the functional workload
+``seafarer_vrf_chains.map``      Every element of each scan chain in shift order, with its cell and polarity
+``seafarer_vrf_chains.csv``      Each chain's ports, segments, group clocks, lockup latches, flop counts and polarity
+``README.rst``                   Notes on the folder: the files, the resolved clock arrivals, the chains and the IR drop
+===============================  =======================================================================================
+
+The GDS of both levels leaves the register-file macro empty, because the macro has no layout of its own. One
+SPEF file serves every corner of its level, because sign-off extracts all corners with one set of rules. The
+constraints per corner hold the clock arrivals of the final layout in their port delays, so a timer must read
+the file of the corner that it times, with propagated clocks. Each of these files is timed against the
+project's constraints on the same layout, and the hand-off stops when a path's slack differs by more than the
+common-path credit that a plain port delay cannot take. Figures that rest on the macro's typical-only timing
+view, on the estimated macro power or on the bump pads' feed points are estimates, as the Seafarer-VRF
+Integration Notes, section Estimates, describe.
+
+What is closed
+--------------
+
+In the clean run of commit 4098f39: the partition's whole sign-off in both workloads (setup +4.5 ps at SS,
+hold +6.9 ps at FF, static drop 0.72% in the functional workload and 0.04% in the shift workload, no DRC
+markers); the die of 526.752 x 174.96 µm at 3.01:1 and 47.8% utilization; 16 scan chains of 1,729 to 1,734
+flops, intact through a shift of the final netlist; group clocks at least 4.84 ns apart with shift hold of
+at least 5.0 ps; flat timing of the whole block met at SS and FF in every mode (hold at least 4.6 ps); hold
+buffers 6.06% of the partition's cell area, 3.19% of the top's and 5.11% of the block's.
+
+What is open
+------------
+
+- The top's whole sign-off runs in both workloads, then the hand-off set and the exit measurements, on the
+  build of commit 4098f39.
+- The partition's port context: its minimum port delays lie outside the block's context at FF in 15 port
+  groups, by up to 3.7 ps (capture ``op_yop``). Flat timing of the whole block holds at FF in every mode with
+  at least 4.6 ps, so the block as delivered meets hold; the partition's own sign-off assumed data slightly
+  later than the top delivers it.
+- The cell counts are above the requirements' estimates: the block has 174,152 cells against 111,000.
+
+How to rebuild
+--------------
+
+The rebuild needs the sign-off command ``signoff``, the synthesis, layout, simulation and equivalence tools
+listed in the Tools notes, section Versions, and the ASAP7 platform of OpenROAD-flow-scripts in
+``$FLOW_HOME``. ``build/`` should be a link to a folder with room for both levels' layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Command
+     - Result
+   * - ``make signoff``
+     - Rebuilds every level from the checkout to GDS with its views, runs the whole sign-off of the four
+       configurations (each level in the functional and the shift workload) into ``build/signoff/``, runs the
+       project's own checks on the final layouts, and then writes the hand-off set and the exit measurements.
+       It prints a table of every verdict and fails unless every level gives SIGNOFF PASS and every check
+       passes.
+   * - ``make handoff``
+     - Writes the hand-off set alone, building any final layout or view that is missing. It reads the IR
+       results of the whole sign-off runs in ``build/signoff/``, which it does not make, and stops when one
+       is missing.
