@@ -307,6 +307,17 @@ route overflow and router violations. A record of each run is linked in the last
      - 0
      - 8,182
      - 2026-12-21-14
+   * - 2026-12-21
+     - 4098f39
+     - vrf_part
+     - clean make signoff: routed; whole sign-off SIGNOFF PASS in both workloads
+     - +4.5
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 4,142
+     - 2026-12-21-15
 
 Bench runs are recorded in 2026-12-20-06 (select order). The area of the top's synthesis row includes its two
 macros. Figures marked n/a were not produced by that run.
