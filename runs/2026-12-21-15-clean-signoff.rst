@@ -209,6 +209,106 @@ functional workload, 3.22 mW in the shift workload (static drop 0.042% there).
 The top's functional whole run was stopped after 881 s by the machine's out-of-memory kill, while the
 sign-off run of trial G (above) still ran beside the two whole runs of the top; it had passed lock, size,
 structure, design, equiv, bench, placement, coverage, crossings, rtl and grid. It was started again alone, with the same
-configuration and output folder at ``-j 4``, and ``make handoff`` and ``make exit`` were to follow it.
+configuration and output folder at ``-j 4``, and ``make handoff`` and ``make exit`` ran again after it (below).
 
-TOP-RUNS: the top's whole runs, the hand-off and the exit measurements follow here.
+The top's whole runs
+~~~~~~~~~~~~~~~~~~~~
+
+The shift workload's run ended after 11,045 s, and the functional run, started again alone at 14:31 with
+``-j 4``, after 11,012 s::
+
+   SIGNOFF PASS seafarer_vrf-shift: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS seafarer_vrf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Excerpts of their reports (functional run first):
+
+::
+
+   pass setup/func/SS: 0.05742 ns (at least 0), scan_in[14] to u_part0/scan_in[14]
+   pass drop/VDD: 1.4199 % (at most 1.5), 9.94 mV at u_part2 (329.958, 55.384)
+   pass drop/VSS: 1.2117 % (at most 1.5), 8.48 mV at u_part1 (196.758, 55)
+   pass total 190.5 mW on the run test=workload, mode func, corner TT
+   pass vrf_part build/signoff/vrf_part/report.json says PASS
+
+   pass setup/func/SS: 0.05742 ns (at least 0), scan_in[14] to u_part0/scan_in[14]
+   pass drop/VDD: 0.68314 % (at most 1.5), 4.78 mV at clkbuf_1_0__f_clk (247.158, 109.89)
+   pass drop/VSS: 0.70571 % (at most 1.5), 4.94 mV at clkbuf_1_0__f_clk (247.158, 110.16)
+   pass total 16.87 mW on the run test=shift, mode shift, corner TT
+   pass die_area_um2 92161 (at most 92300)
+
+In both runs setup at SS is +57.4 ps in the functional mode and +275.5 ps in the test modes, hold at FF
++5.1 ps in every mode, and drc, lvs, electrical, routing, levels and goals pass. The flow's final timing of
+the same top read hold at FF +5.0 ps, so flow and sign-off agree within 0.1 ps here.
+
+``make signoff`` itself ended after 249 minutes with ``13 passed, 3 failed``: the killed functional run of
+the top, the port-context check, and ``make exit``, whose functional IR figures had no verdict to rest on
+while the functional run was going again. ``make handoff`` had passed, reading the functional run's IR
+results from its folder before the run ended.
+
+::
+
+   step                        verdict      time  detail
+   layout_vrf_part             PASS        211 s
+   layout_seafarer_vrf         PASS       1226 s
+   signoff_vrf_part            PASS       2057 s  27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   signoff_seafarer_vrf        FAIL        881 s  Killed
+   signoff_vrf_part_shift      PASS       2078 s  27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   signoff_seafarer_vrf_shift  PASS      11045 s  29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   check_scan_shift            PASS         12 s  scan shift: pass, 16 chains, 55738 bits checked at scan_out
+   check_reset_x               PASS          3 s  reset x: pass, 112 core and 63 fabric cycles after reset, 4 pairs, 8 operand valids on p0
+   check_cells                 PASS         26 s  cells: pass
+   check_stagger               PASS         63 s  stagger: pass, groups at least 4836.9 ps apart, shift hold at least 5.0 ps
+   check_flat_timing           PASS        144 s  flat timing: pass in 3 modes at 2 corners
+   check_port_context          FAIL         67 s  port context: FAIL, 15 port groups take data earlier than their budgets allow
+   check_floorplan_final       PASS         14 s
+   check_bump_sources          PASS          8 s
+   handoff                     PASS        343 s  handoff readme: pass, 45 files described; build/handoff/README.rst
+   exit                        FAIL         42 s  exit ir: FAIL, 18 figures, written to build/exit/ir.txt (and 2 more)
+   13 passed, 3 failed
+
+After the functional run, ``make THREADS=4 handoff`` and ``make THREADS=4 exit`` ran again on the same
+build:
+
+::
+
+   handoff chains: pass, 16 chains of 1729 to 1734 flops, 27699 in all, as in the netlists
+   handoff ir: pass, seafarer_vrf func: drop map of VDD, 0 to 9.94 mV, 6 blocks outlined
+   handoff readme: pass, 45 files described; build/handoff/README.rst
+   exit: PASS, 62 figures
+
+Exit measurements
+~~~~~~~~~~~~~~~~~
+
+From ``build/exit/summary.txt`` of that ``make exit``:
+
+::
+
+   stagger.separation.SS.p2-p3        4836.9 ps    >= 500 ps  PASS
+   stagger.separation.FF.p0-p1        4872.2 ps    >= 500 ps  PASS
+   stagger.hold.SS.flop_to_flop       +17.93 ps      >= 0 ps  PASS  u_part0/rd_row_q[56] -> u_part0/g_column[2].g_lr[1].u_entry.q[39]
+   stagger.hold.FF.flop_to_flop        +5.04 ps      >= 0 ps  PASS  lr_north_p1_q[122] -> lr_north_p1_q[121]
+   ir.func.top.VDD                     1.775 %   <= 1.875 %  PASS  1.420 % (9.94 mV) at 191.0 mW, worst at u_part2 (329.958, 55.384)
+   ir.func.top.VSS                     1.515 %   <= 1.875 %  PASS  1.212 % (8.48 mV), worst at u_part1 (196.758, 55.000)
+   ir.func.partition.VDD               0.894 %   <= 1.125 %  PASS  0.715 % (5.01 mV) at 41.7 mW, worst at clkbuf_0_clk (52.326, 102.330)
+   ir.func.block.VDD                   2.669 %   <= 3.000 %  PASS  1.25 x (top 1.420 % + partition 0.715 %)
+   ir.func.block.VSS                   2.323 %   <= 3.000 %  PASS  1.25 x (top 1.212 % + partition 0.647 %)
+   ir.shift.block.VDD                  0.907 %   <= 3.000 %  PASS  1.25 x (top 0.683 % + partition 0.042 %)
+   ir.shift.block.VSS                  0.928 %   <= 3.000 %  PASS  1.25 x (top 0.706 % + partition 0.037 %)
+   scan.chains                        16 of 16     16 of 16  PASS  1729 to 1734 flops
+   scan.bits_after_capture               27869   all intact  PASS
+   scan.capture_changed          8128 of 27699    10 to 90 %  PASS  29.3 % of the flops took a value other than the load
+   rate.pair_rate.block_netlist          1.000      >= 0.95  PASS
+   rate.splits.block_netlist        581 of 581    all split  PASS
+   exit: PASS, 62 figures
+
+The exit measurement reads the top's functional power as 191.0 mW where sign-off's power check gives
+190.5 mW; the drop figures are sign-off's own. ``2026-12-21-15-ir-func.png`` beside this record is the
+block's functional drop map on VDD, as ``make handoff`` drew it.
+
+Both ``make handoff`` runs also made the final stage of both levels again, from file dates, before writing
+the views; the DEFs and netlists came out byte for byte the same, and the SPEF differs only in the date in
+its header.
+
+The worst instance of the functional drop is at partition 2 on VDD (329.958, 55.384 µm) and partition 1 on
+VSS (196.758, 55.0 µm), where each partition's current enters the top's grid; in the shift workload it is
+at the clock tree's second level in the north strip (247.158, 109.89 µm).

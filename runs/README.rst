@@ -318,6 +318,17 @@ route overflow and router violations. A record of each run is linked in the last
      - 0
      - 4,142
      - 2026-12-21-15
+   * - 2026-12-21
+     - 4098f39
+     - seafarer_vrf
+     - clean make signoff: routed; whole sign-off SIGNOFF PASS in both workloads (functional run repeated after an out-of-memory kill); make handoff and make exit pass
+     - +57.4
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 8,167
+     - 2026-12-21-15
 
 Bench runs are recorded in 2026-12-20-06 (select order). The area of the top's synthesis row includes its two
 macros. Figures marked n/a were not produced by that run.
