@@ -588,33 +588,40 @@ Timing from layout
      - Run
    * - ``vrf_part``
      - func
-     - +24.8 ps SS, +116.3 ps FF
-     - +22.8 ps SS, +7.3 ps FF
-     - Closure: select order, port budgets, extraction and the 3:1 outline
+     - +4.5 ps SS, +110.5 ps FF
+     - +17.9 ps SS, +7.4 ps FF
+     - Reference registers of the port delays, and the clean make signoff
    * - ``vrf_part``
      - shift
-     - +1,423.9 ps SS
-     - +7.3 ps FF
+     - +1,408.6 ps SS
+     - +17.9 ps SS, +7.4 ps FF
      - the same
    * - ``vrf_part``
      - capture
-     - +580.1 ps SS
-     - +2.2 ps FF
+     - +559.8 ps SS
+     - +17.9 ps SS, +6.9 ps FF
      - the same
    * - ``seafarer_vrf``
      - func
-     - +43.1 ps SS, +105.6 ps FF
-     - +23.8 ps SS, +6.8 ps FF
+     - +57.4 ps SS, +119.2 ps FF
+     - +25.2 ps SS, +5.1 ps FF
      - the same
    * - ``seafarer_vrf``
-     - shift and capture
-     - +247.0 ps SS
-     - +6.8 ps FF
+     - shift
+     - +275.5 ps SS
+     - +25.2 ps SS, +5.1 ps FF
+     - the same
+   * - ``seafarer_vrf``
+     - capture
+     - +275.5 ps SS
+     - +25.2 ps SS, +5.1 ps FF
      - the same
 
 All figures are sign-off's own timing of the routed level, the top with the partitions as their timing
-views, on the layouts of commit a98793b. Neither level has total negative slack in any mode or router
-violations. The scan ports of both levels meet the functional budgets that follow from the lockup latch.
+views, on the layouts of commit 4098f39. Neither level has total negative slack in any mode or router
+violations. The block timed flat, both levels' netlists and parasitics together, meets setup with +36.0 ps
+at SS and hold with +4.6 ps at FF in the test modes and +5.0 ps in the functional mode. The scan ports of
+both levels meet the functional budgets that follow from the lockup latch.
 
 Stagger separation
 ~~~~~~~~~~~~~~~~~~
