@@ -409,19 +409,23 @@ clock-latency: $(filter $(CHECKS_DIR)/parasitics/%,$(CHECK_SPEFS))
 	$(PYTHON) flow/scripts/clock_latency.py $(CHECKS_DIR)/latency
 
 # the partition's minimum port delays against the arrivals that the assembled block gives its pins, at
-# FF in every mode. An input budget must leave room for the driving cell that the partition's own
-# constraints add, BUFx2 at FF, 11.2 ps at most into a partition pin.
-PARTITION_DRIVE_PS := 12
+# FF in every mode: the data at each input's first stage inside the partition, as the partition's own
+# constraints time it alone and as the assembled block times it, and at each output the minimum delay
+# that the top's hold requirement gives back to the pin
 check-port-context: $(filter $(CHECKS_DIR)/parasitics/%,$(CHECK_SPEFS))
 	@mkdir -p $(CHECKS_DIR)/context
 	rm -f $(CHECKS_DIR)/context/*.txt
 	for mode in func shift capture; do \
+	  MODE=$$mode CORNER=FF MODE_SDC=constraints/vrf_part_$$mode.sdc REPORT_FILE=$(CHECKS_DIR)/context/$${mode}_assumed.txt \
+	  PART_NETLIST=$(CHECK_NETLIST_vrf_part) PART_SPEF=$(CHECK_SPEF_vrf_part) \
+	  $(call run_pnr,flow/scripts/port_assumed.tcl,$(CHECKS_DIR)/context/$${mode}_assumed.log) || exit 1; \
 	  MODE=$$mode CORNER=FF MODE_SDC=constraints/seafarer_vrf_$$mode.sdc REPORT_FILE=$(CHECKS_DIR)/context/$$mode.txt \
-	  $(flat_inputs) $(call run_pnr,flow/scripts/port_context.tcl,$(CHECKS_DIR)/context/$$mode.log); \
+	  ASSUMED_FILE=$(CHECKS_DIR)/context/$${mode}_assumed.txt \
+	  $(flat_inputs) $(call run_pnr,flow/scripts/port_context.tcl,$(CHECKS_DIR)/context/$$mode.log) || exit 1; \
 	done
-	$(PYTHON) flow/scripts/port_context.py --drive $(PARTITION_DRIVE_PS) \
+	$(PYTHON) flow/scripts/port_context.py \
 	  $(foreach mode,func shift capture,--report $(mode)=$(CHECKS_DIR)/context/$(mode).txt \
-	  --sdc $(mode)=constraints/vrf_part_$(mode).sdc)
+	  --assumed $(mode)=$(CHECKS_DIR)/context/$(mode)_assumed.txt --sdc $(mode)=constraints/vrf_part_$(mode).sdc)
 
 # the floorplan check on the final layouts of both levels, every rule judged
 check-floorplan-final:

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Compare the partition's minimum port delays with the context that the assembled block gives them."""
+"""Compare the data that the assembled block gives the partition's pins with what the partition's own
+constraints assumed: at each input's first stage inside the partition, and at each output against its
+minimum output delay."""
 import argparse
 import fnmatch
 import pathlib
@@ -67,53 +69,120 @@ def budget_of(direction, port, table):
     return matches[-1] if matches else None
 
 
+def read_inputs(lines):
+    """{key: path} of the input lines of a report"""
+    return {fields[1]: fields[3] for fields in (line.split() for line in lines) if fields[:1] == ["input"]}
+
+
+def read_assumed(path):
+    """{(port, pin): (rise, fall)} of the partition's own timing; None where no data arrives."""
+    stages, count = {}, None
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] == "stage" and len(fields) == 5:
+            stages[(fields[1], fields[2])] = tuple(None if v == "---" else float(v) for v in fields[3:5])
+        elif fields[0] == "stages" and len(fields) == 2:
+            count = int(fields[1])
+        elif fields[0] not in ("mode", "corner", "input", "reference", "unloaded"):
+            sys.exit(f"{path}:{number}: cannot read '{line}'")
+    if count is None:
+        sys.exit(f"{path}: no stages line, the report is incomplete")
+    if count != len(stages) or not stages:
+        sys.exit(f"{path}: {len(stages)} stage lines where the report counts {count}")
+    return stages
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", action="append", required=True, help="MODE=REPORT from port_context.tcl")
+    parser.add_argument("--assumed", action="append", required=True,
+                        help="MODE=REPORT from port_assumed.tcl, the partition's own timing of that mode")
     parser.add_argument("--sdc", action="append", required=True, help="MODE=partition SDC of that mode")
-    parser.add_argument("--drive", type=float, required=True,
-                        help="largest delay of the partition's own driving cell at an input pin, ps")
     args = parser.parse_args()
 
     sdcs = dict(item.split("=", 1) for item in args.sdc)
+    assumed_files = dict(item.split("=", 1) for item in args.assumed)
     failures = 0
-    print(f"{'mode':8} {'dir':6} {'ports':10} {'budget':>8} {'context':>9} {'margin':>8}  worst pin")
+    print("Inputs: earliest data at each input's first stage inside the partition, ps from the late clock")
+    print("at the register that the partition's port delays count from (own: the partition alone under its")
+    print("constraints; block: the assembled block). Outputs: the minimum output delay that the top gives")
+    print("back to the pin against the partition's budget.")
+    print(f"{'mode':8} {'dir':6} {'ports':10} {'own':>9} {'block':>9} {'margin':>8}  worst pin")
     for item in args.report:
         mode, path = item.split("=", 1)
-        if mode not in sdcs:
-            sys.exit(f"no partition SDC for mode {mode}")
+        if mode not in sdcs or mode not in assumed_files:
+            sys.exit(f"no partition SDC or own timing for mode {mode}")
         table = budgets(sdcs[mode])
+        assumed = read_assumed(assumed_files[mode])
         lines = pathlib.Path(path).read_text().splitlines()
-        if not any(line.startswith("partition ") for line in lines):
+        own_inputs = read_inputs(pathlib.Path(assumed_files[mode]).read_text().splitlines())
+        block_inputs = read_inputs(lines)
+        for key in ("part_netlist", "part_spef"):
+            if key not in own_inputs or own_inputs.get(key) != block_inputs.get(key):
+                sys.exit(f"{mode}: the partition's own timing and the block's report read different layouts: "
+                         f"{key} {own_inputs.get(key)} and {block_inputs.get(key)}")
+        parts = [line.split()[1] for line in lines if line.startswith("partition ")]
+        if not parts:
             sys.exit(f"{path}: no partition line, the report is incomplete")
         worst = {}
-        pins = 0
-        for line in lines:
+        seen = set()
+        quiet = 0
+        for number, line in enumerate(lines, 1):
             fields = line.split()
-            if fields[0] not in ("in_pin", "out_pin"):
+            if not fields or fields[0] in ("mode", "corner", "input", "top_reference", "partition", "own_reference",
+                                           "in_pin"):
                 continue
-            pins += 1
-            direction = "input" if fields[0] == "in_pin" else "output"
-            part, port, delay = fields[1], fields[2], float(fields[4])
-            budget = budget_of(direction, port, table)
+            if fields[0] == "in_stage":
+                if len(fields) != 6:
+                    sys.exit(f"{path}:{number}: cannot read '{line}'")
+                part, port, pin = fields[1:4]
+                block = tuple(None if v == "---" else float(v) for v in fields[4:6])
+                if (port, pin) not in assumed:
+                    sys.exit(f"{path}:{number}: {pin} of {port} is not in the partition's own timing")
+                seen.add((part, port, pin))
+                own = assumed[(port, pin)]
+                group = re.sub(r"\[.*", "", port)
+                for edge, own_value, block_value in zip(("rise", "fall"), own, block):
+                    if block_value is None:
+                        # no data reaches the pin on this edge in the block: nothing arrives early
+                        quiet += 1
+                        continue
+                    if own_value is None:
+                        # data that the partition's own constraints never timed
+                        margin = float("-inf")
+                    else:
+                        margin = block_value - own_value
+                    key = ("input", group)
+                    if key not in worst or margin < worst[key][0]:
+                        worst[key] = (margin, own_value, block_value, f"{part}/{pin} ({port}, {edge})")
+                continue
+            if fields[0] != "out_pin":
+                sys.exit(f"{path}:{number}: cannot read '{line}'")
+            port, delay = fields[2], float(fields[4])
+            budget = budget_of("output", port, table)
             if budget is None:
                 continue
-            # the partition's own constraints add their driving cell to every input
-            need = budget + args.drive if direction == "input" else budget
             group = re.sub(r"\[.*", "", port)
-            key = (direction, group)
-            if key not in worst or delay - need < worst[key][0]:
-                worst[key] = (delay - need, budget, delay, f"{part}/{port}")
-        if not pins:
-            sys.exit(f"{path}: no pin lines")
-        for (direction, group), (margin, budget, delay, pin) in sorted(worst.items()):
+            key = ("output", group)
+            if key not in worst or delay - budget < worst[key][0]:
+                worst[key] = (delay - budget, budget, delay, f"{fields[1]}/{port}")
+        missing = [(part, port, pin) for part in parts for (port, pin) in assumed if (part, port, pin) not in seen]
+        if missing:
+            sys.exit(f"{path}: {len(missing)} first-stage pins of the partition's own timing are not in the "
+                     f"block's report, first {missing[0][0]}/{missing[0][2]}")
+        for (direction, group), (margin, own, block, pin) in sorted(worst.items()):
             verdict = "" if margin >= 0 else "  FAIL"
             failures += margin < 0
-            print(f"{mode:8} {direction:6} {group:10} {budget:8.1f} {delay:9.1f} {margin:8.1f}  {pin}{verdict}")
+            own_text = "untimed" if own is None else f"{own:9.1f}"
+            print(f"{mode:8} {direction:6} {group:10} {own_text:>9} {block:9.1f} {margin:8.1f}  {pin}{verdict}")
+        print(f"{mode:8} {len(seen)} first-stage pins over {len(parts)} partitions; "
+              f"{quiet} edges with no data in the block")
     if failures:
-        print(f"port context: FAIL, {failures} port groups take data earlier than their budgets allow")
+        print(f"port context: FAIL, {failures} port groups take data earlier than the partition's own timing assumed")
         return 1
-    print("port context: pass, every partition budget lies within the block's context")
+    print("port context: pass, no partition pin takes data earlier than the partition's own timing assumed")
     return 0
 
 

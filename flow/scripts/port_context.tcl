@@ -1,11 +1,13 @@
 source flow/scripts/flat_design.tcl
 
-# Arrivals at the partitions' pins in the assembled block, put into each partition's own
-# frame: the clock edge at its reference register, as its constraints give it with
-# at_mean_arrival. An input's figure is the earliest data at the pin less the late clock at
-# the partition's clock pin and the early latency inside the partition down to the
-# reference register. An output's figure is the minimum output delay that the top's hold
-# requirement at the block port gives back to the partition pin.
+# Arrivals at the partitions' pins in the assembled block. For an input, the earliest data at
+# each cell that the port drives inside the partition (its first stage), counted from the late
+# clock at the register that the partition's own port delays count from; port_assumed.tcl gives
+# the same figures for the partition alone under its constraints, and port_context.py compares
+# them. The figure at the pin itself, in the frame of the partition's budgets (the earliest data
+# less the late clock at the partition's clock pin and the early latency inside the partition
+# down to its reference register), is reported beside them. An output's figure is the minimum
+# output delay that the top's hold requirement at the block port gives back to the partition pin.
 
 proc arrival_lines {pin} {
   with_output_to_variable text {report_arrival -digits 3 $pin}
@@ -41,6 +43,42 @@ proc earliest_data {pin} {
     }
   }
   return $best
+}
+
+# earliest rise and fall arrival at a pin, each with its launching clock ("---" where none)
+proc earliest_edges {pin} {
+  set rise {--- ""}
+  set fall {--- ""}
+  foreach line [arrival_lines $pin] {
+    lassign $line clock edge rise_early rise_late fall_early fall_late
+    if {$rise_early ne "---" && ([lindex $rise 0] eq "---" || $rise_early < [lindex $rise 0])} {
+      set rise [list $rise_early $clock]
+    }
+    if {$fall_early ne "---" && ([lindex $fall 0] eq "---" || $fall_early < [lindex $fall 0])} {
+      set fall [list $fall_early $clock]
+    }
+  }
+  return [list $rise $fall]
+}
+
+# the first-stage pins of each partition input, from the partition's own timing
+# (port_assumed.tcl): {port {pin ...}}
+set stage_pins {}
+set own_reference ""
+set channel [open $::env(ASSUMED_FILE)]
+foreach line [split [read $channel] \n] {
+  if {[lindex $line 0] eq "stage"} {
+    dict lappend stage_pins [lindex $line 1] [lindex $line 2]
+  } elseif {[lindex $line 0] eq "reference"} {
+    set own_reference [lindex $line 1]
+  }
+}
+close $channel
+if {$own_reference eq ""} {
+  flow_error "$::env(ASSUMED_FILE) names no reference register"
+}
+if {![dict size $stage_pins]} {
+  flow_error "$::env(ASSUMED_FILE) names no first-stage pin"
 }
 
 proc clock_period_ps {name} {
@@ -92,12 +130,40 @@ foreach part {u_part0 u_part1 u_part2 u_part3} {
   set inside_early [expr {$reference_early - $pin_early}]
   set inside_late [expr {$reference_late - $pin_late}]
   set part_period [clock_period_ps $part_clock]
+  # the late clock at the register that the partition's own constraints count from
+  lassign [clock_arrival [get_pins $part/$own_reference]] - - own_late
+  puts $report [format "own_reference %s %s late_ps %.3f" $part $own_reference $own_late]
 
   foreach pin [get_pins $part/*] {
     set port [lindex [split [get_full_name $pin] /] end]
     if {[regexp {^(clk|rst_n|test_mode)$} $port]} continue
     set direction [get_property $pin direction]
     if {$direction eq "input"} {
+      # The same data at the port's first stage, counted from the late clock at the register
+      # that the partition's own timing counts from. Beyond the first stage the netlist, wires
+      # and corner are the same, so hold inside holds as the partition's own timing found it if
+      # no first-stage pin here takes data earlier than there.
+      if {![dict exists $stage_pins $port]} {
+        flow_error "the partition's own timing has no first stage for $port"
+      }
+      foreach stage [dict get $stage_pins $port] {
+        set values {}
+        foreach edge [earliest_edges [get_pins $part/$stage]] {
+          lassign $edge arrival clock
+          if {$arrival eq "---"} {
+            lappend values ---
+            continue
+          }
+          set delay [expr {$arrival - $own_late}]
+          if {$mode eq "shift" && $clock ne $part_clock} {
+            set launch_period [clock_period_ps $clock]
+            set delay [expr {fmod(fmod($delay, $launch_period) + $launch_period, $launch_period)}]
+          }
+          lappend values [format %.3f $delay]
+        }
+        puts $report "in_stage $part $port $stage [join $values { }]"
+      }
+
       set data [earliest_data $pin]
       if {$data eq ""} continue
       lassign $data clock arrival
@@ -109,6 +175,7 @@ foreach part {u_part0 u_part1 u_part2 u_part3} {
         set delay [expr {fmod(fmod($delay, $launch_period) + $launch_period, $launch_period)}]
       }
       puts $report [format "in_pin %s %s %s %.3f" $part $port $clock $delay]
+
     } elseif {$direction eq "output"} {
       set ports {}
       foreach end [get_fanout -from $pin -endpoints_only -flat] {
