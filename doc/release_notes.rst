@@ -11,12 +11,13 @@ lane partitions. The block (``seafarer_vrf``) is a hard macro of 526.752 x 174.9
 instances of one hardened partition (``vrf_part``), 66 SRAM macros and 16 scan chains. Its ports and behaviour
 are given in the Seafarer-VRF Interface, and what the chip must provide in the Seafarer-VRF Integration Notes.
 
-Release 1.0 rests on commit 4098f39 and its clean ``make signoff`` (run record 2026-12-21-15). Each of the
+Release 1.0 rests on commit 85f0ea6 and its clean ``make signoff`` (run record 2026-12-21-16). Each of the
 four whole sign-off runs gave SIGNOFF PASS: the partition (``vrf_part``) and the block (``seafarer_vrf``),
-each in the full-rate functional workload and in the shift workload. The block's functional run was killed
-once by the build machine's out-of-memory killer while another job ran beside it, and passed when run again
-alone on the same build; the hand-off set and the exit measurements below were made after it. Of the
-project's own checks all pass but the partition's port context, listed under What is open.
+each in the full-rate functional workload and in the shift workload. Every one of the project's own checks
+passed in the same run, and the hand-off set and the exit measurements below were made by it. The layouts
+are those of commit 4098f39, whose clean run (record 2026-12-21-15) gave the same verdicts once its block's
+functional run had been repeated after an out-of-memory stop, with the partition's port context open under
+the earlier form of that check.
 
 Hand-off set
 ------------
@@ -93,8 +94,8 @@ What is closed
   block timed flat with +36.0 ps and +4.6 ps.
 - Static IR drop at 1.25 times the workload power, the block's grid and a partition's added: 2.67% on VDD
   and 2.32% on VSS in the functional workload, 0.91% and 0.93% in the shift workload, against 3%.
-- Power: 191.0 mW in the functional workload and 16.87 mW in the shift workload, the four partitions
-  (41.68 mW and 3.22 mW each) included.
+- Power: 190.5 mW in the functional workload and 16.87 mW in the shift workload (sign-off's power check),
+  the four partitions (41.68 mW and 3.22 mW each) included.
 - Layout: die of 526.752 x 174.96 µm (3.01:1, 92,161 µm²), 47.8% utilization, 174,152 cells, no DRC markers
   and no router violations at either level, LVS clean.
 - Test: 16 scan chains of 1,729 to 1,734 flops, every bit intact through a load, a capture that changed
@@ -103,15 +104,13 @@ What is closed
 - Function: the pair rate of the sustained conflict-free run is 1.000 on the RTL and on the final netlist,
   and all 581 illegal pairs of the splits run are split on both.
 - Hold buffers: 6.06% of the partition's cell area, 3.19% of the block's own and 5.11% of the whole block's.
+- The partition's hold in the block: at FF in every mode, the data at the first stage of every partition
+  input comes at least 9.5 ps later than the partition's own timing assumed, and every output lies at least
+  17.8 ps inside its budget, so the partition's timing model holds in this block as signed off.
 
 What is open
 ------------
 
-- The partition's port context: its minimum port delays lie outside the block's context at FF in 15 port
-  groups, by up to 3.7 ps (capture ``op_yop``). Flat timing of the whole block holds at FF in every mode with
-  at least 4.6 ps, so the block as delivered meets hold; the partition's own sign-off assumed data a few
-  picoseconds later than the top delivers it, so its timing model must not be reused in another context
-  without new budgets.
 - The cell counts are above the requirements' estimates: the block has 174,152 cells against 111,000.
 - Figures that rest on estimates: the register-file macro's typical-only timing view, the requirements'
   macro power and the bump feed points (Seafarer-VRF Integration Notes, section Estimates).

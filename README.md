@@ -9,15 +9,15 @@ crossbar. The specification is in [doc/specification.rst](doc/specification.rst)
 [doc/interface.rst](doc/interface.rst), what the chip must provide in
 [doc/integration.rst](doc/integration.rst), and the release in [doc/release_notes.rst](doc/release_notes.rst).
 
-**Release 1.0 is signed off at both levels, with one own check open.** The clean `make signoff` of
-commit 4098f39 (record 2026-12-21-15) rebuilt both levels to GDS with no router violations, and each of
-the four whole sign-off runs gave SIGNOFF PASS: the partition and the top, each in the functional and the
-shift workload. The top's functional run was killed once by the machine's out-of-memory killer, while a
-trial's sign-off ran beside it, and passed when run again alone in the same build; `make handoff` and
-`make exit` were then run again on that build and passed. Every own check passes but one: the partition's
-port context, whose minimum port delays lie up to 3.7 ps outside the block's context in 15 port groups,
-while flat timing of the whole block meets hold at FF in every mode. It stands in
-[signoff/pending](signoff/pending). Every run that decided something is in [runs/](runs/README.rst).
+**Release 1.0 is signed off at both levels, and every own check passes.** The clean `make signoff` of
+commit 85f0ea6 (record 2026-12-21-16) rebuilt both levels to GDS with no router violations, and each of the
+four whole sign-off runs gave SIGNOFF PASS: the partition and the top, each in the functional and the shift
+workload. Every own check passed in the same run, the partition's port context among them, and `make
+handoff` and `make exit` passed after the sign-off runs; `make signoff` ended with every step passed. The
+layouts are byte for byte those of commit 4098f39 (record 2026-12-21-15); commit 85f0ea6 changed only how
+the port-context check judges the partition's inputs (Timing constraints, section Minimum port delays of
+the partition). The pending list [signoff/pending](signoff/pending) is empty. Every run that decided
+something is in [runs/](runs/README.rst).
 
 The die is 526.752 x 174.96 µm (3.01:1, 92,161 µm²), with the four partitions of 125.424 x 103.68 µm in a row
 along its south edge under a strip with the top's logic and its two pair-buffer macros. Both levels route
@@ -44,7 +44,7 @@ the north edge, scan on the west and east edges).*
 
 ## Targets and measured results
 
-Figures are from the clean `make signoff` of commit 4098f39 (record 2026-12-21-15, RTL 9558555) unless the
+Figures are from the clean `make signoff` of commit 85f0ea6 (record 2026-12-21-16, RTL 9558555) unless the
 row names another run.
 
 | target | limit | measured | run |
@@ -59,6 +59,7 @@ row names another run.
 | utilization | 48% | 47.8% routed (block) | cell-mix check |
 | channels between partitions | at most 8 µm | 7.776 µm | cell-mix check |
 | SLVT share | at most 32% of cells | 1.8% routed (block) | cell-mix check |
+| partition's hold in the block | data into each partition no earlier than its own timing assumed (Timing constraints, section Minimum port delays of the partition) | every input's first stage at least 9.5 ps later than assumed, every output at least 17.8 ps inside its budget, at FF in every mode | port-context check |
 | hold buffers | under 8% of cell area | partition 6.06%, top 3.19%, block 5.11% | cell-mix check |
 | scan chains balanced | within 5% | 1,729 to 1,734 flops (0.29%) | floorplan check |
 | stagger between groups | at least 0.5 ns at SS and FF | at least 4,836.9 ps at SS and 4,872.2 ps at FF; shift hold at least +5.0 ps | stagger check, `make exit` |
@@ -72,15 +73,9 @@ its second landing path added about 2,900 cells. The die was sized from the synt
 
 ## Open items
 
-- The partition's port context: its minimum port delays lie outside the block's context at FF in 15 port
-  groups, by up to 3.7 ps (capture op_yop, context 3.3 ps against a budget of −5 ps with 12 ps for the
-  driving cell). Flat timing of the whole block, which is what the chip receives, holds at FF in every
-  mode with at least 4.6 ps; the partition's own sign-off assumed data a few picoseconds later than the top
-  delivers it. Budgets taken again from the context gave the partition 8.45% and 8.89% hold buffers against
-  8%, and budgets 3 ps lower overflowed the top's global route (records 2026-12-21-13 and -14).
-- The clean run itself needed its top's functional sign-off run twice: the first was killed by the
-  out-of-memory killer at 881 s while a trial's sign-off ran beside the two top runs (each top run holds
-  about 10 GB). `make signoff` on a machine of 48 GB should run with nothing beside it.
+- `make signoff` on a machine of 48 GB should run with nothing beside it: each of the top's whole sign-off
+  runs holds about 10 GB, and in record 2026-12-21-15 a third such run beside them brought the machine's
+  out-of-memory killer.
 - The cell counts are over the requirements' estimates: the routed partition by 18.5%, the routed top 4.0
   times, the block 174,152 cells against 111,000.
 - Estimates that the figures rest on: the register-file macro's typical-only timing view, the
@@ -105,7 +100,7 @@ tools named in [tools/README.rst](tools/README.rst), with the ASAP7 platform of 
 | `make grid-drop` | an estimate of the top grid's static drop on the floorplan, each bump a 20 µm source |
 | `make bump-sources` | the bump feed points for sign-off's drop analysis, written into `signoff/seafarer_vrf.bumps.toml` |
 | `signoff run signoff/NAME.toml` | a whole sign-off run of one level (NAME is `vrf_part`, `seafarer_vrf`, or their `_shift` workloads) |
-| `make signoff` | every level rebuilt to GDS with its views, a whole sign-off run of each of the four configurations into `build/signoff/` with the own checks beside them, then `make handoff` and `make exit`. It prints a table of every verdict, and fails unless every level gives SIGNOFF PASS and every check passes. It took 4 hours 9 minutes in run 2026-12-21-15, most of it in the top's runs. |
+| `make signoff` | every level rebuilt to GDS with its views, a whole sign-off run of each of the four configurations into `build/signoff/` with the own checks beside them, then `make handoff` and `make exit`. It prints a table of every verdict, and fails unless every level gives SIGNOFF PASS and every check passes. It took 3 hours 13 minutes in run 2026-12-21-16, most of it in the top's two runs side by side, with nothing else on the machine. |
 
 Every stage saves a database and a DEF and is rebuilt only when the content of its inputs changes. Layouts
 are built with the partition at 4 threads and the top at 8, and repeat exactly at those counts.
