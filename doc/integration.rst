@@ -389,11 +389,13 @@ Workload power
 The power of the full-rate functional workload and of the shift workload comes from the whole sign-off runs
 of the release, at the activity of the testbench's sustained run and of the shift run.
 
-In the whole sign-off runs of commit 4098f39 (run 2026-12-21-15) a partition drew 41.68 mW in the
-functional workload and 3.22 mW in the shift workload, and the block 190.5 mW and 16.87 mW, its four
-partitions included. At 1.25 times these powers the block's static drop, its top grid's and a partition's
-added, is 2.67% on VDD and 2.32% on VSS in the functional workload and 0.91% and 0.93% in the shift
-workload. The functional drop is worst where partitions 1 and 2 take their current from the top's grid. The macros count with the specification's 1.5 mW and 0.1 mW (section Estimates).
+In the whole sign-off runs of commit 4098f39 (run 2026-12-21-15), repeated with the same layouts and figures
+in the clean run of commit 85f0ea6 (run 2026-12-21-16), a partition drew 41.68 mW in the functional workload
+and 3.22 mW in the shift workload, and the block 190.5 mW and 16.87 mW, its four partitions included. At 1.25
+times these powers the block's static drop, its top grid's and a partition's added, is 2.67% on VDD and 2.32%
+on VSS in the functional workload and 0.91% and 0.93% in the shift workload. The functional drop is worst
+where partitions 1 and 2 take their current from the top's grid. The macros count with the specification's 1.5
+mW and 0.1 mW (section Estimates).
 
 Estimates
 ---------
