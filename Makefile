@@ -126,8 +126,14 @@ $(BUILD)/%/4_gplace/gplace.odb: $(BUILD)/%/4_gplace/inputs.sig
 $(BUILD)/%/5_stitch/inputs.sig: $(BUILD)/%/4_gplace/gplace.odb $$($$*_BLOCK_CHAINS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) flow/scan_stitch.tcl $(FLOW_LIB) flow/$*/setup.tcl -- $(kit_settings)
 
-$(BUILD)/%/5_stitch/stitch.odb $(BUILD)/%/5_stitch/chains.map: $(BUILD)/%/5_stitch/inputs.sig
-	$(call run_stage,$*,scan_stitch,$(@D),$(BUILD)/$*/4_gplace/gplace.odb)
+# Make remakes the second file of a pattern rule with several targets whenever the signature
+# before it was checked again in the same run, so stages that write more than one file have an
+# explicit grouped rule for each level.
+define stitch_stage
+$(BUILD)/$(1)/5_stitch/stitch.odb $(BUILD)/$(1)/5_stitch/chains.map &: $(BUILD)/$(1)/5_stitch/inputs.sig
+	$$(call run_stage,$(1),scan_stitch,$(BUILD)/$(1)/5_stitch,$(BUILD)/$(1)/4_gplace/gplace.odb)
+endef
+$(foreach level,$(LEVELS),$(eval $(call stitch_stage,$(level))))
 
 # repair and detailed placement
 $(BUILD)/%/6_place/inputs.sig: $(BUILD)/%/5_stitch/stitch.odb $$($$*_BLOCK_LIBS) FORCE
@@ -175,8 +181,11 @@ $(BUILD)/%/9_final/inputs.sig: $(BUILD)/%/8_repair/repair.odb $$($$*_BLOCK_LIBS)
 	@$(STAMP) $@ $(filter-out FORCE,$^) $($*_SDC) $($*_TEST_SDCS) flow/final.tcl flow/scripts/extract.tcl $(FLOW_LIB) $(PNR_HOOKS) $(RC_FILE) \
 	  flow/$*/setup.tcl flow/$*/clock.tcl -- $(kit_settings) RCX_RULES=$(RCX_RULES)
 
-$(BUILD)/%/9_final/final.odb $(BUILD)/%/9_final/final.v $(BUILD)/%/9_final/final.spef: $(BUILD)/%/9_final/inputs.sig
-	$(call run_stage,$*,final,$(@D),$(BUILD)/$*/8_repair/repair.odb)
+define final_stage
+$(BUILD)/$(1)/9_final/final.odb $(BUILD)/$(1)/9_final/final.v $(BUILD)/$(1)/9_final/final.spef &: $(BUILD)/$(1)/9_final/inputs.sig
+	$$(call run_stage,$(1),final,$(BUILD)/$(1)/9_final,$(BUILD)/$(1)/8_repair/repair.odb)
+endef
+$(foreach level,$(LEVELS),$(eval $(call final_stage,$(level))))
 
 # GDS: the routed DEF with the kit's cell layouts and those of hardened blocks, cells
 # kept as instances; the register file macro has no layout
@@ -477,8 +486,10 @@ signoff_full = $(SIGNOFF) run signoff/$(1).toml -j $(2) --out $(SIGNOFF_DIR)/$(3
 
 step_layout_vrf_part = $(MAKE) $(call handoff_files,vrf_part)
 step_layout_seafarer_vrf = $(MAKE) $(call handoff_files,seafarer_vrf)
-step_handoff = $(MAKE) THREADS=4 handoff
-step_exit = $(MAKE) THREADS=4 exit
+# the thread count goes in the environment, so that a layout stage that these steps find out of date
+# keeps the count that its level is built with
+step_handoff = THREADS=4 $(MAKE) handoff
+step_exit = THREADS=4 $(MAKE) exit
 step_signoff_vrf_part@func = $(call signoff_full,vrf_part,$(SIGNOFF_JOBS),vrf_part)
 step_signoff_seafarer_vrf@func = $(call signoff_full,seafarer_vrf,$(SIGNOFF_TOP_JOBS),seafarer_vrf)
 step_signoff_vrf_part_shift@shift = $(call signoff_full,vrf_part_shift,$(SIGNOFF_JOBS),vrf_part-shift)
