@@ -11,13 +11,12 @@ lane partitions. The block (``seafarer_vrf``) is a hard macro of 526.752 x 174.9
 instances of one hardened partition (``vrf_part``), 66 SRAM macros and 16 scan chains. Its ports and behaviour
 are given in the Seafarer-VRF Interface, and what the chip must provide in the Seafarer-VRF Integration Notes.
 
-Release 1.0 rests on commit 85f0ea6 and its clean ``make signoff`` (run record 2026-12-21-16). Each of the
+Release 1.0 rests on commit 2c6592a and its clean ``make signoff`` (run record 2026-12-21-17). Each of the
 four whole sign-off runs gave SIGNOFF PASS: the partition (``vrf_part``) and the block (``seafarer_vrf``),
 each in the full-rate functional workload and in the shift workload. Every one of the project's own checks
 passed in the same run, and the hand-off set and the exit measurements below were made by it. The layouts
-are those of commit 4098f39, whose clean run (record 2026-12-21-15) gave the same verdicts once its block's
-functional run had been repeated after an out-of-memory stop, with the partition's port context open under
-the earlier form of that check.
+are those of commit 4098f39 (run record 2026-12-21-15), and the clean run of commit 85f0ea6 (run record
+2026-12-21-16) gave the same verdicts and figures.
 
 Hand-off set
 ------------
@@ -110,6 +109,8 @@ What is closed
 
 What is open
 ------------
+
+No target of the specification is open. Beyond the targets:
 
 - The cell counts are above the requirements' estimates: the block has 174,152 cells against 111,000.
 - Figures that rest on estimates: the register-file macro's typical-only timing view, the requirements'

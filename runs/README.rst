@@ -351,6 +351,28 @@ route overflow and router violations. A record of each run is linked in the last
      - 0
      - 8,167
      - 2026-12-21-16
+   * - 2026-12-21
+     - 2c6592a
+     - vrf_part
+     - clean make signoff: routed (layout of 4098f39); whole sign-off SIGNOFF PASS in both workloads
+     - +4.5
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 4,142
+     - 2026-12-21-17
+   * - 2026-12-21
+     - 2c6592a
+     - seafarer_vrf
+     - clean make signoff: routed (layout of 4098f39); whole sign-off SIGNOFF PASS in both workloads; every own check, make handoff and make exit pass with no stage built again (16 of 16 steps)
+     - +57.4
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 8,167
+     - 2026-12-21-17
 
 Bench runs are recorded in 2026-12-20-06 (select order). The area of the top's synthesis row includes its two
 macros. Figures marked n/a were not produced by that run.

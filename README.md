@@ -10,14 +10,15 @@ crossbar. The specification is in [doc/specification.rst](doc/specification.rst)
 [doc/integration.rst](doc/integration.rst), and the release in [doc/release_notes.rst](doc/release_notes.rst).
 
 **Release 1.0 is signed off at both levels, and every own check passes.** The clean `make signoff` of
-commit 85f0ea6 (record 2026-12-21-16) rebuilt both levels to GDS with no router violations, and each of the
+commit 2c6592a (record 2026-12-21-17) rebuilt both levels to GDS with no router violations, and each of the
 four whole sign-off runs gave SIGNOFF PASS: the partition and the top, each in the functional and the shift
 workload. Every own check passed in the same run, the partition's port context among them, and `make
-handoff` and `make exit` passed after the sign-off runs; `make signoff` ended with every step passed. The
-layouts are byte for byte those of commit 4098f39 (record 2026-12-21-15); commit 85f0ea6 changed only how
-the port-context check judges the partition's inputs (Timing constraints, section Minimum port delays of
-the partition). The pending list [signoff/pending](signoff/pending) is empty. Every run that decided
-something is in [runs/](runs/README.rst).
+handoff` and `make exit` passed after the sign-off runs without building any stage again; `make signoff`
+ended with every step passed. The layouts are byte for byte those of commit 4098f39 (record 2026-12-21-15).
+Since then, commit 85f0ea6 changed how the port-context check judges the partition's inputs (Timing
+constraints, section Minimum port delays of the partition), and commit 2c6592a how make finds a stage out of
+date. The pending list [signoff/pending](signoff/pending) is empty. Every run that decided something is in
+[runs/](runs/README.rst).
 
 The die is 526.752 x 174.96 µm (3.01:1, 92,161 µm²), with the four partitions of 125.424 x 103.68 µm in a row
 along its south edge under a strip with the top's logic and its two pair-buffer macros. Both levels route
@@ -44,7 +45,7 @@ the north edge, scan on the west and east edges).*
 
 ## Targets and measured results
 
-Figures are from the clean `make signoff` of commit 85f0ea6 (record 2026-12-21-16, RTL 9558555) unless the
+Figures are from the clean `make signoff` of commit 2c6592a (record 2026-12-21-17, RTL 9558555) unless the
 row names another run.
 
 | target | limit | measured | run |
@@ -71,15 +72,17 @@ The requirements' cell estimates were far below the design: the top's pair heads
 its second landing path added about 2,900 cells. The die was sized from the synthesized contents at 48%
 (Specification, section Sizes and margins).
 
-## Open items
+## What is open
 
+No target is open, and the pending list is empty. What the figures above do not show:
+
+- The cell counts are over the requirements' estimates: the routed partition by 18.5%, the routed top 4.0
+  times, the block 174,152 cells against 111,000 (see above).
+- Some figures rest on estimates: the register-file macro's typical-only timing view, the requirements'
+  macro power and the bump feed points (Integration notes, section Estimates).
 - `make signoff` on a machine of 48 GB should run with nothing beside it: each of the top's whole sign-off
   runs holds about 10 GB, and in record 2026-12-21-15 a third such run beside them brought the machine's
   out-of-memory killer.
-- The cell counts are over the requirements' estimates: the routed partition by 18.5%, the routed top 4.0
-  times, the block 174,152 cells against 111,000.
-- Estimates that the figures rest on: the register-file macro's typical-only timing view, the
-  requirements' macro power and the bump feed points (Integration notes, section Estimates).
 
 ## Build and test
 
@@ -100,7 +103,7 @@ tools named in [tools/README.rst](tools/README.rst), with the ASAP7 platform of 
 | `make grid-drop` | an estimate of the top grid's static drop on the floorplan, each bump a 20 µm source |
 | `make bump-sources` | the bump feed points for sign-off's drop analysis, written into `signoff/seafarer_vrf.bumps.toml` |
 | `signoff run signoff/NAME.toml` | a whole sign-off run of one level (NAME is `vrf_part`, `seafarer_vrf`, or their `_shift` workloads) |
-| `make signoff` | every level rebuilt to GDS with its views, a whole sign-off run of each of the four configurations into `build/signoff/` with the own checks beside them, then `make handoff` and `make exit`. It prints a table of every verdict, and fails unless every level gives SIGNOFF PASS and every check passes. It took 3 hours 13 minutes in run 2026-12-21-16, most of it in the top's two runs side by side, with nothing else on the machine. |
+| `make signoff` | every level rebuilt to GDS with its views, a whole sign-off run of each of the four configurations into `build/signoff/` with the own checks beside them, then `make handoff` and `make exit`. It prints a table of every verdict, and fails unless every level gives SIGNOFF PASS and every check passes. It took 2 hours 25 minutes in run 2026-12-21-17, most of it in the top's two runs side by side, with nothing else on the machine. |
 
 Every stage saves a database and a DEF and is rebuilt only when the content of its inputs changes. Layouts
 are built with the partition at 4 threads and the top at 8, and repeat exactly at those counts.
