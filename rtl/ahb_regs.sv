@@ -39,8 +39,11 @@ module ahb_regs import vrf_pkg::*; (
 
   // fabric side
   logic        fabric_rst_n;
-  logic        core_seen_n;
+  logic        fabric_run_q;
+  logic        core_live;
   logic        mode_valid_seen;
+  logic        mode_ack_sync;
+  logic        snap_ack_sync;
   logic        mode_ack_seen;
   logic        snap_ack_seen;
   logic        core_up;
@@ -91,39 +94,59 @@ module ahb_regs import vrf_pkg::*; (
     .rst_n_out (fabric_rst_n)
   );
 
-  // the fabric's own view of the core reset
-  reset_sync u_core_reset_seen (
-    .clk       (hclk),
-    .rst_n_in  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_seen_n)
+  // The fabric's state resets on a registered copy of its synchronized reset, and sees the core's reset
+  // through a plain synchronizer, so that neither assertion reaches a flop's data input unregistered. The
+  // outputs are still gated from the assertion of hresetn.
+  always_ff @(posedge hclk) begin
+    fabric_run_q <= fabric_rst_n;
+  end
+
+  // no reset of its own, so that a fabric reset never touches the core's state as the fabric sees it
+  sync_2ff u_core_live_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (core_rst_n),
+    .q     (core_live)
   );
 
   sync_2ff u_mode_valid_sync (
     .clk   (hclk),
-    .rst_n (core_seen_n),
+    .rst_n (core_live),
     .d     (core_mode_valid_q),
     .q     (mode_valid_seen)
   );
 
+  // The acknowledgements take a third stage: the core reset clears them a little after rst_n falls, and
+  // the fabric must see the reset no later than a cleared acknowledgement, which would look like a
+  // finished handshake.
   sync_2ff u_mode_ack_sync (
     .clk   (hclk),
-    .rst_n (core_seen_n),
+    .rst_n (core_live),
     .d     (mode_ack_q),
-    .q     (mode_ack_seen)
+    .q     (mode_ack_sync)
   );
 
   sync_2ff u_snap_ack_sync (
     .clk   (hclk),
-    .rst_n (core_seen_n),
+    .rst_n (core_live),
     .d     (snap_ack_q),
-    .q     (snap_ack_seen)
+    .q     (snap_ack_sync)
   );
 
-  assign core_up = core_seen_n & mode_valid_seen;
+  always_ff @(posedge hclk) begin
+    if (!core_live) begin
+      mode_ack_seen <= 1'b0;
+      snap_ack_seen <= 1'b0;
+    end else begin
+      mode_ack_seen <= mode_ack_sync;
+      snap_ack_seen <= snap_ack_sync;
+    end
+  end
+
+  assign core_up = core_live & mode_valid_seen;
   assign mode_idle = mode_req_q == mode_ack_seen;
   assign snap_idle = snap_req_q == snap_ack_seen;
-  assign mode_busy = need_q | !mode_idle;
+  assign mode_busy = need_q | !mode_idle | !core_live;
 
   // address phase decode
   assign accept = ahb_hsel & ahb_htrans[1] & ahb_hready;
@@ -137,7 +160,7 @@ module ahb_regs import vrf_pkg::*; (
 
   // transfer state and response
   always_ff @(posedge hclk) begin
-    if (!fabric_rst_n) begin
+    if (!fabric_run_q) begin
       state_q <= IDLE;
       hreadyout_q <= 1'b1;
       hresp_q <= 1'b0;
@@ -219,20 +242,20 @@ module ahb_regs import vrf_pkg::*; (
 
   // the mode in force is pushed again after either reset, ahead of any waiting write
   always_ff @(posedge hclk) begin
-    if (!fabric_rst_n || !core_seen_n) begin
+    if (!fabric_run_q || !core_live) begin
       need_q <= 1'b1;
     end else if (need_push) begin
       need_q <= 1'b0;
     end
   end
 
-  assign need_push = need_q & mode_idle & fabric_rst_n;
+  assign need_push = need_q & mode_idle & fabric_run_q;
   assign write_push = state_q == MODE_PUSH && mode_idle && !need_q && core_up;
   assign snap_start = state_q == SNAP_START && snap_idle && core_up;
 
   // handshake requests, cleared only by the core reset so that a fabric reset never cuts a crossing
   always_ff @(posedge hclk) begin
-    if (!core_seen_n) begin
+    if (!core_live) begin
       mode_req_q <= 1'b0;
       snap_req_q <= 1'b0;
     end else begin
@@ -254,8 +277,8 @@ module ahb_regs import vrf_pkg::*; (
     end
   end
 
-  assign ahb_hreadyout = hreadyout_q & fabric_rst_n;
-  assign ahb_hresp = hresp_q;
+  assign ahb_hreadyout = hreadyout_q & fabric_rst_n & fabric_run_q;
+  assign ahb_hresp = hresp_q & fabric_rst_n & fabric_run_q;
   assign ahb_hrdata = hrdata_q;
 
   // core side of the mode handshake

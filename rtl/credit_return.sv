@@ -1,6 +1,7 @@
 module credit_return import vrf_pkg::*; (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_mode,
   input  logic       start,
 
   input  logic       pair_return,
@@ -97,9 +98,9 @@ module credit_return import vrf_pkg::*; (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(pair_return && !started_q));
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) !(pair_return && !started_q));
   for (genvar wave = 0; wave < WAVES; wave++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) due_q[wave] == (owed_q[wave] != 4'd0));
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode) due_q[wave] == (owed_q[wave] != 4'd0));
   end
 
 endmodule

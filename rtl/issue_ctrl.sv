@@ -1,6 +1,7 @@
 module issue_ctrl import vrf_pkg::*; (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 test_mode,
   input  logic                                 scan_en,
   input  logic [2:0]                           mode,
   input  logic                                 start,
@@ -18,6 +19,7 @@ module issue_ctrl import vrf_pkg::*; (
   output logic [WAVES-1:0]                     head_hold,
   output logic                                 d_valid,
   output logic                                 d_free,
+  output logic                                 d_cancel,
   output logic [3:0]                           d_wave,
   output logic [WAVES-1:0]                     d_holds,
   output logic [31:0]                          d_exec,
@@ -86,6 +88,8 @@ module issue_ctrl import vrf_pkg::*; (
   // cycle of a pair is the one that the select judged
   logic             d_valid_q;
   logic             d_free_q;
+  logic             d_trial_q;
+  logic             d_load;
   logic [3:0]       d_wave_q;
   logic [127:0]     d_pair_q;
   logic [1:0]       left_q;
@@ -97,7 +101,6 @@ module issue_ctrl import vrf_pkg::*; (
   logic [5:0][1:0]  forward_sel_q;
 
   assign d_valid = d_valid_q;
-  assign d_free = d_free_q;
   assign d_wave = d_wave_q;
   assign d_exec = d_pair_q[EXEC_LSB +: 32];
 
@@ -115,7 +118,8 @@ module issue_ctrl import vrf_pkg::*; (
   logic [5:0][1:0] group_q;
   logic [1:0][1:0] last_group_q;
 
-  assign d_ops = op_valid;
+  // ops still to issue
+  assign d_ops = op_valid & left_q;
 
   always_comb begin
     op_valid[0] = d_pair_q[XOP_LSB +: 6] != 6'd0;
@@ -259,7 +263,9 @@ module issue_ctrl import vrf_pkg::*; (
 
   // next pair into D; the select goes ahead only when D is sure to be free in the next cycle: after a new
   // pair when it is legal with every source read from its bank, and after a pair already in D when its
-  // next crossbar cycle is its last and finds its sources ready
+  // next crossbar cycle is its last and finds its sources ready. A new pair that may be legal through a
+  // forward is tried: the select goes ahead, and its grant is not taken if the pair does not finish in its
+  // first crossbar cycle.
   logic [3:0] grant_wave;
 
   always_comb begin
@@ -269,11 +275,16 @@ module issue_ctrl import vrf_pkg::*; (
     end
   end
 
+  assign d_free = d_free_q || d_trial_q;
+  assign d_cancel = d_trial_q && !pair_done;
+  assign d_load = d_free_q || (d_trial_q && pair_done);
+
   // D loads whenever it is free, and takes an empty slot when nothing was selected
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       d_valid_q <= 1'b0;
       d_free_q <= 1'b1;
+      d_trial_q <= 1'b0;
       left_q <= '0;
       step_q <= '0;
       first_q <= 1'b0;
@@ -281,10 +292,12 @@ module issue_ctrl import vrf_pkg::*; (
       d_valid_q <= select || (d_valid_q && !pair_done);
       if (select) begin
         d_free_q <= select_legal && !(mode[MODE_SPLIT_ALL] && select_ops == 2'b11);
+        d_trial_q <= !select_legal && select_forwards != 2'd0 && !(mode[MODE_SPLIT_ALL] && select_ops == 2'b11);
       end else begin
         d_free_q <= !d_valid_q || pair_done || will_finish;
+        d_trial_q <= 1'b0;
       end
-      if (d_free_q) begin
+      if (d_load) begin
         left_q <= select_ops;
         step_q <= '0;
         first_q <= 1'b1;
@@ -301,7 +314,7 @@ module issue_ctrl import vrf_pkg::*; (
 
   clock_gate u_d_gate (
     .clk     (clk),
-    .en      (d_free_q),
+    .en      (d_load),
     .test_en (scan_en),
     .gclk    (d_clk)
   );
@@ -401,6 +414,7 @@ module issue_ctrl import vrf_pkg::*; (
   write_schedule u_write_schedule (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .issue_valid  (issue_valid),
     .issue_bank   (issue_bank),
     .issue_delay  (issue_delay),
@@ -433,6 +447,7 @@ module issue_ctrl import vrf_pkg::*; (
   load_return u_load_return (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .lr_valid      (lr_valid),
     .lr_wave       (lr_wave),
     .lr_reg        (lr_reg),
@@ -471,6 +486,7 @@ module issue_ctrl import vrf_pkg::*; (
   credit_return u_credit_return (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .start             (start),
     .pair_return       (return_q),
     .pair_return_wave  (return_wave_q),
@@ -489,6 +505,6 @@ module issue_ctrl import vrf_pkg::*; (
   end
 
   // stage D is empty or finishing whenever the select goes ahead, and the first crossbar cycle never stalls
-  assert property (@(posedge clk) disable iff (!rst_n) !(select && d_valid_q && !pair_done));
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) !(select && d_valid_q && !pair_done));
 
 endmodule

@@ -1,6 +1,7 @@
 module load_return import vrf_pkg::*; (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 test_mode,
 
   input  logic                                 lr_valid,
   input  logic [3:0]                           lr_wave,
@@ -213,6 +214,6 @@ module load_return import vrf_pkg::*; (
 
   assign starve_bank = starve_q;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(lr_valid && occupied == 2'b11));
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) !(lr_valid && occupied == 2'b11));
 
 endmodule

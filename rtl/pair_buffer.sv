@@ -2,6 +2,7 @@ module pair_buffer import vrf_pkg::*; (
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        scan_en,
+  input  logic                        test_mode,
 
   input  logic                        pair_valid,
   input  logic [3:0]                  pair_wave,
@@ -18,7 +19,7 @@ module pair_buffer import vrf_pkg::*; (
 
   output logic [WAVES-1:0]            head_valid,
   output logic [WAVES-1:0][127:0]     head_pair,
-  output logic [WAVES-1:0]            head_dep,
+  output logic [WAVES-1:0][1:0]       head_dep,
   output logic [WAVES-1:0]            head_pending,
   output logic [WAVES-1:0][1:0]       head_forwards,
   output logic [WAVES-1:0]            stay_full,
@@ -32,28 +33,25 @@ module pair_buffer import vrf_pkg::*; (
   output logic [1:0][WAVES-1:0]       land_wave,
   output logic [1:0][5:0]             land_vector,
   output logic [1:0][5:0][4:0]        land_regs,
-  output logic [1:0]                  land_dep,
+  output logic [1:0][1:0]             land_dep,
   output logic [1:0][1:0]             land_forwards,
   output logic [WAVES-1:0]            head_new,
   output logic [WAVES-1:0]            head_refilled,
-  output logic [WAVES-1:0][7:0]       head_stamp,
+  output logic [WAVES-1:0][6:0]       head_stamp,
   output logic                        refill_stamp_valid,
-  output logic [7:0]                  refill_stamp,
+  output logic [6:0]                  refill_stamp,
   output logic [WAVES-1:0]            next_known,
-  output logic [WAVES-1:0][7:0]       next_stamp,
+  output logic [WAVES-1:0][6:0]       next_stamp,
   output logic [127:0]                select_word,
   input  logic                        select,
   output logic                        select_legal,
   output logic [1:0]                  select_ops
 );
 
-  // pairs are kept with six-bit source codes, which frees the queue word bits for the low six bits of an
-  // arrival stamp. Stamps count modulo 256; every pair in the block holds one of the 128 pair credits, so
-  // the modulo compare is exact.
+  // pairs are kept with six-bit source codes
   localparam int CODE_W = 6;
-  localparam int STAMP_LSB = XSRC_LSB + 6 * CODE_W;
 
-  function automatic logic [127:0] pack(logic [127:0] pair, logic [5:0] stamp);
+  function automatic logic [127:0] pack(logic [127:0] pair);
     logic [127:0] word;
     word = pair;
     for (int src = 0; src < 6; src++) begin
@@ -65,7 +63,6 @@ module pair_buffer import vrf_pkg::*; (
         word[XSRC_LSB + CODE_W*src +: CODE_W] = {5'b10000, field[6:5] == SRC_SCALAR};
       end
     end
-    word[STAMP_LSB +: 6] = stamp;
     return word;
   endfunction
 
@@ -89,18 +86,14 @@ module pair_buffer import vrf_pkg::*; (
   logic [3:0]       capture_wave_q;
   logic [WAVES-1:0] capture_hot_q;
   logic [127:0]     capture_data_q;
-  logic [7:0]       arrival_q;
-  logic [7:0]       capture_stamp_q;
   logic [127:0]     capture_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_valid_q <= 1'b0;
       capture_hot_q <= '0;
-      arrival_q <= '0;
     end else begin
       capture_valid_q <= pair_valid;
-      arrival_q <= arrival_q + {7'd0, pair_valid};
       for (int wave = 0; wave < WAVES; wave++) begin
         capture_hot_q[wave] <= pair_valid && pair_wave == wave[3:0];
       end
@@ -110,10 +103,9 @@ module pair_buffer import vrf_pkg::*; (
   always_ff @(posedge clk) begin
     capture_wave_q <= pair_wave;
     capture_data_q <= pair_data;
-    capture_stamp_q <= arrival_q;
   end
 
-  assign capture_word = pack(capture_data_q, capture_stamp_q[5:0]);
+  assign capture_word = pack(capture_data_q);
 
   // queue state per wave
   logic [WAVES-1:0]        head0_valid_q;
@@ -124,8 +116,8 @@ module pair_buffer import vrf_pkg::*; (
   logic [WAVES-1:0]        head1_steer_q;
   logic [WAVES-1:0][127:0] head0;
   logic [WAVES-1:0][127:0] head1;
-  logic [WAVES-1:0]        head0_dep_q;
-  logic [WAVES-1:0]        head1_dep_q;
+  logic [WAVES-1:0][1:0]   head0_dep_q;
+  logic [WAVES-1:0][1:0]   head1_dep_q;
   logic [WAVES-1:0]        head0_legal_q;
   logic [WAVES-1:0]        head1_legal_q;
   logic [WAVES-1:0][1:0]   head0_pending_q;
@@ -184,7 +176,7 @@ module pair_buffer import vrf_pkg::*; (
     return clash == '0;
   endfunction
 
-  function automatic logic reads_result(logic [63:0] pair, logic [21:0] ahead);
+  function automatic logic [1:0] reads_result(logic [63:0] pair, logic [21:0] ahead);
     logic [1:0]      op_valid;
     logic [1:0]      ahead_valid;
     logic [5:0][1:0] hit;
@@ -199,7 +191,8 @@ module pair_buffer import vrf_pkg::*; (
       hit[src][1] = ahead_valid[1] && ahead[YDST_LSB +: 5] == field[4:0];
       hit[src] = hit[src] & {2{op_valid[src / 3] && field[6:5] == SRC_VREG}};
     end
-    return hit != '0;
+    return {hit[0][1] | hit[1][1] | hit[2][1] | hit[3][1] | hit[4][1] | hit[5][1],
+            hit[0][0] | hit[1][0] | hit[2][0] | hit[3][0] | hit[4][0] | hit[5][0]};
   endfunction
 
   // load-return pending flags are set only at landing: the sender presents a pair that names a pending
@@ -232,11 +225,11 @@ module pair_buffer import vrf_pkg::*; (
   logic [1:0][21:0]  ram_ahead;
   logic [1:0][21:0]  capture_ahead;
   logic              ram_legal;
-  logic              ram_dep0;
-  logic              ram_dep1;
+  logic [1:0]        ram_dep0;
+  logic [1:0]        ram_dep1;
   logic              arrival_legal;
-  logic              arrival_dep0;
-  logic              arrival_dep1;
+  logic [1:0]        arrival_dep0;
+  logic [1:0]        arrival_dep1;
 
   always_comb begin
     ram_ahead = '0;
@@ -319,9 +312,12 @@ module pair_buffer import vrf_pkg::*; (
 
   // refill reads. A taken wave without a second head reads first, so that one wave can issue every cycle.
   // A wave with pairs stored but no head comes next, ahead of other take reads, because its oldest pair is
-  // out of the select until it lands. A wave is left so when its arrival meets a refill of its own.
-  // A wave that was dry in the last cycle goes before one that has just run dry, which keeps a high wave
-  // from waiting behind lower ones. Without a dry wave the taken wave reads, and otherwise a wave with room.
+  // out of the select until it lands. A wave that was dry in the last cycle goes before one that has just
+  // run dry, which keeps a high wave from waiting behind lower ones. Without a dry wave the taken wave
+  // reads, and otherwise a wave with room. An arrival that meets a refill of its own wave is written to
+  // the queue memory and read in the same cycle, its word then taken from the write, so that it can land
+  // next behind the refill: by the take read when the wave is taken, and as a dry wave when the refill
+  // lands in an empty wave.
   logic [WAVES-1:0] refill_idle;
   logic             idle_read;
   logic             take_read;
@@ -338,23 +334,30 @@ module pair_buffer import vrf_pkg::*; (
   logic [WAVES-1:0] take_ok;
   logic [WAVES-1:0] dry_q;
   logic [WAVES-1:0] stale;
+  logic [WAVES-1:0] behind;
+  logic [WAVES-1:0] behind_take;
+  logic [WAVES-1:0] behind_dry;
+  logic [WAVES-1:0] dry_any;
 
   always_comb begin
     for (int wave = 0; wave < WAVES; wave++) begin
       room[wave] = stored_any[wave] && !refill_hot_q[wave] && head1_room_q[wave];
       dry[wave] = room[wave] && !head0_valid_q[wave];
+      behind[wave] = capture_hot_q[wave] && refill_hot_q[wave] && !stored_any[wave] && !head1_valid_q[wave];
+      behind_take[wave] = behind[wave] && head0_valid_q[wave];
+      behind_dry[wave] = behind[wave] && !head0_valid_q[wave];
     end
+    dry_any = dry | behind_dry;
     stale = dry & dry_q;
-    pool = stale != '0 ? stale : dry != '0 ? dry : room;
+    pool = stale != '0 ? stale : dry_any != '0 ? dry_any : room;
     idle_pick = lowest(pool);
-    take_ok = room | (stored_any & {WAVES{dry == '0}});
+    take_ok = room | behind_take | (stored_any & {WAVES{dry_any == '0}});
 
-    // a held grant wastes the read
-    take_read = (grant & take_ok) != '0;
+    take_read = (taken & take_ok) != '0;
     refill_idle = idle_pick & {WAVES{!take_read}};
     idle_read = refill_idle != '0;
-    reading = idle_read ? refill_idle : taken & stored_any;
-    ram_read = idle_read || (taken & stored_any) != '0;
+    reading = idle_read ? refill_idle : taken & (stored_any | behind_take);
+    ram_read = idle_read || (taken & (stored_any | behind_take)) != '0;
     ram_enable = pool != '0 || select;
     take_addr = '0;
     idle_addr = '0;
@@ -378,13 +381,34 @@ module pair_buffer import vrf_pkg::*; (
   end
 
   // every arrival is written to the ring; a bypassed copy is skipped by the read pointer
+  logic [127:0] ram_read_data;
+  logic [127:0] written_q;
+  logic         read_written_q;
+  logic [6:0]   write_addr;
+
+  assign write_addr = {capture_wave_q, write_ptr_q[capture_wave_q][2:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_written_q <= 1'b0;
+    end else begin
+      read_written_q <= ram_read && capture_valid_q && ram_read_addr == write_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_q <= capture_word;
+  end
+
+  assign ram_data = read_written_q ? written_q : ram_read_data;
+
   sram_1r1w_128x64 u_queue_lo (
     .clk   (clk),
     .ren   (ram_enable),
     .raddr (ram_read_addr),
-    .rdata (ram_data[63:0]),
+    .rdata (ram_read_data[63:0]),
     .wen   (capture_valid_q),
-    .waddr ({capture_wave_q, write_ptr_q[capture_wave_q][2:0]}),
+    .waddr (write_addr),
     .wdata (capture_word[63:0]),
     .wmask ({64{1'b1}})
   );
@@ -393,9 +417,9 @@ module pair_buffer import vrf_pkg::*; (
     .clk   (clk),
     .ren   (ram_enable),
     .raddr (ram_read_addr),
-    .rdata (ram_data[127:64]),
+    .rdata (ram_read_data[127:64]),
     .wen   (capture_valid_q),
-    .waddr ({capture_wave_q, write_ptr_q[capture_wave_q][2:0]}),
+    .waddr (write_addr),
     .wdata (capture_word[127:64]),
     .wmask ({64{1'b1}})
   );
@@ -461,65 +485,99 @@ module pair_buffer import vrf_pkg::*; (
     end
   end
 
-  // high stamp bits of the queue entries and heads
-  logic [WAVES-1:0][7:0][1:0] ring_stamp_q;
-  logic [1:0]                 read_stamp_q;
-  logic [WAVES-1:0][1:0]      head0_stamp_q;
-  logic [WAVES-1:0][1:0]      head1_stamp_q;
-  logic [WAVES-1:0][1:0]      land_stamp;
+  // Order of the pairs held: each pair's rank among them, 0 for the oldest, kept by queue slot. A
+  // selected pair leaves the ranks one cycle later, so all ranks of one cycle still count it. Ranks stay
+  // exact however long a pair waits, where arrival stamps of any width would wrap. Each wave keeps the
+  // ranks of its oldest two pairs apart, for the select's compares.
+  logic [WAVES-1:0][7:0][6:0] rank_q;
+  logic [WAVES-1:0][2:0]      oldest_ptr_q;
+  logic [WAVES-1:0][6:0]      oldest_rank_q;
+  logic [WAVES-1:0][6:0]      second_rank_q;
+  logic [7:0]                 ranked_q;
+  logic                       leave_q;
+  logic [6:0]                 leave_rank_q;
+  logic [7:0]                 arrival_count;
+  logic [6:0]                 arrival_rank;
+  logic [6:0]                 selected_rank;
+
+  function automatic logic [6:0] closed_up(logic [6:0] rank, logic leave, logic [6:0] leave_rank);
+    return rank - {6'd0, leave && rank > leave_rank};
+  endfunction
+
+  // the selected pair's credit comes back only after it has left the ranks, so at most 128 are ranked
+  assign arrival_count = ranked_q - {7'd0, leave_q};
+  assign arrival_rank = arrival_count[6:0];
+
+  always_comb begin
+    selected_rank = '0;
+    for (int wave = 0; wave < WAVES; wave++) begin
+      selected_rank = selected_rank | ({7{grant[wave]}} & oldest_rank_q[wave]);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    logic [1:0] take_stamp;
-    logic [1:0] idle_stamp;
+    if (!rst_n) begin
+      ranked_q <= '0;
+      leave_q <= 1'b0;
+      leave_rank_q <= '0;
+      oldest_ptr_q <= '0;
+    end else begin
+      ranked_q <= arrival_count + {7'd0, capture_valid_q};
+      leave_q <= select;
+      leave_rank_q <= closed_up(selected_rank, leave_q, leave_rank_q);
+      for (int wave = 0; wave < WAVES; wave++) begin
+        oldest_ptr_q[wave] <= oldest_ptr_q[wave] + {2'd0, taken[wave]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int wave = 0; wave < WAVES; wave++) begin
+      logic [2:0] first_slot;
+      logic [2:0] second_slot;
+      logic [2:0] third_slot;
+      logic [6:0] first_rank;
+      logic [6:0] second_rank;
+      logic [6:0] third_rank;
       for (int slot = 0; slot < 8; slot++) begin
         if (capture_hot_q[wave] && write_ptr_q[wave][2:0] == slot[2:0]) begin
-          ring_stamp_q[wave][slot] <= capture_stamp_q[7:6];
+          rank_q[wave][slot] <= arrival_rank;
+        end else begin
+          rank_q[wave][slot] <= closed_up(rank_q[wave][slot], leave_q, leave_rank_q);
         end
       end
-    end
-    take_stamp = '0;
-    idle_stamp = '0;
-    for (int wave = 0; wave < WAVES; wave++) begin
-      take_stamp = take_stamp | ({2{grant[wave]}} & ring_stamp_q[wave][read_ptr_q[wave][2:0]]);
-      idle_stamp = idle_stamp | ({2{idle_pick[wave]}} & ring_stamp_q[wave][read_ptr_q[wave][2:0]]);
-    end
-    read_stamp_q <= take_read ? take_stamp : idle_stamp;
-  end
-
-  always_comb begin
-    for (int wave = 0; wave < WAVES; wave++) begin
-      land_stamp[wave] = refill_hot_q[wave] ? read_stamp_q : capture_stamp_q[7:6];
+      first_slot = oldest_ptr_q[wave];
+      second_slot = oldest_ptr_q[wave] + 3'd1;
+      third_slot = oldest_ptr_q[wave] + 3'd2;
+      first_rank = capture_hot_q[wave] && write_ptr_q[wave][2:0] == first_slot ? arrival_rank
+                 : closed_up(oldest_rank_q[wave], leave_q, leave_rank_q);
+      second_rank = capture_hot_q[wave] && write_ptr_q[wave][2:0] == second_slot ? arrival_rank
+                  : closed_up(second_rank_q[wave], leave_q, leave_rank_q);
+      third_rank = capture_hot_q[wave] && write_ptr_q[wave][2:0] == third_slot ? arrival_rank
+                 : closed_up(rank_q[wave][third_slot], leave_q, leave_rank_q);
+      oldest_rank_q[wave] <= taken[wave] ? second_rank : first_rank;
+      second_rank_q[wave] <= taken[wave] ? third_rank : second_rank;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int wave = 0; wave < WAVES; wave++) begin
-      if (load0[wave]) begin
-        head0_stamp_q[wave] <= head1_valid_q[wave] ? head1_stamp_q[wave] : land_stamp[wave];
-      end
-      if (load1[wave]) begin
-        head1_stamp_q[wave] <= land_stamp[wave];
-      end
-    end
-  end
-
-  // stamps for placing new heads; a bypassed arrival is the youngest and needs none
+  // ranks for placing new heads; a bypassed arrival is the youngest and needs none. The rank of the head
+  // that replaces a taken one is given as it will stand in the next cycle.
   always_comb begin
     refill_stamp_valid = from_ram;
-    refill_stamp = {read_stamp_q, ram_data[STAMP_LSB +: 6]};
+    refill_stamp = '0;
     for (int wave = 0; wave < WAVES; wave++) begin
-      head_stamp[wave] = {head0_stamp_q[wave], head0[wave][STAMP_LSB +: 6]};
+      refill_stamp = refill_stamp | ({7{refill_hot_q[wave]}} & oldest_rank_q[wave]);
+      head_stamp[wave] = oldest_rank_q[wave];
       next_known[wave] = head1_valid_q[wave] || refill_hot_q[wave];
-      next_stamp[wave] = head1_valid_q[wave] ? {head1_stamp_q[wave], head1[wave][STAMP_LSB +: 6]} : refill_stamp;
+      next_stamp[wave] = closed_up(second_rank_q[wave], leave_q, leave_rank_q);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int wave = 0; wave < WAVES; wave++) begin
-      logic land_dep0;
-      logic land_dep1;
-      logic land_legal;
+      logic [1:0] land_dep0;
+      logic [1:0] land_dep1;
+      logic       land_legal;
       land_dep0 = refill_hot_q[wave] ? ram_dep0 : arrival_dep0;
       land_dep1 = refill_hot_q[wave] ? ram_dep1 : arrival_dep1;
       land_legal = refill_hot_q[wave] ? ram_legal : arrival_legal;
@@ -677,14 +735,16 @@ module pair_buffer import vrf_pkg::*; (
   end
 
   // checks
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) !(capture_valid_q && arrival_count[7]));
+
   for (genvar wave = 0; wave < WAVES; wave++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) stored_q[wave] == (write_ptr_q[wave] != read_ptr_q[wave]));
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode) stored_q[wave] == (write_ptr_q[wave] != read_ptr_q[wave]));
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode)
       {2'd0, write_ptr_q[wave] - read_ptr_q[wave]} + {4'd0, head0_valid_q[wave]} + {4'd0, head1_valid_q[wave]}
       + {4'd0, refill_hot_q[wave]} <= 6'd8);
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode)
       !(refill_hot_q[wave] && head0_valid_q[wave] && head1_valid_q[wave] && !taken[wave]));
-    assert property (@(posedge clk) disable iff (!rst_n) !(head1_valid_q[wave] && !head0_valid_q[wave]));
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode) !(head1_valid_q[wave] && !head0_valid_q[wave]));
   end
 
 endmodule

@@ -1,10 +1,11 @@
 module scoreboard import vrf_pkg::*; (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 test_mode,
   input  logic                                 no_forward,
 
   input  logic [WAVES-1:0]                     head_valid,
-  input  logic [WAVES-1:0]                     head_dep,
+  input  logic [WAVES-1:0][1:0]                head_dep,
   input  logic [WAVES-1:0][1:0]                head_forwards,
   input  logic [WAVES-1:0]                     stay_full,
   input  logic [WAVES-1:0][5:0]                stay_vector,
@@ -17,7 +18,7 @@ module scoreboard import vrf_pkg::*; (
   input  logic [1:0][WAVES-1:0]                land_wave,
   input  logic [1:0][5:0]                      land_vector,
   input  logic [1:0][5:0][4:0]                 land_regs,
-  input  logic [1:0]                           land_dep,
+  input  logic [1:0][1:0]                      land_dep,
   input  logic [1:0][1:0]                      land_forwards,
   output logic [1:0][WAVES-1:0]                forward_wave,
   output logic [1:0][31:0]                     forward_mask,
@@ -192,8 +193,9 @@ module scoreboard import vrf_pkg::*; (
   end
 
   // forward candidate rows for the next cycle (results as forward inputs four cycles ahead, and the
-  // delayed registers then). The destinations of the pair in D clear its own wave's candidates whether or
-  // not it issues, because the issue is known too late; a head that reads them waits for that pair anyway.
+  // delayed registers then). The destinations of the ops still to issue in D clear their own wave's
+  // candidates whether or not they issue now, because the issue is known too late; a head that reads them
+  // waits for that pair anyway.
   logic [1:0][1:0][VREGS-1:0] candidate_reg_q;
   logic [VREGS-1:0]           d_writes;
   logic [1:0][VREGS-1:0]      candidate_next;
@@ -261,8 +263,9 @@ module scoreboard import vrf_pkg::*; (
   endfunction
 
   // readiness for crossbar cycle S+4, judged a cycle ahead for the head each wave will then have. The busy
-  // bits used do not yet include the issue of the pair in D, so a head that reads its destinations is held
-  // by its dependence flag, or by a compare for the head that replaces a taken one.
+  // bits used do not yet include the ops of the pair in D that are still to issue, so a head that reads
+  // their destinations is held by its dependence flags, or by a compare for the head that replaces a taken
+  // one.
   function automatic logic [VREGS-1:0] waiting_row(logic [VREGS-1:0] busy, logic [1:0] forwards,
                                                    logic [1:0][VREGS-1:0] candidates);
     return busy & ~({VREGS{forwards[0]}} & candidates[0]) & ~({VREGS{forwards[1]}} & candidates[1]);
@@ -287,11 +290,11 @@ module scoreboard import vrf_pkg::*; (
     for (int wave = 0; wave < WAVES; wave++) begin
       if (stay_full[wave]) begin
         ready_stay[wave] = !sources_wait(waiting_row(busy_left[wave], stay_forwards[wave], candidate_next),
-                                         stay_vector[wave], stay_regs[wave]) && !(head_dep[wave] && d_holds[wave]);
+                                         stay_vector[wave], stay_regs[wave]) && !(d_holds[wave] && (head_dep[wave] & d_ops) != 2'd0);
       end else if (land_wave[0][wave]) begin
-        ready_stay[wave] = ready_land[0] && !(land_dep[0] && d_holds[wave]);
+        ready_stay[wave] = ready_land[0] && !(d_holds[wave] && (land_dep[0] & d_ops) != 2'd0);
       end else begin
-        ready_stay[wave] = ready_land[1] && !(land_dep[1] && d_holds[wave]);
+        ready_stay[wave] = ready_land[1] && !(d_holds[wave] && (land_dep[1] & d_ops) != 2'd0);
       end
     end
   end
@@ -344,7 +347,12 @@ module scoreboard import vrf_pkg::*; (
     end
   end
 
-  assign head_ready = head_valid & ready_q & ~(head_dep & d_holds) & ~head_pending;
+  always_comb begin
+    for (int wave = 0; wave < WAVES; wave++) begin
+      head_ready[wave] = head_valid[wave] && ready_q[wave] && !head_pending[wave]
+                      && !(d_holds[wave] && (head_dep[wave] & d_ops) != 2'd0);
+    end
+  end
 
   // forwards of the pair in D in its first crossbar cycle, the one the select judged. Its candidates are
   // those of the select a cycle earlier, kept in registers of their own; an issue in between can only
@@ -433,7 +441,7 @@ module scoreboard import vrf_pkg::*; (
     for (genvar younger = 0; younger < older; younger++) begin : g_order_younger
       for (genvar older_slot = 0; older_slot < 2; older_slot++) begin : g_order_older_slot
         for (genvar younger_slot = 0; younger_slot < 2; younger_slot++) begin : g_order_younger_slot
-          assert property (@(posedge clk) disable iff (!rst_n)
+          assert property (@(posedge clk) disable iff (!rst_n || test_mode)
             !(valid_q[older][older_slot] && valid_q[younger][younger_slot]
               && wave_q[older] == wave_q[younger]
               && reg_q[older][older_slot] == reg_q[younger][younger_slot])

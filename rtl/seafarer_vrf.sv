@@ -1,6 +1,9 @@
 module seafarer_vrf import vrf_pkg::*; (
   input  logic                       clk,
+  // rst_n also reaches the fabric as data, through a synchronizer
+  /* verilator lint_off SYNCASYNCNET */
   input  logic                       rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic                       pair_valid,
   input  logic [3:0]                 pair_wave,
   input  logic [127:0]               pair_data,
@@ -208,7 +211,7 @@ module seafarer_vrf import vrf_pkg::*; (
   // select stage
   logic [WAVES-1:0]         head_valid;
   logic [WAVES-1:0][127:0]  head_pair;
-  logic [WAVES-1:0]         head_dep;
+  logic [WAVES-1:0][1:0]    head_dep;
   logic [WAVES-1:0]         head_pending;
   logic [WAVES-1:0][1:0]    head_forwards;
   logic [WAVES-1:0]           stay_full;
@@ -222,7 +225,7 @@ module seafarer_vrf import vrf_pkg::*; (
   logic [1:0][WAVES-1:0]      land_wave;
   logic [1:0][5:0]            land_vector;
   logic [1:0][5:0][4:0]       land_regs;
-  logic [1:0]                 land_dep;
+  logic [1:0][1:0]            land_dep;
   logic [1:0][1:0]            land_forwards;
   logic [1:0][WAVES-1:0]    forward_wave;
   logic [1:0][31:0]         forward_mask;
@@ -231,11 +234,11 @@ module seafarer_vrf import vrf_pkg::*; (
   logic [1:0]               lr_pending_written;
   logic [WAVES-1:0]         head_new;
   logic [WAVES-1:0]         head_refilled;
-  logic [WAVES-1:0][7:0]    head_stamp;
+  logic [WAVES-1:0][6:0]    head_stamp;
   logic                     refill_stamp_valid;
-  logic [7:0]               refill_stamp;
+  logic [6:0]               refill_stamp;
   logic [WAVES-1:0]         next_known;
-  logic [WAVES-1:0][7:0]    next_stamp;
+  logic [WAVES-1:0][6:0]    next_stamp;
   logic [WAVES-1:0]         head_ready;
   logic [WAVES-1:0]         head_hold;
   logic [WAVES-1:0]         grant;
@@ -255,6 +258,7 @@ module seafarer_vrf import vrf_pkg::*; (
   pair_buffer u_pair_buffer (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .pair_valid   (pair_valid),
     .pair_wave    (pair_wave),
@@ -299,6 +303,7 @@ module seafarer_vrf import vrf_pkg::*; (
 
   logic         d_valid;
   logic         d_free;
+  logic         d_cancel;
   logic [3:0]   d_wave;
   logic [31:0]  d_exec;
   logic [1:0]   d_ops;
@@ -307,6 +312,7 @@ module seafarer_vrf import vrf_pkg::*; (
   wave_select u_wave_select (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .head_valid    (head_valid),
     .head_ready    (head_ready),
     .head_hold     (head_hold),
@@ -319,6 +325,7 @@ module seafarer_vrf import vrf_pkg::*; (
     .next_stamp    (next_stamp),
     .d_valid       (d_valid),
     .d_free        (d_free),
+    .d_cancel      (d_cancel),
     .grant         (grant),
     .taken         (taken),
     .select        (select),
@@ -345,6 +352,7 @@ module seafarer_vrf import vrf_pkg::*; (
   scoreboard u_scoreboard (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .test_mode          (test_mode),
     .no_forward         (core_mode[MODE_NO_FORWARD]),
     .head_valid         (head_valid),
     .head_dep           (head_dep),
@@ -427,6 +435,7 @@ module seafarer_vrf import vrf_pkg::*; (
   issue_ctrl u_issue_ctrl (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .test_mode          (test_mode),
     .scan_en            (scan_en),
     .mode               (core_mode),
     .start              (start),
@@ -443,6 +452,7 @@ module seafarer_vrf import vrf_pkg::*; (
     .head_hold          (head_hold),
     .d_valid            (d_valid),
     .d_free             (d_free),
+    .d_cancel           (d_cancel),
     .d_wave             (d_wave),
     .d_holds            (d_holds),
     .d_exec             (d_exec),

@@ -1,19 +1,21 @@
 module wave_select import vrf_pkg::*; (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
 
   input  logic [WAVES-1:0] head_valid,
   input  logic [WAVES-1:0] head_ready,
   input  logic [WAVES-1:0] head_hold,
   input  logic [WAVES-1:0] head_new,
   input  logic [WAVES-1:0] head_refilled,
-  input  logic [WAVES-1:0][7:0] head_stamp,
+  input  logic [WAVES-1:0][6:0] head_stamp,
   input  logic             refill_stamp_valid,
-  input  logic [7:0]       refill_stamp,
+  input  logic [6:0]       refill_stamp,
   input  logic [WAVES-1:0] next_known,
-  input  logic [WAVES-1:0][7:0] next_stamp,
+  input  logic [WAVES-1:0][6:0] next_stamp,
   input  logic             d_valid,
   input  logic             d_free,
+  input  logic             d_cancel,
 
   output logic [WAVES-1:0] grant,
   output logic [WAVES-1:0] taken,
@@ -28,18 +30,18 @@ module wave_select import vrf_pkg::*; (
     return first * WAVES - first * (first + 1) / 2 + second - first - 1;
   endfunction
 
-  // stamps count modulo 256, so the earlier of two has the sign bit of the difference set
-  function automatic logic arrived_first(logic [7:0] first, logic [7:0] second);
-    return first[7] ^ second[7] ^ (first[6:0] < second[6:0]);
+  // stamps are the pairs' ranks among those held, 0 for the oldest
+  function automatic logic arrived_first(logic [6:0] first, logic [6:0] second);
+    return first < second;
   endfunction
 
-  // age matrix, one bit per pair i < j, set when head i arrived first. New heads are placed by stamp
+  // age matrix, one bit per pair i < j, set when head i arrived first. New heads are placed by rank
   // compare: a refill into an empty wave as it lands, and the head that replaces a taken one in its first
-  // cycle from the stamp kept at the take, which keeps the compare out of the grant. A bypassed arrival is
+  // cycle from the rank kept at the take, which keeps the compare out of the grant. A bypassed arrival is
   // the youngest, also against a refill that lands in the same cycle.
   logic [PAIRS-1:0]            older_q;
   logic [WAVES-1:0]            taken_q;
-  logic [7:0]                  taken_stamp_q;
+  logic [6:0]                  taken_stamp_q;
   logic                        taken_known_q;
   logic [WAVES-1:0][WAVES-1:0] older;
   logic [WAVES-1:0]            eligible;
@@ -88,9 +90,9 @@ module wave_select import vrf_pkg::*; (
     end
   end
 
-  // oldest ready head. A hold on it cancels the select for the cycle rather than passing to a younger head;
-  // the grant alone steers the pair into D, which drops it when not taken.
-  assign eligible = head_valid & head_ready & {WAVES{d_free}};
+  // oldest ready head that is not held. D may still turn out busy with a pair that was legal only through
+  // a forward, and then the grant is not taken.
+  assign eligible = head_valid & head_ready & ~head_hold & {WAVES{d_free}};
 
   always_comb begin
     for (int head = 0; head < WAVES; head++) begin
@@ -103,7 +105,7 @@ module wave_select import vrf_pkg::*; (
     end
   end
 
-  assign taken = grant & ~head_hold;
+  assign taken = grant & {WAVES{!d_cancel}};
   assign select = taken != '0;
 
   always_ff @(posedge clk) begin
@@ -117,12 +119,12 @@ module wave_select import vrf_pkg::*; (
   end
 
   always_ff @(posedge clk) begin
-    logic [7:0] stamp;
+    logic [6:0] stamp;
     logic       known;
     stamp = '0;
     known = 1'b0;
     for (int wave = 0; wave < WAVES; wave++) begin
-      stamp = stamp | ({8{grant[wave]}} & next_stamp[wave]);
+      stamp = stamp | ({7{grant[wave]}} & next_stamp[wave]);
       known = known | (grant[wave] && next_known[wave]);
     end
     taken_stamp_q <= stamp;
@@ -130,9 +132,19 @@ module wave_select import vrf_pkg::*; (
   end
 
   // events
-  assign hold_event = (grant & head_hold) != '0;
+  assign hold_event = d_free && !d_cancel && (head_valid & head_ready & head_hold) != '0;
   assign idle_event = !select && !d_valid;
 
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant));
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) $onehot0(grant));
+
+  // the age matrix agrees with the ranks of the heads
+  for (genvar first = 0; first < WAVES; first++) begin : g_order_first
+    for (genvar second = 0; second < WAVES; second++) begin : g_order_second
+      if (first != second) begin : g_pair
+        assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+          !(head_valid[first] && head_valid[second]) || older[first][second] == arrived_first(head_stamp[first], head_stamp[second]));
+      end
+    end
+  end
 
 endmodule

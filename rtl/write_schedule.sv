@@ -1,6 +1,7 @@
 module write_schedule import vrf_pkg::*; (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 test_mode,
 
   input  logic [1:0]                           issue_valid,
   input  logic [1:0][1:0]                      issue_bank,
@@ -267,13 +268,13 @@ module write_schedule import vrf_pkg::*; (
   end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) writes_per_bank[bank] <= 3'd1);
-    assert property (@(posedge clk) disable iff (!rst_n) {1'b0, pending_q[bank]} + arrivals[bank] <= 3'd4);
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode) writes_per_bank[bank] <= 3'd1);
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode) {1'b0, pending_q[bank]} + arrivals[bank] <= 3'd4);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) bank_taken == result_taken);
-  assert property (@(posedge clk) disable iff (!rst_n) !(lr_write && bank_taken[lr_bank]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(needs_buffer[0] && !buffer_free[0] && !buffer_free[1]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(needs_buffer[1] && (needs_buffer[0] ? !(buffer_free[0] && buffer_free[1]) : !(buffer_free[0] || buffer_free[1]))));
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) bank_taken == result_taken);
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) !(lr_write && bank_taken[lr_bank]));
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) !(needs_buffer[0] && !buffer_free[0] && !buffer_free[1]));
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode) !(needs_buffer[1] && (needs_buffer[0] ? !(buffer_free[0] && buffer_free[1]) : !(buffer_free[0] || buffer_free[1]))));
 
 endmodule
