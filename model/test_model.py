@@ -432,6 +432,24 @@ def test_divergent_chain_forwards_at_every_link():
     assert [b - a for a, b in zip(selects, selects[1:])] == [6, 6, 6]
 
 
+# counters
+
+def test_events_are_counted_when_decided():
+    model = VrfModel({0: [load(9), producer(), reader(5, 1)]})
+    counted = {}
+    while not model.drained():
+        model.step()
+        for key in ("pairs", "forwards", "lr_writes"):
+            counted.setdefault((key, model.counters[key]), model.cycle - 1)
+    model.run()
+    assert model.errors == []
+    head, dependent = model.pair_records
+    entry = model.load_records[0]
+    assert counted[("pairs", 2)] == dependent.crossbar[-1] - DECODE_TO_CROSSBAR
+    assert counted[("forwards", 1)] == dependent.crossbar[0] - DECODE_TO_CROSSBAR
+    assert counted[("lr_writes", 1)] == entry.decided == entry.written - LR_DECISION_TO_WRITE
+
+
 # load-return ordering
 
 def test_read_after_load_return():
@@ -547,7 +565,7 @@ def test_one_load_return_write_per_cycle_oldest_first():
     assert len(lr_cycles) == len(set(lr_cycles))
 
 
-def test_load_return_hold_on_the_oldest_head_stops_the_select():
+def test_load_return_hold_passes_the_select_to_a_younger_head():
     # wave 0's pair writes banks 2 and 3 and arrives in the pump's gap, younger than the held pumped pairs
     programs = pumped_banks_zero_and_one(gap=260)
     programs[0] = [LoadReturn(0, 8, FULL_MASK, data(4), not_before=250),
@@ -558,17 +576,17 @@ def test_load_return_hold_on_the_oldest_head_stops_the_select():
     younger = model.wave_pairs[0][0]
     held = list(range(entry.loaded + STARVE_CYCLES, entry.decided + 1))
     assert younger.arrival == 260
-    assert younger.arrival + 2 <= held[-1]
-    assert sorted(cycle for cycle, _, _ in model.hold_log) == held
+    assert younger.select == younger.arrival + 2
+    assert younger.select in held[:-1]
+    assert sorted({cycle for cycle, _, _ in model.hold_log}) == held
     assert {reason for _, _, reason in model.hold_log} == {"load_return"}
     assert model.counters["hold_wbuf"] == len(held)
-    assert not [r for r in model.pair_records if r.select in held]
-    assert not [r for r in model.pair_records if r.arrival < younger.arrival and r.select > younger.select]
+    assert [r for r in model.pair_records if r.select in held] == [younger]
 
 
-def test_write_buffer_hold_on_the_oldest_head_stops_the_select():
+def test_write_buffer_hold_passes_the_select_to_a_younger_head():
     # six crossbar cycles of wave 5 let A0 to A3 and the younger pair of wave 4, which writes banks 2 and 3,
-    # become heads. A3 is held in the cycle after A2, and the select then takes nothing
+    # become heads. A3 is held in the cycle after A2, and wave 4's pair goes in that cycle
     programs = four_pair_case(BASE)
     programs[5] = [Pair(5, 1, 2, 2, 3, (vreg(0), vreg(4), vreg(8)), (vreg(1), vreg(5), vreg(9)), 0x11,
                         not_before=BASE - 2)]
@@ -576,10 +594,26 @@ def test_write_buffer_hold_on_the_oldest_head_stops_the_select():
     model = run(programs)
     selects = {r.wave: r.select for r in model.pair_records}
     assert selects[5] == BASE
-    assert [selects[wave] for wave in range(5)] == [BASE + 6, BASE + 7, BASE + 8, BASE + 10, BASE + 11]
+    assert [selects[wave] for wave in range(5)] == [BASE + 6, BASE + 7, BASE + 8, BASE + 10, BASE + 9]
     assert model.hold_log == [(BASE + 9, 3, "write_buffer")]
     assert model.counters["hold_wbuf"] == 1
     assert model.max_write_buffer == 2
+
+
+def test_held_head_younger_than_the_selected_one_is_counted():
+    # wave 4's pair arrives ahead of A3 and goes in the cycle after A2. A3 is held in that cycle although
+    # it would not have been selected, and the cycle counts
+    programs = four_pair_case(BASE)
+    programs[5] = [Pair(5, 1, 2, 2, 3, (vreg(0), vreg(4), vreg(8)), (vreg(1), vreg(5), vreg(9)), 0x11,
+                        not_before=BASE - 2)]
+    programs[4] = [scalar_pair(4, 18, 19, BASE + 2)]
+    model = run(programs)
+    arrivals = {r.wave: r.arrival for r in model.pair_records}
+    selects = {r.wave: r.select for r in model.pair_records}
+    assert arrivals[2] < arrivals[4] < arrivals[3]
+    assert [selects[wave] for wave in range(5)] == [BASE + 6, BASE + 7, BASE + 8, BASE + 10, BASE + 9]
+    assert model.hold_log == [(BASE + 9, 3, "write_buffer")]
+    assert model.counters["hold_wbuf"] == 1
 
 
 # credits

@@ -487,7 +487,6 @@ class VrfModel:
                                            f"outside its forward cycles")
                     value = writer.value
                     record.forwarded[(name, slot)] = t
-                    self.counters["forwards"] += 1
                 record.slot_values[(name, slot)] = value
                 record.slot_cycle[(name, slot)] = t
             if not finishing:
@@ -556,7 +555,6 @@ class VrfModel:
         self._apply_write(t, entry.write, "load_return")
         self.lr_entries.remove(entry)
         self.lr_written.append(entry)
-        self.counters["lr_writes"] += 1
         self._owe(self.owed_loads, t, entry)
 
     def _write_buffer(self, t):
@@ -594,6 +592,7 @@ class VrfModel:
             if any(other.sent < entry.sent and (other.wave, other.load.reg) == key for other in waiting):
                 continue
             entry.decided = t
+            self.counters["lr_writes"] += 1
             entry.write.write_cycle = landing
             self.lr_writes_at[landing] = entry
             self.lr_decided.append(entry)
@@ -652,12 +651,15 @@ class VrfModel:
                 self.counters["decode_stalls"] += 1
                 return False
 
+        # a forwarded slot counts here, three cycles before its crossbar cycle, as in the block
         loads = []
         for op, slot, source in active:
             path = paths[(op.name, slot)]
             loads.append((op.name, slot, path))
             if path[0] == "bank":
                 self.reads[crossbar - 1].append((record, op.name, slot, source.reg))
+            else:
+                self.counters["forwards"] += 1
         record.crossbar.append(crossbar)
 
         finishing = phase.ops if record.step_index == phase.steps - 1 else ()
@@ -689,20 +691,23 @@ class VrfModel:
             return
         heads = [q[0] for q in self.queues if q and self._is_head(q[0], t)]
         heads.sort(key=lambda r: r.arrival)
+
+        # held heads are left out, so the oldest ready head that is not held goes. Every ready head is
+        # judged for the hold, because a younger one that is held counts too
         chosen = None
+        held = False
         for record in heads:
             first = self._first_plan(record, t + SELECT_TO_CROSSBAR)
-            if first is not None:
-                chosen = record
-                break
-
-        # the oldest ready head is the only candidate, so a held candidate leaves the cycle without a select
-        if chosen is not None:
-            reason = self._select_hold(chosen, t, first[0], decode_record)
+            if first is None:
+                continue
+            reason = self._select_hold(record, t, first[0], decode_record)
             if reason is not None:
-                self.hold_log.append((t, chosen.wave, reason))
-                self.counters["hold_wbuf"] += 1
-                chosen = None
+                self.hold_log.append((t, record.wave, reason))
+                held = True
+            elif chosen is None:
+                chosen = record
+        if held:
+            self.counters["hold_wbuf"] += 1
         if chosen is None:
             if decode_record is None:
                 self.counters["idle"] += 1
@@ -826,7 +831,7 @@ class VrfModel:
     def drained(self):
         return (self.counters["pairs"] == len(self.pair_records)
                 and self.counters["lr_writes"] == len(self.load_records)
-                and not self.unwritten and not self.owed_pairs and not self.owed_loads
+                and not self.unwritten and not self.lr_entries and not self.owed_pairs and not self.owed_loads
                 and all(not q for q in self.queues) and self.decode is None)
 
     def run(self, max_cycles=None):
