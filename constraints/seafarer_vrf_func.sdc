@@ -69,14 +69,17 @@ set_output_delay {*}$core -min 0 [get_ports scan_out]
 
 # the partitions' timing model checks rst_n at its pin, which needs a clocked start to be timed
 set_input_delay {*}$core 0 [get_ports rst_n]
-# rst_n reaches only reset synchronizers here, in the top and in each partition
+# rst_n reaches the clears of the reset synchronizers, in the top and in each partition, and the first
+# stage of the synchronizer that gives the fabric the core's reset state
 set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
-# each synchronizer takes the asserting edge at any time, so the raw reset has no hold check
+# the clears take the asserting edge at any time and the fabric's synchronizer takes either edge, so the
+# raw reset has no hold check
 set_false_path -hold -from [get_ports rst_n]
 # the partitions synchronize rst_n inside, and their pins need a bound of their own
 set_max_delay -ignore_clock_latency $period -to [get_pins {u_part0/rst_n u_part1/rst_n u_part2/rst_n u_part3/rst_n}]
 
-# hresetn reaches only the fabric's reset synchronizer
+# hresetn reaches only the fabric's reset synchronizer, whose output gates the AHB outputs at once and
+# resets the fabric's state through one more flop
 set_max_delay -ignore_clock_latency $fabric_period -from [get_ports hresetn]
 # the synchronizer takes the asserting edge at any time, so the raw reset has no hold check
 set_false_path -hold -from [get_ports hresetn]

@@ -54,15 +54,30 @@ reason = "each partition takes the raw reset into a reset_sync of its own, which
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
+from = ["rst_n"]
+to = ["u_reset_sync.sync0_q", "u_reset_sync.sync1_q"]
 modes = ["func"]
-reason = "both resets assert at any time and are released through reset_sync, on clk in the top and the partitions and on hclk in ahb_regs"
+reason = "the core reset asserts at any time and clears only the two flops of the top's reset_sync on clk, which releases it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_ahb_regs.u_core_live_sync.sync0_q"]
+modes = ["func"]
+reason = "the fabric takes the core's reset state as data through u_core_live_sync on hclk, and its transfers, STATUS and mode push decide on that copy alone"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_ahb_regs.u_fabric_reset.sync0_q", "u_ahb_regs.u_fabric_reset.sync1_q"]
+modes = ["func"]
+reason = "the fabric reset asserts at any time and clears only the two flops of u_fabric_reset on hclk, whose output gates the AHB outputs at once and resets the fabric's flops through the registered copy fabric_run_q"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "hresetn"]
 modes = ["shift", "capture"]
-reason = "in test mode reset_sync passes the resets straight to the flops, and the tester changes them only while the group clocks are stopped"
+reason = "in test mode reset_sync passes the resets straight through, and the tester changes them only while the group clocks are stopped"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -74,7 +89,7 @@ reason = "request toggles from the fabric, each taken by a sync_2ff on clk"
 scheme = "synchroniser"
 from = ["u_ahb_regs.core_mode_valid_q", "u_ahb_regs.mode_ack_q", "u_ahb_regs.snap_ack_q"]
 modes = ["func"]
-reason = "mode-taken flag and acknowledge toggles from the core, each taken by a sync_2ff on hclk"
+reason = "mode-taken flag and acknowledge toggles from the core, each taken by a sync_2ff on hclk, the acknowledgements with a third flop after it"
 
 [[crossing]]
 scheme = "qualified"
