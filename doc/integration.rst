@@ -178,7 +178,7 @@ either order. Either may later be asserted alone, at any time and in mid-traffic
    * - Outputs
      - ``opnd_pk_xvalid`` and ``opnd_pk_yvalid`` are 0 from the first ``clk`` edge after the assertion until
        an operation leaves, and ``credit_pair_valid`` and ``credit_lr`` until the grants begin.
-     - ``ahb_hreadyout`` and ``ahb_hresp`` are 0 until two ``hclk`` edges after the release.
+     - ``ahb_hreadyout`` and ``ahb_hresp`` are 0 until three ``hclk`` edges after the release.
 
 The full rules are in the Seafarer-VRF Interface, section Resets. After ``rst_n`` rises the block grants its
 credits once every partition has left reset and the core has taken the mode from the fabric, so software
@@ -466,7 +466,7 @@ Known deviations
 ----------------
 
 ``ahb_hreadyout`` is held low while the fabric's synchronized reset is asserted, from the assertion of
-``hresetn`` until two ``hclk`` edges after its release. This is a deviation from the AHB-Lite rule that
+``hresetn`` until three ``hclk`` edges after its release. This is a deviation from the AHB-Lite rule that
 HREADYOUT is high during reset. The block does it so that no transfer is accepted while the logic behind the
 port is in reset. An interconnect that expects HREADYOUT high from a slave in reset must allow for it.
 

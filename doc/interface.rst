@@ -424,9 +424,12 @@ Order
 
 The pairs of one wave are selected in the order in which they arrived. The operations of one wave leave the
 south edge in pair order, with X before Y when a pair is split. Among the waves whose head pair is ready, the
-select takes the pair that was presented on ``pair_valid`` first. A pair keeps the age of its arrival when it
-becomes its wave's head, however long it waited in the queue behind older pairs of its wave. The order across
-waves affects only timing, because every operand value is fixed by program order within its own wave.
+select takes the pair that was presented on ``pair_valid`` first. A head held back by the write buffer hold or
+by the hold for a waiting load return is left out, so the oldest ready head that is not held is selected. A
+pair keeps the age of its arrival when it becomes its wave's head, however long it waited in the queue behind
+older pairs of its wave. A pair presented in cycle P is its wave's head, and can be selected, at the latest
+from the later of P+2 and the second cycle after its wave's previous pair is selected. The order across waves affects only
+timing, because every operand value is fixed by program order within its own wave.
 
 Legality and split
 ~~~~~~~~~~~~~~~~~~
@@ -440,11 +443,11 @@ and legality is then judged again for the new cycle.
 
 An illegal pair is split. X leaves first, alone, and Y leaves alone in a later cycle. No operation of another
 pair leaves between them. After a split, an operation whose own sources name k distinct vector registers of
-one bank (k = 2 or 3) is read over k crossbar cycles, the n-th distinct register of each bank in the n-th
-cycle, and leaves once, in the last of them. Each vector source of such an operation is taken in the cycle
-of its own read group, from its bank or from a forward input, and a scalar source in the last cycle. A pair
-with such an operation is legal only when forwarding leaves at most one register to read in each bank. When
-MODE.SPLIT_ALL is 1, every pair with two valid operations is split.
+one bank (k = 2 or 3) is read over k crossbar cycles, the n-th distinct register of each bank, counted in
+source order (source 0 to 2), in the n-th cycle, and leaves once, in the last of them. Each vector source of
+such an operation is taken in the cycle of its own read group, from its bank or from a forward input, and a
+scalar source in the last cycle. A pair with such an operation is legal only when forwarding leaves at most
+one register to read in each bank. When MODE.SPLIT_ALL is 1, every pair with two valid operations is split.
 
 Readiness
 ~~~~~~~~~
@@ -457,11 +460,12 @@ A vector source (w, r) of an operation whose crossbar cycle is E is ready when o
 2. The bank write of the youngest in-flight writer of (w, r) closes at the end of cycle E-2 or earlier.
 3. (w, r) has no in-flight writer and no pending load return.
 
-A source or a destination whose register has a pending load return is never ready. For Y of a split pair,
-only the writers older than the pair count, so Y never waits for its own X and always reads the value from
-before the pair. A pair is selected only when its operations are ready for the crossbar cycle S+4. Stage D
-checks each operation again for its actual crossbar cycle, and while one is not ready no crossbar cycle is
-issued and no other pair is selected.
+A source or a destination whose register has a pending load return is never ready. For Y of a split pair, only
+the writers older than the pair count, so Y never waits for its own X and always reads the value from before
+the pair. A pair is selected only when its operations are ready for the crossbar cycle S+4. For an operation
+read over several crossbar cycles, every vector source is judged for S+4, whatever its read group, and stage D
+judges each later read group again in its own cycle. Stage D checks each operation again for its actual
+crossbar cycle, and while one is not ready no crossbar cycle is issued and no other pair is selected.
 
 Dependent timing
 ~~~~~~~~~~~~~~~~
@@ -521,8 +525,8 @@ b, and let R_b(t) be the number of those results that are still unwritten after 
     write-buffer entries in use at the end of t+1 = sum over b of max(0, R_b(t) - 1)
 
 The select keeps R_b for the arrivals of every crossbar cycle up to and including the one of the pair in
-stage D, adds the arrivals of the candidate, and holds the candidate back when the write buffer would need
-more than its two entries. The pair in D was selected one cycle earlier than the candidate and must be
+stage D, adds the arrivals of each ready head, and holds a head back when the write buffer would need more
+than its two entries. The pair in D was selected one cycle earlier than the heads that are judged and must be
 counted, or a result is lost.
 
 For example, take one wave with four legal pairs A0 to A3, each writing two registers of bank 0, and nothing
@@ -571,13 +575,13 @@ cycle in which that bank has no result write and no result for (w, r) is in flig
 is written per cycle, the oldest entry first, so two load returns for the same register are written in the
 order in which they arrived. For different registers the order is free.
 
-The register (w, r) is pending from L until the block decides the entry's write, two cycles before that write
-closes. A pair presented from L+1 on sees it pending, and a pair selected once the write is decided
-reads its bank after the write has closed.
+The register (w, r) is pending from L through the cycle in which the block decides the entry's write, two
+cycles before that write closes. A pair that names it can be selected from the next cycle. A pair presented
+from L+1 on sees it pending, and a pair selected after the decision reads its bank after the write has
+closed.
 
 Once an entry has waited eight cycles since it was loaded, the select holds back every pair that writes its
-bank until the entry is written, and CNT_HOLD_WBUF counts the cycles in which that hold keeps back a ready
-head.
+bank until the entry is written. This hold is counted in CNT_HOLD_WBUF (section Registers).
 
 Credits
 -------
@@ -661,7 +665,8 @@ Requests that meet
      - The pair that arrived first is selected, counted from its arrival at the north edge and not from
        the cycle in which it became a head. Values are the same in any order.
    * - A MODE write while pairs are in flight
-     - Pairs selected after the core takes the new mode use it. The mode changes timing and counts only,
+     - Pairs selected after the core takes the new mode use it. A pair selected in the cycle before the
+       core applies a new mode may use either value of each bit. The mode changes timing and counts only,
        never a value.
    * - AHB transfers during either reset, a MODE write or counter read meeting a core reset, credits across
        resets
@@ -705,7 +710,7 @@ The AHB-Lite slave is in the fabric domain. Its registers are 32 bits wide and a
      - CNT_PAIRS
      - RO
      - 0
-     - Pairs completed, that is whose last crossbar cycle is done, empty pairs included
+     - Pairs whose last crossbar cycle stage D has issued, empty pairs included
    * - 0x108
      - CNT_SPLITS
      - RO
@@ -725,8 +730,8 @@ The AHB-Lite slave is in the fabric domain. Its registers are 32 bits wide and a
      - CNT_HOLD_WBUF
      - RO
      - 0
-     - Cycles in which stage S could select and at least one head was ready but for the write buffer hold
-       or the hold for a waiting load return
+     - Cycles in which stage S could select and at least one head that was otherwise ready was held back
+       by the write buffer hold or the hold for a waiting load return
    * - 0x118
      - CNT_IDLE
      - RO
@@ -778,7 +783,7 @@ The AHB-Lite slave is in the fabric domain. Its registers are 32 bits wide and a
 
 The counters are in the core domain. They count only while COUNT_EN is 1 in the core, reset to 0 with the
 core, keep counting through a fabric reset and wrap at 2^32. Each counts once per event for the whole block,
-not once per partition.
+not once per partition. Events are counted when they are decided, up to three cycles before they take place.
 
 Transfers
 ~~~~~~~~~
@@ -796,9 +801,9 @@ first data-phase cycle, so its ERROR follows one wait state.
    * - Transfer
      - Response
    * - Read of ID, STATUS or MODE
-     - OKAY, at any time outside the fabric's own reset
+     - OKAY with no wait state, at any time outside the fabric's own reset
    * - Write to ID, STATUS or a counter
-     - OKAY, and the write is ignored
+     - OKAY with no wait state, and the write is ignored
    * - Write to MODE while the core is up
      - Wait states until the core has taken the value, then OKAY
    * - Read of a counter while the core is up
@@ -808,7 +813,10 @@ first data-phase cycle, so its ERROR follows one wait state.
    * - Any other address, or ``ahb_hsize`` other than 2
      - ERROR with no wait state
 
-The core counts as in reset, for these rules, from the assertion of ``rst_n`` until STATUS.CORE_UP reads 1.
+The fabric sees a core reset through a synchronizer on ``hclk``, at the second ``hclk`` edge after ``rst_n``
+is asserted, or at the third when ``rst_n`` falls close to the first. From that edge STATUS reads CORE_UP 0
+and MODE_BUSY 1, and the core counts as in reset, for these rules, until STATUS.CORE_UP reads 1 again. A
+transfer that completes before that edge completes as if the reset had come later.
 
 Counter read
 ~~~~~~~~~~~~
@@ -827,9 +835,10 @@ When the fabric sees the acknowledgement, the new value becomes the mode in forc
 with OKAY. A pair presented after that response is selected under the new mode.
 
 A MODE write that meets a core reset ends with ERROR and leaves the old mode in force, in the fabric and in
-the core. This holds whenever ``rst_n`` is asserted before the fabric has seen the core take the value,
-including a reset asserted in the write's first data-phase cycle, which is always too early for the core to
-have taken it. The core may have applied the new value for a few cycles just before such a reset. After the
+the core. This holds whenever the fabric sees the core reset before it sees the core take the value. A
+reset asserted before the core has taken the value, in the write's first data-phase cycle for example, always
+ends the write with ERROR, because the reset clears the core's side of the handshake and the fabric sees the
+reset no later than that clear. The core may have applied the new value for a few cycles just before such a reset. After the
 reset it takes the mode in force again, so the mode that MODE reads and the mode that the core applies
 agree.
 
@@ -853,7 +862,8 @@ The two resets are independent, and either may be asserted alone, at any time, i
      - Unaffected
    * - Register banks
      - Not cleared. A register whose last write closed before the reset keeps its value, and a register
-       with a write still pending is not specified until written again.
+       with a write still pending is not specified until written again. An operation that had not left the
+       south edge when ``rst_n`` was asserted writes nothing.
      - Unaffected
    * - MODE in force
      - Unchanged in the fabric. The core's copy returns to 0x4 and is replaced by the mode in force before
@@ -873,8 +883,8 @@ becomes 1 once the core has taken the mode. A MODE write or counter read in the 
 ends therefore gets ERROR, and software waits for CORE_UP before using them. The first pair or load return
 after the reset can be presented in the cycle after its first credit.
 
-``ahb_hreadyout`` is 0 while the fabric's synchronized reset is asserted, from the assertion of ``hresetn``
-until two ``hclk`` edges after it rises. A transfer presented in the first cycle after ``hresetn`` rises is
+``ahb_hreadyout`` and ``ahb_hresp`` are 0 while the fabric's synchronized reset is asserted, from the
+assertion of ``hresetn`` until three ``hclk`` edges after it rises. A transfer presented in the first cycle after ``hresetn`` rises is
 held in its address phase by these wait states and then completes as at any other time. A fabric reset does
 not cut a handshake with the core that is already under way. A mode value that was crossing when ``hresetn``
 was asserted still reaches the core, and the default 0x4 is pushed after it, ahead of any MODE write that

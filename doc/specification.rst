@@ -46,12 +46,12 @@ Stage D judges legality for the crossbar cycle in which the pair actually issues
 and a forward input can appear or pass in the meantime, so a stall can turn a legal pair into an illegal one
 or the reverse.
 
-An illegal pair is split. X issues first and Y follows in the next crossbar cycles, ahead of every other
-wave. An operation whose own sources name two or three registers of one bank reads them over as many crossbar
-cycles, the n-th distinct register of each bank in the n-th cycle. The slots already loaded hold their
-values. A forwarded source loads its slot in the cycle of its own read group, in which it must be a forward
-input, and scalar sources load in the last cycle. The operation leaves the south edge once, with its last
-read.
+An illegal pair is split. X issues first and Y follows in the next crossbar cycles, ahead of every other wave.
+An operation whose own sources name two or three registers of one bank reads them over as many crossbar
+cycles, the n-th distinct register of each bank, counted in source order (source 0 to 2), in the n-th cycle.
+The slots already loaded hold their values. A forwarded source loads its slot in the cycle of its own read
+group, in which it must be a forward input, and scalar sources load in the last cycle. The operation leaves
+the south edge once, with its last read.
 
 Both operations of a pair read the register state from before the pair. For Y of a split pair only the
 writers older than the pair count, so Y never waits for the destination of its own X. X's result is written
@@ -135,9 +135,10 @@ a result write to it. Results arrive in the order of their crossbar cycles, so t
 cycle is final once its pair is in stage D. The top computes it there and sends each write command to the
 partitions one cycle before the write.
 
-The select holds back a pair only when its results would find the write buffer full. The count behind that
-check includes the pair in stage D, selected one cycle earlier, whose arrivals are already fixed. The rule
-and a worked case are given in the Seafarer-VRF Interface, section Write buffer hold.
+The select holds back a pair only when its results would find the write buffer full, and then takes the oldest
+ready head that is not held. The count behind that check includes the pair in stage D, selected one cycle
+earlier, whose arrivals are already fixed. The rule and a worked case are given in the Seafarer-VRF Interface,
+section Write buffer hold.
 
 Load returns and credits
 ------------------------
@@ -151,13 +152,13 @@ waited eight cycles from its loading, the select holds back the pairs that write
 written, so it cannot starve.
 
 Flow control uses credits. The block grants pair credits per wave and load-return credits. A pair's credit
-returns after its last bank read, and a load return's credit after its write. The senders order their work
-by these credits, so a load return never overtakes an older pair on its register and a younger pair never
-touches a register before its load return has been accepted. A register is pending from that acceptance
-until the block decides the load return's write, two cycles before the write closes, and the select checks
-destinations as well as sources against pending registers. A pair selected after that decision reads its
-bank after the write has closed. The credit counts, the ordering rules that the senders keep and the grants
-after reset are given in the Seafarer-VRF Interface, section Credits.
+returns after its last bank read, and a load return's credit after its write. The senders order their work by
+these credits, so a load return never overtakes an older pair on its register and a younger pair never touches
+a register before its load return has been accepted. A register is pending from that acceptance through the
+cycle in which the block decides the load return's write, two cycles before the write closes, and the select
+checks destinations as well as sources against pending registers. A pair selected after that decision reads
+its bank after the write has closed. The credit counts, the ordering rules that the senders keep and the
+grants after reset are given in the Seafarer-VRF Interface, section Credits.
 
 Units
 -----
@@ -272,7 +273,11 @@ cells are at most 32% of all cells, and hold buffers stay under 8% of the cell a
 ``rst_n`` resets the core domain, which is the top's ``clk`` logic and all four partitions. ``hresetn``
 resets the fabric domain. Each reset is asserted asynchronously and released through ``reset_sync``, two
 flops on its own clock, and every other flop uses a synchronous reset from that output because ASAP7 scan
-flops have no reset pin. Each partition has its own ``reset_sync`` and reports when it has left reset. In
+flops have no reset pin. The fabric's flops take their reset from a registered copy of that output, while the
+AHB outputs are gated by the output itself, so that the assertion of ``hresetn`` reaches no flop's data input
+unregistered. The fabric sees the core's reset state only through a ``sync_2ff`` of ``rst_n`` on ``hclk``,
+whose output decides the transfers, STATUS and the mode push, so that a core reset asserted at any time gives
+one of the documented outcomes. Each partition has its own ``reset_sync`` and reports when it has left reset. In
 test mode ``reset_sync`` passes its raw input through, so that the scan patterns control the resets.
 
 The senders hold no credits after a core reset. The block grants them only once the synchronized reset has
