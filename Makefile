@@ -320,10 +320,10 @@ SCAN_FAULT ?=
 RESET_X_PATCH ?=
 
 .PHONY: checks check-scan-shift check-reset-x check-cells check-stagger check-flat-timing check-port-context \
-  check-floorplan-final check-bump-sources bump-sources grid-drop clock-latency
+  check-floorplan-final check-bump-sources check-reset-reach bump-sources grid-drop clock-latency
 
 checks: check-scan-shift check-reset-x check-cells check-stagger check-flat-timing check-port-context \
-  check-floorplan-final check-bump-sources
+  check-floorplan-final check-bump-sources check-reset-reach
 
 # the committed sources of sign-off's drop analysis against the M9 straps of the final top
 check-bump-sources:
@@ -443,6 +443,23 @@ check-floorplan-final:
 	$(FLOORPLAN_CHECK) $(seafarer_vrf_BLOCK_LEFS) --level seafarer_vrf --def $(CHECK_DEF_seafarer_vrf) \
 	  --settings flow/seafarer_vrf/setup.tcl --chains $(SCAN_MAP) --partition-def $(CHECK_DEF_vrf_part)
 
+# the registers, partition pins and ports that each asynchronous reset reaches in functional mode, with
+# every flop's clear and set followed to its output, which the sign-off crossing check does not follow.
+# The database is read where CHECK_DB_seafarer_vrf names one, else the netlist. The judge runs even
+# when the query stops, and fails on a missing or cut report.
+RESET_REACH_SDC ?= $(seafarer_vrf_SDC)
+RESET_REACH_BLOCK_LIBS ?= $(seafarer_vrf_BLOCK_LIBS_SS)
+
+check-reset-reach:
+	@mkdir -p $(CHECKS_DIR)/reset_reach
+	rm -f $(CHECKS_DIR)/reset_reach/reach.txt
+	-LEVEL=seafarer_vrf TOP_DB=$(CHECK_DB_seafarer_vrf) TOP_NETLIST=$(CHECK_NETLIST_seafarer_vrf) \
+	  MODE_SDC=$(RESET_REACH_SDC) BLOCK_LIBS_SS="$(RESET_REACH_BLOCK_LIBS)" BLOCKS="$(seafarer_vrf_BOXES)" \
+	  RESETS="$(seafarer_vrf_RESETS)" REPORT_FILE=$(CHECKS_DIR)/reset_reach/reach.txt \
+	  $(call run_pnr,flow/scripts/reset_reach.tcl,$(CHECKS_DIR)/reset_reach/reach.log)
+	$(PYTHON) flow/scripts/reset_reach.py $(CHECKS_DIR)/reset_reach/reach.txt --resets $(seafarer_vrf_RESETS) \
+	  --log $(CHECKS_DIR)/reset_reach/reach.log
+
 # run-time macro view for power: internal power and leakage removed, since sign-off adds the
 # specification's figure to each instance
 $(BUILD)/macro/fakeregfile_128x64.lib: $(MACRO_LIB) signoff/strip_macro_power.py
@@ -502,11 +519,12 @@ step_check_flat_timing@checks = $(MAKE) THREADS=2 check-flat-timing
 step_check_port_context@checks = $(MAKE) THREADS=2 check-port-context
 step_check_floorplan_final@checks = $(MAKE) THREADS=2 check-floorplan-final
 step_check_bump_sources@checks = $(MAKE) THREADS=2 check-bump-sources
+step_check_reset_reach@checks = $(MAKE) THREADS=2 check-reset-reach
 
 SIGNOFF_STEPS ?= layout_vrf_part layout_seafarer_vrf signoff_vrf_part@func signoff_seafarer_vrf@func \
   signoff_vrf_part_shift@shift signoff_seafarer_vrf_shift@shift check_scan_shift@checks check_reset_x@checks check_cells@checks check_stagger@checks \
   check_flat_timing@checks check_port_context@checks check_floorplan_final@checks check_bump_sources@checks \
-  handoff exit
+  check_reset_reach@checks handoff exit
 
 # a sign-off verdict other than SIGNOFF PASS fails its step, so the target passes only when every
 # level is signed off and every check passes
