@@ -341,7 +341,7 @@ level plus all 66 macros over the core. The four partitions, each 125.424 x 103.
 above the south edge with channels of 7.776 µm between them, and span the core's width. Below them a strip
 of top rows holds the buffers of the south ports. The top takes a strip 66.42 µm tall along the north edge. Its logic and both
 pair-buffer macros sit at the centre, next to the pair pins, with the macros against the north edge, a
-channel of 24.04 µm between them and 32.4 µm of rows under them. The load-return pins and registers for
+channel of 80.44 µm between them and 32.4 µm of rows under them. The load-return pins and registers for
 partition k lie above partition k. The AHB and test pins are on the west edge, with the ``scan_in`` pins level
 with the south strip. Section Sizes and margins derives these figures and the die's departure from 3:1.
 
@@ -482,15 +482,21 @@ the top, with the second landing path of the pair buffer, overflowed by 2,936 in
 macros' outer edges; at 103.68 µm it routed globally, and detailed routing closed once the M7 pairs of the
 north strip lost their stacks down to the rails (record 2026-12-21-13).
 
-The channel between the two macros is 24.04 µm. The north pin row, 145 pins at 0.108 µm, stands over it,
-so that no pin is above a macro, where its wire would have to run along the north edge to get round the
-macro. With a channel of 11.232 µm about 50 pins stood above the macros, and the first global route on the
-taller die overflowed by 588. The width was first chosen as three M7 pitches of 10.8 µm less a macro width,
-so that the core's M7 pairs ran over the middle of each macro and through the channel, since a pair beside a
-macro edge with its stack down to the M2 rails left shorts that the router could not mend. The pairs now
-stand over the partitions' middles (section Power grid), and each macro carries a pair of its own. In the
-north strip the pairs keep no stacks down to the rails except along the north edge and just under the
-macros, and the top of the present grid routed with no violations (record 2026-12-21-14).
+The channel between the two macros is 80.44 µm, eight M7 pitches of 11.1 µm less a macro width, so that the
+core's M7 pairs run over the middle of each macro and through the channel, since a pair beside a macro edge
+with its stack down to the M2 rails left shorts that the router could not mend. The north pin row, 145 pins
+at 0.108 µm, stands over the channel's middle, so that no pin is above a macro, where its wire would have to
+run along the north edge to get round the macro. With a channel of 11.232 µm about 50 pins stood above the
+macros, and the first global route on the taller die overflowed by 588. The pair heads, the readiness logic
+and the head multiplexers spread over about 190 µm round the macros. With the exact age order of the
+present RTL, the channel of 24.04 µm used until then left the east-west wires between them crowded in the
+rows under the west macro, where detailed routing stopped at 12,650 violations, and with a channel of
+80.44 µm the top routed with no violations (record 2026-12-23-18). The pairs stand over the partitions'
+middles (section Power grid), and each macro carries a pair of its own. In the north strip the pairs keep
+no stacks down to the rails except along the north edge and just under the macros, and a stack that goes
+takes its V6 cut and M6 pad with it. Left hanging from the pair in every row, those took M6 tracks along
+every pair, and the pair beside the west macro was the one column that global routing could not clear
+(record 2026-12-23-18).
 
 The partitions' edges, the column pitch and the back edge of every macro lie on multiples of 0.144 µm in x,
 where the M3 and M5 tracks repeat, and on multiples of 2.16 µm in y, where the M4 tracks and the rows of both

@@ -20,8 +20,8 @@ foreach {layer adjustment} $routing_adjustments {
 # level may let the first route, which only gives the repairs their wires, keep some
 # crowded gcells, and the route after the repairs a handful, which detailed routing must
 # then clear without violations.
-set overflow [route_globally -congestion_report_file [stage_file congestion.rpt] -allow_congestion -verbose]
-write_congestion congestion.txt $overflow
+set overflow [route_globally -congestion_report_file [stage_file congestion_first.rpt] -allow_congestion -verbose]
+write_congestion congestion_first.txt $overflow
 set first_route_allowance [expr {[info exists first_route_overflow] ? $first_route_overflow : 0}]
 if {$overflow > $first_route_allowance} {
   save_stage groute_overflow

@@ -133,7 +133,10 @@ pdngen
 # rails, and the dense logic round the pair buffer's landing paths left shorts along every
 # pair whose stacks stood in its rows. The pairs keep their stacks in the rows along the
 # north edge, where the M5 straps under the north pins end short, and in the rows just under
-# the macros' edge between them, which reach no M5 strap stack.
+# the macros' edge between them, which reach no M5 strap stack. A stack goes whole, its V6
+# cut and M6 pad too: left hanging from the M7 strap in every row, those took M6 tracks
+# along each pair, and the pair beside the west macro became the one column that global
+# routing could not clear.
 set band_y0 [dbu $part_top]
 set band_y1 [dbu $macro_y]
 set span_x0 [dbu [expr {$left_x - $macro_halo}]]
@@ -171,12 +174,12 @@ foreach net_name {VDD VSS} {
       set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
       set top [expr {$center_x >= $span_x0 && $center_x <= $span_x1 ? $pair_y1 : $north_y1}]
       set on_pair 0
-      if {[$box yMax] <= $top && max([$box getDX], [$box getDY]) < [dbu 1] && ([$box isVia] || [[$box getTechLayer] getName] ne "M6")} {
+      if {[$box yMax] <= $top && max([$box getDX], [$box getDY]) < [dbu 1]} {
         foreach pair $m7_pairs {
           if {$center_x >= [lindex $pair 0] && $center_x <= [lindex $pair 1]} {
             set via [expr {[$box isVia] ? [$box getTechVia] : "NULL"}]
             set name [expr {$via eq "NULL" ? ([$box isVia] ? [[$box getBlockVia] getName] : "") : [$via getName]}]
-            set on_pair [expr {![string match -nocase via6* $name]}]
+            set on_pair [expr {![string match -nocase via6* $name] || [string match *_544_36_* $name]}]
           }
         }
       }

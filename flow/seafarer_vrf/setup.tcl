@@ -20,9 +20,12 @@ set macro_grid 2.16
 set macro_halo 0.54
 # The channel takes the whole north row of 145 pins at 0.108 um, so that no pin stands above
 # a macro, where its wire would have to run along the edge to get round it. It is as wide as
-# three M7 strap pitches less a macro, so that the core's M7 pairs can run over the middle of
-# each macro and through the channel, and none beside a macro edge.
-set macro_channel 24.04
+# eight M7 strap pitches less a macro, so that the core's M7 pairs run over the middle of each
+# macro and through the channel, and none beside a macro edge. The pair heads, the readiness
+# logic and the head multiplexers spread over about 190 um round the macros. With a channel
+# of 24.04 um the east-west wires between them crowded the rows under the west macro, where
+# detailed routing stopped at 12,650 violations; with 80.44 um they routed clean.
+set macro_channel 80.44
 set macro_orientations {R0 MY}
 
 # each macro's back edge on a multiple of 0.144 um, as in the partition, where other
