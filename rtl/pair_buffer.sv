@@ -531,32 +531,30 @@ module pair_buffer import vrf_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Each slot's rank for the next cycle, and the wave's oldest pairs taken from them: oldest_rank_q and
+  // second_rank_q always equal the ranks of the slots at oldest_ptr_q and the one after it.
+  logic [WAVES-1:0][7:0][6:0] rank_next;
+  logic [WAVES-1:0][6:0]      first_next;
+  logic [WAVES-1:0][6:0]      second_next;
+  logic [WAVES-1:0][6:0]      third_next;
+
+  always_comb begin
     for (int wave = 0; wave < WAVES; wave++) begin
-      logic [2:0] first_slot;
-      logic [2:0] second_slot;
-      logic [2:0] third_slot;
-      logic [6:0] first_rank;
-      logic [6:0] second_rank;
-      logic [6:0] third_rank;
       for (int slot = 0; slot < 8; slot++) begin
-        if (capture_hot_q[wave] && write_ptr_q[wave][2:0] == slot[2:0]) begin
-          rank_q[wave][slot] <= arrival_rank;
-        end else begin
-          rank_q[wave][slot] <= closed_up(rank_q[wave][slot], leave_q, leave_rank_q);
-        end
+        rank_next[wave][slot] = capture_hot_q[wave] && write_ptr_q[wave][2:0] == slot[2:0] ? arrival_rank
+                              : closed_up(rank_q[wave][slot], leave_q, leave_rank_q);
       end
-      first_slot = oldest_ptr_q[wave];
-      second_slot = oldest_ptr_q[wave] + 3'd1;
-      third_slot = oldest_ptr_q[wave] + 3'd2;
-      first_rank = capture_hot_q[wave] && write_ptr_q[wave][2:0] == first_slot ? arrival_rank
-                 : closed_up(oldest_rank_q[wave], leave_q, leave_rank_q);
-      second_rank = capture_hot_q[wave] && write_ptr_q[wave][2:0] == second_slot ? arrival_rank
-                  : closed_up(second_rank_q[wave], leave_q, leave_rank_q);
-      third_rank = capture_hot_q[wave] && write_ptr_q[wave][2:0] == third_slot ? arrival_rank
-                 : closed_up(rank_q[wave][third_slot], leave_q, leave_rank_q);
-      oldest_rank_q[wave] <= taken[wave] ? second_rank : first_rank;
-      second_rank_q[wave] <= taken[wave] ? third_rank : second_rank;
+      first_next[wave] = rank_next[wave][oldest_ptr_q[wave]];
+      second_next[wave] = rank_next[wave][oldest_ptr_q[wave] + 3'd1];
+      third_next[wave] = rank_next[wave][oldest_ptr_q[wave] + 3'd2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rank_q <= rank_next;
+    for (int wave = 0; wave < WAVES; wave++) begin
+      oldest_rank_q[wave] <= taken[wave] ? second_next[wave] : first_next[wave];
+      second_rank_q[wave] <= taken[wave] ? third_next[wave] : second_next[wave];
     end
   end
 
@@ -569,7 +567,7 @@ module pair_buffer import vrf_pkg::*; (
       refill_stamp = refill_stamp | ({7{refill_hot_q[wave]}} & oldest_rank_q[wave]);
       head_stamp[wave] = oldest_rank_q[wave];
       next_known[wave] = head1_valid_q[wave] || refill_hot_q[wave];
-      next_stamp[wave] = closed_up(second_rank_q[wave], leave_q, leave_rank_q);
+      next_stamp[wave] = second_next[wave];
     end
   end
 
@@ -745,6 +743,10 @@ module pair_buffer import vrf_pkg::*; (
     assert property (@(posedge clk) disable iff (!rst_n || test_mode)
       !(refill_hot_q[wave] && head0_valid_q[wave] && head1_valid_q[wave] && !taken[wave]));
     assert property (@(posedge clk) disable iff (!rst_n || test_mode) !(head1_valid_q[wave] && !head0_valid_q[wave]));
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+      !head0_valid_q[wave] || oldest_rank_q[wave] == rank_q[wave][oldest_ptr_q[wave]]);
+    assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+      !head1_valid_q[wave] || second_rank_q[wave] == rank_q[wave][oldest_ptr_q[wave] + 3'd1]);
   end
 
 endmodule
