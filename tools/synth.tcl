@@ -27,8 +27,14 @@ read_rtl -top $::env(LEVEL) {*}$::env(RTL_FILES)
 # constraints may source helpers that sign-off ships
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)
 
-# speed effort buys every stage about 250 ps at SS for some 3% more cells
-synthesize -effort high -goal speed -stages $out/stages
+# Speed effort buys every stage about 250 ps at SS for some 3% more cells. The top trades period
+# for cells instead: its exact age ranks took it to 47,776 cells under speed effort, over the
+# 45,000 that the size check allows.
+if {$::env(LEVEL) eq "seafarer_vrf"} {
+  synthesize -effort high -tradeoff 0.15 -stages $out/stages
+} else {
+  synthesize -effort high -goal speed -stages $out/stages
+}
 
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
