@@ -19,6 +19,22 @@ if {[info exists scan_enable_levels]} {
   global_connect
 }
 
+# The functional constraints hold scan_en at 0, so repairs take its tree for idle logic. On the top
+# they took out a third of the lowest buffers, hung up to 330 scan enables on one net, whose slew
+# sign-off found over the limit, and moved AHB scan enables onto the root, which then missed hold in
+# capture mode. The lower levels that a level names keep their buffers and nets.
+if {[info exists scan_enable_kept_levels]} {
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^scan_en_buffer_([0-9]+)_[0-9]+$} [$inst getName] -> tree_level] && $tree_level < $scan_enable_kept_levels} {
+      $inst setDoNotTouch 1
+      [[$inst findITerm Y] getNet] setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "scan_en tree: $kept buffers and their nets kept"
+}
+
 estimate_parasitics -placement
 repair_design {*}[tool_options repair_design] {*}[slew_margin_options]
 detailed_placement

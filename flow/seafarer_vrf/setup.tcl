@@ -129,6 +129,7 @@ set scan_group_by_clock 1
 # so the port buffer and repair leave it as one net
 set scan_enable_levels {{BUFx4f_ASAP7_75t_R 24} {BUFx8_ASAP7_75t_R 8}}
 set scan_enable_root BUFx12f_ASAP7_75t_R
+set scan_enable_kept_levels 2
 
 # the latches take the core clock's mux, which carries scan_clk_top in test mode
 proc scan_clock_net {last_flop} {
