@@ -74,6 +74,7 @@
       "+test=one_wave",
       "+test=splits",
       "+test=forward",
+      "+test=select",
       "+test=wbuf",
       "+test=lr_order",
       "+test=ahb",

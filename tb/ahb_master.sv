@@ -101,6 +101,32 @@ module ahb_master
     transfers++;
   endtask
 
+  // address phase of a read that gets ERROR, returning in the first cycle of the response
+  task automatic error_first_cycle(input logic [11:0] address);
+    int waits;
+    @(negedge hclk);
+    hsel = 1'b1;
+    haddr = address;
+    htrans = TRANS_NONSEQ;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    #(SAMPLE_DELAY);
+    waits = 0;
+    while (hready !== 1'b1 && waits < WAIT_LIMIT) begin
+      @(negedge hclk);
+      #(SAMPLE_DELAY);
+      waits++;
+    end
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = TRANS_IDLE;
+    #(SAMPLE_DELAY);
+    if (hresp !== 1'b1 || hready !== 1'b0) begin
+      fail($sformatf("read of 0x%03h: HRESP %b HREADYOUT %b, the first ERROR cycle expected", address, hresp, hready));
+    end
+    transfers++;
+  endtask
+
   task automatic read(input logic [11:0] address, output logic [31:0] rdata, output bit error);
     transfer(1'b0, address, 3'd2, 32'h0, rdata, error);
   endtask

@@ -775,6 +775,60 @@ package pair_stream_pkg;
       add(wave, plain_pair());
     endfunction
 
+    // X and Y each read three registers of bank 0, so the pair holds stage D for six crossbar cycles. It
+    // writes bank 3, which nothing reads.
+    function pair_t long_pair();
+      pair_t pair;
+      int row;
+      int other;
+      pair = blank();
+      row = below(8);
+      other = (row + 1 + below(7)) % 8;
+      set_x(pair, vector_source(0), vector_source(4), vector_source(8), 3 + 4 * row);
+      set_y(pair, vector_source(12), vector_source(16), vector_source(20), 3 + 4 * other);
+      return pair;
+    endfunction
+
+    // ready on arrival, one write each in banks 1 and 2, away from v2 and v6
+    function pair_t quick_pair();
+      pair_t pair;
+      pair = blank();
+      set_x(pair, scalar_source(), scalar_source(), no_source(), 1 + 4 * below(8));
+      set_y(pair, scalar_source(), no_source(), scalar_source(), 10 + 4 * below(6));
+      return pair;
+    endfunction
+
+    // Each pair reads the register that the one before it wrote, under an exec mask that does not lie
+    // within the writer's, so it waits for the bank write.
+    function void dependent_chain(input int wave, input int count);
+      for (int index = 0; index < count; index++) begin
+        pair_t pair;
+        pair = blank();
+        set_x(pair, vector_source(index % 2 == 0 ? 6 : 2), scalar_source(), no_source(), index % 2 == 0 ? 2 : 6);
+        pair.exec = index % 2 == 0 ? 32'h0000_FFFF : 32'hFFFF_0000;
+        add(wave, pair);
+      end
+    endfunction
+
+    // X writes first or second of one bank and reads the other, the register its wave's previous pair wrote,
+    // with third of the same bank and the scalar. The wave's first pair reads the scalar in its place.
+    function pair_t forward_stream_pair(input int round, input int first, input int second, input int third);
+      pair_t pair;
+      pair = blank();
+      set_x(pair, round == 0 ? scalar_source() : vector_source(round % 2 == 0 ? second : first),
+            vector_source(third), scalar_source(), round % 2 == 0 ? first : second);
+      return pair;
+    endfunction
+
+    // X and Y write two registers of one bank
+    function pair_t bank_pair(input int bank, input int first, input int second);
+      pair_t pair;
+      pair = blank();
+      set_x(pair, scalar_source(), scalar_source(), scalar_source(), bank + 4 * first);
+      set_y(pair, scalar_source(), scalar_source(), no_source(), bank + 4 * second);
+      return pair;
+    endfunction
+
     // legal pairs without vector sources
     function void scalar_pairs(input int wave, input int count);
       for (int index = 0; index < count; index++) begin

@@ -81,6 +81,15 @@ package reference_pkg;
     int case_selects [WAVES][$];
     int case_sent [WAVES];
     int case_checked;
+    bit case_readiness;
+
+    // select of every pair, by the serial of its arrival
+    int log_selected [int];
+    int log_left [int];
+    int log_sent [int];
+    int log_wave [int];
+    bit log_whole [int];
+    int log_done [int];
 
     int errors;
     int pairs_recorded;
@@ -109,6 +118,7 @@ package reference_pkg;
       arrival_order = 1'b0;
       order_case = 1'b0;
       case_checked = 0;
+      case_readiness = 1'b0;
       serial_sent = 0;
       ops_checked = 0;
       timed_checked = 0;
@@ -189,8 +199,9 @@ package reference_pkg;
     // block, so the select must take them in the order in which they were sent whenever the older pair is
     // at its head. A pair is taken to be at its head four cycles after it was sent and two cycles after the
     // select of the pair two places ahead of it in its wave, since that select addressed its refill.
-    function void open_order_case();
+    function void open_order_case(input bit readiness = 1'b0);
       order_case = 1'b1;
+      case_readiness = readiness;
       case_order.delete();
       for (int wave = 0; wave < WAVES; wave++) begin
         case_selects[wave].delete();
@@ -223,6 +234,32 @@ package reference_pkg;
       return head;
     endfunction
 
+    // First cycle in which stage S may select the pair as far as its sources go, its crossbar cycle being four
+    // cycles later. Every older pair of its wave must have left, so that all its writers are known. The bank
+    // path is taken to follow the forward window at once, which holds where no bank write is delayed.
+    function int ready_select(input int index);
+      int wave;
+      int latest;
+      pair_t pair;
+      wave = record_wave[index];
+      if (wave_queue[wave].size() == 0 || wave_queue[wave][0] != index) return UNKNOWN;
+      pair = record_pair[index];
+      latest = 0;
+      for (int slot = 0; slot < 6; slot++) begin
+        logic [6:0] source;
+        bit forwardable;
+        int unsigned result_cycle;
+        int ready;
+        if (op_of(pair, slot / 3) == 6'd0) continue;
+        source = source_of(pair, slot);
+        if (!is_vector(source)) continue;
+        ready = ready_cycle(index, source, forwardable, result_cycle);
+        if (ready == UNKNOWN) return UNKNOWN;
+        if (ready - 4 > latest) latest = ready - 4;
+      end
+      return latest;
+    endfunction
+
     // The oldest pair left is selected at the latest once it is at its head and stage S can select again,
     // which is four cycles before the previous op leaves.
     function void check_case_select(input int index, input int selected);
@@ -243,6 +280,23 @@ package reference_pkg;
         int head;
         older = case_order[entry];
         head = case_head_cycle(older);
+        if (case_readiness && head != UNKNOWN) begin
+          int rank;
+          int ready;
+          rank = record_case_rank[older];
+          ready = ready_select(older);
+          if (rank >= 1 && (case_selects[record_wave[older]].size() < rank
+                            || case_selects[record_wave[older]][rank - 1] >= selected)) head = UNKNOWN;
+          else if (ready == UNKNOWN) head = UNKNOWN;
+          else if (ready > head) head = ready;
+          if (head != UNKNOWN && head <= selected) begin
+            fail($sformatf("wave %0d pair sent in %0d was selected in %0d while wave %0d's older pair sent in %0d %s %0d %s",
+                           wave, record_sent[index], selected, record_wave[older], record_sent[older],
+                           "was ready at its head from", head, "(Interface, Order: the oldest ready head is selected)"));
+            break;
+          end
+          continue;
+        end
         if (head != UNKNOWN && head <= selected) begin
           fail($sformatf({"wave %0d pair sent in %0d was selected in %0d ahead of wave %0d's pair sent in %0d, ",
                           "at its head from %0d"}, wave, record_sent[index], selected, record_wave[older],
@@ -252,10 +306,19 @@ package reference_pkg;
       end
       if (position == 0) begin
         latest = case_head_cycle(index);
+        if (case_readiness && latest != UNKNOWN) begin
+          int ready;
+          ready = ready_select(index);
+          if (ready == UNKNOWN) latest = UNKNOWN;
+          else if (ready > latest) latest = ready;
+        end
         if (latest != UNKNOWN && int'(last_event) - 4 > latest) latest = int'(last_event) - 4;
         if (latest != UNKNOWN && selected > latest) begin
-          fail($sformatf("wave %0d pair sent in %0d was selected in %0d, and the select rules give %0d at the latest",
-                         wave, record_sent[index], selected, latest));
+          string rule;
+          rule = "";
+          if (case_readiness) rule = " (Interface, Order: the oldest ready head is selected)";
+          fail($sformatf("wave %0d pair sent in %0d was selected in %0d, and the select rules give %0d at the latest%s",
+                         wave, record_sent[index], selected, latest, rule));
         end
       end
       if (trace) begin
@@ -330,6 +393,8 @@ package reference_pkg;
       record_in_order[index] = arrival_order;
       record_in_case[index] = order_case;
       record_serial[index] = serial_sent;
+      log_sent[serial_sent] = int'(cycle);
+      log_wave[serial_sent] = wave;
       serial_sent++;
       if (arrival_order) in_order.push_back(index);
       if (order_case) begin
@@ -665,6 +730,7 @@ package reference_pkg;
       end
       pairs_completed++;
       completion_cycle.push_back(cycle);
+      log_done[record_serial[index]] = int'(cycle);
       void'(wave_queue[wave].pop_front());
     endfunction
 
@@ -775,6 +841,10 @@ package reference_pkg;
         end
         if (record_in_case[index]) check_case_select(index, selected);
         wave_selected[wave] = selected;
+        log_selected[record_serial[index]] = selected;
+        log_left[record_serial[index]] = int'(cycle);
+        log_whole[record_serial[index]] = x_now ? (pair.yop == 6'd0 ? record_cycles[index][0] == 1 : y_now)
+                                                : record_cycles[index][1] == 1;
       end
       if (x_now) check_op(index, 0, whole, south);
       if (y_now) check_op(index, 1, whole, south);

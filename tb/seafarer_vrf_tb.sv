@@ -610,6 +610,465 @@ module seafarer_vrf_tb;
     check_counters();
   endtask
 
+  // the first item pushed after this lands `gap` cycles after the last one sent
+  task automatic after_sent(input int gap);
+    while (u_sequencer.backlog() != 0) tick();
+    if (gap > 1) tick(gap - 1);
+  endtask
+
+  function automatic int selected_at(input int serial);
+    if (!u_checker.model.log_selected.exists(serial)) return -1;
+    return u_checker.model.log_selected[serial];
+  endfunction
+
+  function automatic int left_at(input int serial);
+    if (!u_checker.model.log_left.exists(serial)) return -1;
+    return u_checker.model.log_left[serial];
+  endfunction
+
+  // drain that ends the run's wait once nothing has left for `stall` cycles with pairs still in the block
+  task automatic drain_progress(input int stall, output bit stopped);
+    int quiet;
+    release_stream();
+    quiet = 0;
+    stopped = 1'b0;
+    while (!(u_sequencer.backlog() == 0 && u_checker.model.idle() && u_sequencer.credits_full())) begin
+      tick();
+      if (u_checker.model.idle() || u_checker.model.last_event == u_checker.cycle) quiet = 0;
+      else quiet++;
+      if (quiet >= stall) begin
+        int waiting;
+        waiting = 0;
+        for (int wave = 0; wave < WAVES; wave++) waiting += u_checker.model.outstanding(wave);
+        fail($sformatf("select stopped: no op left for %0d cycles with %0d pairs in the block and %0d unsent %s", stall,
+                       waiting, u_sequencer.backlog(), "(Interface, Order: the oldest ready head is selected in every cycle)"));
+        stopped = 1'b1;
+        return;
+      end
+    end
+    tick(16);
+  endtask
+
+  // Arrivals at the north edge while one pair of the range waited to be selected, the most over the range.
+  // A pair still unselected counts up to the present cycle.
+  function automatic int longest_wait(input int first, input int last);
+    int longest;
+    longest = 0;
+    for (int serial = first; serial <= last; serial++) begin
+      int finish;
+      int later;
+      finish = selected_at(serial);
+      if (finish < 0) finish = int'(u_checker.cycle);
+      later = serial + 1;
+      while (later < int'(u_checker.model.serial_sent) && u_checker.model.log_sent[later] < finish) later++;
+      if (later - serial - 1 > longest) longest = later - serial - 1;
+    end
+    return longest;
+  endfunction
+
+  // Slow pairs of other waves, older than wave 0's chain, keep the select busy while credits come back and
+  // quick pairs arrive, so that the chain's pairs wait while many younger pairs arrive. B goes into wave 1's
+  // empty queue. Every pair is ready or waits for a bank write, and no hold can occur.
+  task automatic long_wait(input int slow_waves, input int chain, input int leading, input int trailing,
+                           input int low, input int high, output bit stopped);
+    int base;
+    int last;
+    int serial_b;
+    int oldest;
+    int longest;
+    int between;
+    drain();
+    base = int'(u_checker.model.serial_sent);
+    u_sequencer.ordered = 1'b1;
+    u_checker.model.open_order_case(1'b1);
+    for (int round = 0; round < PAIR_CREDITS; round++) begin
+      for (int index = 0; index < slow_waves; index++) stream.add(2 + index, stream.long_pair());
+    end
+    stream.dependent_chain(0, chain);
+    for (int index = 0; index < leading; index++) stream.add(2 + index % slow_waves, stream.quick_pair());
+    stream.add(1, stream.quick_pair());
+    for (int index = 0; index < trailing; index++) stream.add(2 + index % slow_waves, stream.quick_pair());
+    serial_b = base + PAIR_CREDITS * slow_waves + chain + leading;
+    last = serial_b + trailing;
+    drain_progress(200, stopped);
+    u_sequencer.ordered = 1'b0;
+    if (stopped) return;
+    u_checker.model.close_order_case();
+
+    // the wave 0 pair that still waited when B could first be selected
+    oldest = -1;
+    for (int serial = serial_b - leading - chain; serial < serial_b - leading; serial++) begin
+      if (oldest < 0 && selected_at(serial) > u_checker.model.log_sent[serial_b] + 2) oldest = serial;
+    end
+    longest = longest_wait(base, last);
+    between = oldest < 0 ? -1 : serial_b - oldest - 1;
+    $display("long wait: %0d pairs presented, at most %0d while one pair waited, %0d between the waiting wave 0 pair and B",
+             last - base + 1, longest, between);
+    if (between < low || between > high) begin
+      fail($sformatf("bench: B arrived %0d pairs behind the waiting wave 0 pair, planned %0d to %0d", between, low, high));
+    end
+  endtask
+
+  // Six waves in turn, one pair per cycle. Each X reads its wave's previous result at d = 6 and one more
+  // register of the same bank, so it is legal only through the forward.
+  task automatic forward_stream(input int rounds);
+    int waves [$];
+    int base;
+    int count;
+    int broken;
+    real rate;
+    drain();
+    for (int wave = 0; wave < WAVES; wave++) waves.insert(stream.below(wave + 1), wave);
+    waves = waves[0:5];
+    base = int'(u_checker.model.serial_sent);
+    count = rounds * 6;
+    u_sequencer.ordered = 1'b1;
+    for (int round = 0; round < rounds; round++) begin
+      foreach (waves[index]) stream.add(waves[index], stream.forward_stream_pair(round, 16, 20, 8));
+    end
+    drain();
+    u_sequencer.ordered = 1'b0;
+    broken = 0;
+    for (int index = 6; index < count; index++) begin
+      int serial;
+      serial = base + index;
+      if (!u_checker.model.log_whole.exists(serial) || !u_checker.model.log_whole[serial]
+          || left_at(serial) != left_at(serial - 1) + 1) begin
+        broken++;
+        if (broken <= 3) begin
+          string how;
+          how = "";
+          if (u_checker.model.log_whole.exists(serial) && !u_checker.model.log_whole[serial]) how = " over two crossbar cycles";
+          fail($sformatf("forward stream pair %0d of wave %0d left in %0d%s, one cycle after the one before in %0d %s",
+                         index, u_checker.model.log_wave[serial], left_at(serial), how, left_at(serial - 1),
+                         "expected (requirements, one legal pair per cycle; Interface, Legality and split)"));
+        end
+      end
+    end
+    rate = real'(count - 7) / real'(left_at(base + count - 1) - left_at(base + 6));
+    $display("forward stream: %0d pairs, %.3f pairs per cycle after the first round, %0d not whole or late", count, rate,
+             broken);
+    if (broken > 3) fail($sformatf("forward stream: %0d pairs not whole or late, rate %.3f, 1.000 expected", broken, rate));
+  endtask
+
+  // A1 reads A0's result, B1 reads B0's result forwarded and v1, both of bank 1. After B1, A2 is the only
+  // ready head and goes in the next cycle.
+  task automatic forward_small();
+    int order [$];
+    int wave_a;
+    int wave_b;
+    int base;
+    int start;
+    pair_t pair;
+    drain();
+    for (int wave = 0; wave < WAVES; wave++) order.insert(stream.below(wave + 1), wave);
+    wave_a = order[0];
+    wave_b = order[1];
+    base = int'(u_checker.model.serial_sent);
+    u_sequencer.ordered = 1'b1;
+    pair = stream.blank();
+    stream.set_x(pair, scalar_source(), scalar_source(), no_source(), 18);
+    stream.add(wave_a, pair);
+    pair = stream.blank();
+    stream.set_x(pair, scalar_source(), no_source(), scalar_source(), 21);
+    stream.add(wave_b, pair);
+    pair = stream.blank();
+    stream.set_x(pair, vector_source(18), scalar_source(), no_source(), 22);
+    stream.add(wave_a, pair);
+    pair = stream.blank();
+    stream.set_x(pair, vector_source(21), vector_source(1), scalar_source(), 25);
+    stream.add(wave_b, pair);
+    for (int index = 0; index < 3; index++) stream.add(wave_a, stream.quick_pair());
+    drain();
+    u_sequencer.ordered = 1'b0;
+
+    // A0 B0 A1 B1 A2 A3 A4 by serial
+    start = selected_at(base + 2);
+    if (selected_at(base + 3) != selected_at(base + 1) + 6) begin
+      fail($sformatf("bench: B1 selected %0d cycles after B0, the case needs its forward at d = 6",
+                     selected_at(base + 3) - selected_at(base + 1)));
+    end
+    if (!u_checker.model.log_whole[base + 3]) fail("B1 split, although its second read of bank 1 is forwarded (Interface, Legality and split)");
+    for (int index = 1; index < 5; index++) begin
+      string name;
+      name = index == 1 ? "B1" : $sformatf("A%0d", index);
+      if (selected_at(base + 2 + index) != start + index) begin
+        fail($sformatf("%s selected in t+%0d, t+%0d expected with A1 in t %s", name, selected_at(base + 2 + index) - start,
+                       index, "(Interface, Order; requirements, one legal pair per cycle)"));
+      end
+    end
+  endtask
+
+  // Two split pairs hold stage D while quick pairs of waves a and b arrive one per cycle, some in the cycle in
+  // which their own wave's refill lands. Every pair is ready, so they go one per cycle in arrival order.
+  task automatic refill_arrival();
+    int order [$];
+    int pattern [13];
+    int base;
+    int start;
+    pattern = '{0, 0, 0, 1, 0, 0, 0, 0, 1, 1, 1, 0, 0};
+    drain();
+    for (int wave = 0; wave < WAVES; wave++) order.insert(stream.below(wave + 1), wave);
+    base = int'(u_checker.model.serial_sent);
+    u_sequencer.ordered = 1'b1;
+    for (int index = 0; index < 2; index++) begin
+      pair_t pair;
+      pair = stream.blank();
+      stream.set_x(pair, vector_source(0), scalar_source(), no_source(), 19);
+      stream.set_y(pair, vector_source(4), scalar_source(), no_source(), 23);
+      stream.add(order[index], pair);
+    end
+    foreach (pattern[index]) begin
+      pair_t pair;
+      pair = stream.blank();
+      stream.set_x(pair, vector_source(9), scalar_source(), no_source(), 26);
+      stream.add(order[2 + pattern[index]], pair);
+    end
+    drain();
+    u_sequencer.ordered = 1'b0;
+    for (int index = 1; index < 13; index++) begin
+      if (u_checker.model.log_sent[base + 2 + index] != u_checker.model.log_sent[base + 2] + index) begin
+        fail("bench: the quick pairs of the refill case did not arrive one per cycle");
+        break;
+      end
+    end
+    start = selected_at(base + 2);
+    for (int index = 1; index < 13; index++) begin
+      if (selected_at(base + 2 + index) != start + index) begin
+        string name;
+        name = pattern[index] == 0 ? "a" : "b";
+        fail($sformatf("refill case: pair %0d (wave %s) selected %0d cycles after the first quick pair, %0d expected %s",
+                       index, name, selected_at(base + 2 + index) - start, index,
+                       "(Interface, Order; requirements, one legal pair per cycle)"));
+      end
+    end
+  endtask
+
+  // A0 to A2 of wave w write two registers of bank 0 each, in consecutive cycles. A3 of wave u, the oldest
+  // head, becomes ready through P's forward in the cycle after A2, where the write buffer hold keeps it
+  // back. B of wave v is younger, ready and not held there, so it takes that cycle.
+  task automatic held_oldest();
+    int order [$];
+    int base;
+    int held;
+    logic [31:0] counted_before;
+    logic [31:0] counted_after;
+    pair_t pair;
+    drain();
+    for (int wave = 0; wave < WAVES; wave++) order.insert(stream.below(wave + 1), wave);
+    read_counter(ADDR_HOLD_WBUF, counted_before);
+    base = int'(u_checker.model.serial_sent);
+    u_sequencer.ordered = 1'b1;
+    pair = stream.blank();
+    stream.set_x(pair, scalar_source(), scalar_source(), no_source(), 18);
+    stream.add(order[0], pair);
+    pair = stream.bank_pair(0, 1, 2);
+    pair.xsrc1 = vector_source(18);
+    pair.xop = make_op(pair.xsrc0, pair.xsrc1, pair.xsrc2, 3'(stream.next()));
+    stream.add(order[0], pair);
+    release_stream();
+    after_sent(2);
+    stream.add(order[1], stream.bank_pair(0, 3, 4));
+    stream.add(order[1], stream.bank_pair(0, 5, 6));
+    stream.add(order[1], stream.bank_pair(0, 7, 0));
+    pair = stream.blank();
+    stream.set_x(pair, vector_source(2), scalar_source(), no_source(), 25);
+    stream.set_y(pair, vector_source(3), no_source(), scalar_source(), 29);
+    stream.add(order[2], pair);
+    drain();
+    u_sequencer.ordered = 1'b0;
+    read_counter(ADDR_HOLD_WBUF, counted_after);
+
+    // P A3 A0 A1 A2 B by serial
+    held = selected_at(base + 4) + 1;
+    if (selected_at(base + 3) != selected_at(base + 2) + 1 || selected_at(base + 4) != selected_at(base + 3) + 1
+        || selected_at(base) != held - 6) begin
+      fail($sformatf("bench: held-head case off its plan, P %0d A0 %0d A1 %0d A2 %0d", selected_at(base),
+                     selected_at(base + 2), selected_at(base + 3), selected_at(base + 4)));
+    end
+    if (selected_at(base + 5) != held) begin
+      fail($sformatf("B selected in %0d, the held cycle %0d expected %s", selected_at(base + 5), held,
+                     "(Specification, Bank writes: only a pair whose results would find the write buffer full is held)"));
+    end
+    if (selected_at(base + 1) != held + 1) begin
+      fail($sformatf("A3 selected in %0d, %0d expected after its one held cycle (Interface, Write buffer hold)",
+                     selected_at(base + 1), held + 1));
+    end
+    if (counted_after - counted_before != 32'd1) begin
+      fail($sformatf("CNT_HOLD_WBUF moved by %0d for one held cycle, expected 1 (Interface, Registers)",
+                     counted_after - counted_before));
+    end
+  endtask
+
+  // A load return waits for bank 0 while 40 pairs of five waves write it in every cycle, so the load-return
+  // hold starts. A pair that writes bank 1 arrives `offset` cycles after the load return and is not held.
+  // The load return takes a send cycle of its own, so the pair before it writes bank 0 twice, or bank 0
+  // would be free for a cycle just as the hold starts.
+  task automatic load_hold(input int offset);
+    int order [$];
+    int base;
+    int serial;
+    drain();
+    for (int wave = 0; wave < WAVES; wave++) order.insert(stream.below(wave + 1), wave);
+    base = int'(u_checker.model.serial_sent);
+    u_sequencer.ordered = 1'b1;
+    for (int index = 0; index < 40; index++) begin
+      pair_t pair;
+      if (index == 15) stream.add_load(order[5], 8, 32'hFFFF_FFFF);
+      if (index == 15 + offset - 1) begin
+        pair = stream.blank();
+        stream.set_x(pair, scalar_source(), scalar_source(), no_source(), 25);
+        stream.add(order[6], pair);
+      end
+      pair = stream.blank();
+      stream.set_x(pair, scalar_source(), no_source(), scalar_source(), 4 * stream.below(8));
+      if (index == 14) stream.set_y(pair, scalar_source(), scalar_source(), no_source(), 4 * ((pair.xdst / 4 + 1) % 8));
+      stream.add(order[index % 5], pair);
+    end
+    drain();
+    u_sequencer.ordered = 1'b0;
+    serial = base + 15 + offset - 1;
+    if (u_checker.model.log_wave[serial] != order[6]
+        || u_checker.model.log_sent[serial] != int'(u_sequencer.last_load_cycle) + offset) begin
+      fail("bench: load-hold case did not present its pair at its offset from the load return");
+    end
+    else if (selected_at(serial) != u_checker.model.log_sent[serial] + 2) begin
+      fail($sformatf("pair writing bank 1, presented %0d cycles after a load return into bank 0, selected %0d cycles %s",
+                     offset, selected_at(serial) - u_checker.model.log_sent[serial],
+                     "after it arrived, 2 expected (Interface, Load returns: the hold keeps back the pairs that write its bank)"));
+    end
+  endtask
+
+  // P is split behind A0 to A2, which fill bank 0's write buffer, so P's Y waits in stage D for A2's Y
+  // result. C reads only P's X result and leaves at d = 6.
+  task automatic split_forward(input int gap);
+    int wave;
+    int base;
+    pair_t pair;
+    drain();
+    wave = stream.below(WAVES);
+    base = int'(u_checker.model.serial_sent);
+    u_sequencer.ordered = 1'b1;
+    stream.add(wave, stream.bank_pair(0, 4, 5));
+    stream.add(wave, stream.bank_pair(0, 6, 7));
+    stream.add(wave, stream.bank_pair(0, 2, 3));
+    release_stream();
+    after_sent(gap);
+    pair = stream.blank();
+    stream.set_x(pair, vector_source(5), scalar_source(), no_source(), 17);
+    stream.set_y(pair, vector_source(1), vector_source(12), no_source(), 18);
+    stream.add(wave, pair);
+    pair = stream.blank();
+    stream.set_x(pair, vector_source(17), scalar_source(), no_source(), 21);
+    stream.add(wave, pair);
+    drain();
+    u_sequencer.ordered = 1'b0;
+
+    // A0 A1 A2 P C by serial
+    $display("split producer %0d cycles after A2: Y %0d cycles behind X, dependent at d = %0d",
+             u_checker.model.log_sent[base + 3] - u_checker.model.log_sent[base + 2],
+             u_checker.model.log_done[base + 3] - left_at(base + 3), left_at(base + 4) - left_at(base + 3));
+    if (u_checker.model.log_sent[base + 3] - u_checker.model.log_sent[base + 2] != gap) begin
+      fail("bench: split producer not presented at its gap");
+    end
+    if (left_at(base + 4) - left_at(base + 3) != 6) begin
+      fail($sformatf("dependent of a split pair's X left at d = %0d, 6 expected %s", left_at(base + 4) - left_at(base + 3),
+                     "(Interface, Dependent timing: a dependent with no other hazard leaves at d = 6)"));
+    end
+  endtask
+
+  // W2 and W of wave a wait for the bank write of a's first pair, and Q of wave b for that of b's first pair,
+  // sent `gap` cycles later. Quick pairs that arrive behind W are selected back to back while they wait,
+  // then P of wave a and Q arrive. After W2 and W, P replaces W at a's head as Q turns ready, and P is the
+  // older of the two.
+  task automatic tied_heads(input bit swap, input int gap, input int quick);
+    int order [$];
+    int wave_a;
+    int wave_b;
+    int base;
+    int serial_p;
+    pair_t pair;
+    drain();
+    for (int wave = 0; wave < WAVES; wave++) order.insert(stream.below(wave + 1), wave);
+    wave_a = order[0] < order[1] ? order[0] : order[1];
+    wave_b = order[0] < order[1] ? order[1] : order[0];
+    if (swap) begin
+      wave_a = order[0] < order[1] ? order[1] : order[0];
+      wave_b = order[0] < order[1] ? order[0] : order[1];
+    end
+    base = int'(u_checker.model.serial_sent);
+    u_sequencer.ordered = 1'b1;
+    u_checker.model.open_order_case(1'b1);
+    pair = stream.blank();
+    stream.set_x(pair, scalar_source(), scalar_source(), no_source(), 2);
+    pair.exec = 32'h0000_FFFF;
+    stream.add(wave_a, pair);
+    release_stream();
+    after_sent(gap);
+    pair = stream.blank();
+    stream.set_x(pair, scalar_source(), scalar_source(), no_source(), 2);
+    pair.exec = 32'h0000_FFFF;
+    stream.add(wave_b, pair);
+    for (int index = 0; index < 2; index++) begin
+      pair = stream.blank();
+      stream.set_x(pair, vector_source(2), scalar_source(), no_source(), 19 + 4 * index);
+      pair.exec = 32'hFFFF_0000;
+      stream.add(wave_a, pair);
+    end
+    for (int index = 0; index < quick; index++) stream.add(order[2 + index], stream.plain_pair());
+    stream.add(wave_a, stream.plain_pair());
+    pair = stream.blank();
+    stream.set_x(pair, vector_source(2), scalar_source(), no_source(), 27);
+    pair.exec = 32'hFFFF_0000;
+    stream.add(wave_b, pair);
+    drain();
+    u_checker.model.close_order_case();
+    u_sequencer.ordered = 1'b0;
+
+    // Wa Wb W2 W quick P Q by serial
+    serial_p = base + 4 + quick;
+    $display("tied heads: waves %0d and %0d, gap %0d, %0d quick pairs, W selected in %0d, P in %0d, Q in %0d", wave_a,
+             wave_b, gap, quick, selected_at(base + 3), selected_at(serial_p), selected_at(serial_p + 1));
+    if (selected_at(serial_p + 1) <= selected_at(serial_p)) begin
+      fail($sformatf("Q of wave %0d selected in %0d ahead of the older P of wave %0d in %0d %s", wave_b,
+                     selected_at(serial_p + 1), wave_a, selected_at(serial_p),
+                     "(Interface, Order: the oldest ready head is selected)"));
+    end
+  endtask
+
+  task automatic run_select();
+    bit stopped;
+    stream.init_waves('1);
+    drain();
+
+    forward_small();
+    forward_stream(20);
+    refill_arrival();
+    held_oldest();
+    for (int offset = 9; offset <= 12; offset++) load_hold(offset);
+    for (int gap = 5; gap <= 7; gap++) split_forward(gap);
+
+    // a head that replaces a taken one, against a younger head that turns ready in the same cycle
+    for (int swap = 0; swap < 2; swap++) begin
+      for (int gap = 1; gap <= 3; gap++) begin
+        for (int quick = 2; quick <= 3; quick++) tied_heads(swap, gap, quick);
+      end
+    end
+
+    // B just under and over 128 arrivals behind the waiting wave 0 pair, then a stream of 500 arrivals
+    long_wait(14, 8, 118, 200, 0, 127, stopped);
+    if (stopped) return;
+    long_wait(14, 8, 126, 200, 128, 1000, stopped);
+    if (stopped) return;
+    long_wait(14, 8, 140, 200, 128, 1000, stopped);
+    if (stopped) return;
+    long_wait(14, 8, 200, 200, -1, 1000, stopped);
+    if (stopped) return;
+    stream.sweep('1);
+    drain();
+    check_counters();
+  endtask
+
   task automatic run_forward();
     int wave;
     int freed_before;
@@ -930,6 +1389,25 @@ module seafarer_vrf_tb;
     if (later - earlier != 32'd1) fail($sformatf("CNT_HOLD_WBUF moved by %0d, expected 1", later - earlier));
     expect_pair_count("CNT_PAIRS at the end", uncounted);
     expect_read(ADDR_STATUS, 32'h1, "STATUS at the end");
+
+    // a fabric reset asserted in the first cycle of an ERROR response
+    u_ahb.error_first_cycle(12'h0F0);
+    hresetn = 1'b0;
+    u_ahb.settled = 1'b0;
+    #(SAMPLE_DELAY);
+    if (ahb_hresp !== 1'b0 || ahb_hreadyout !== 1'b0) begin
+      fail($sformatf("HRESP %b HREADYOUT %b right after hresetn fell in an ERROR response, 0 expected %s", ahb_hresp,
+                     ahb_hreadyout, "(Interface, Outputs during reset: ahb_hresp is 0 while the fabric reset is asserted)"));
+    end
+    for (int index = 0; index < 4; index++) begin
+      hclk_tick();
+      if (ahb_hresp !== 1'b0) fail("HRESP high while the fabric is in reset (Interface, Outputs during reset)");
+    end
+    @(posedge fabric_clock);
+    #(0.3 * hclk_period);
+    hresetn = 1'b1;
+    expect_read(ADDR_ID, BLOCK_ID, "ID after a fabric reset that cut an ERROR response");
+    wait_core_up();
     stream.sweep(16'h0003);
   endtask
 
@@ -1050,6 +1528,34 @@ module seafarer_vrf_tb;
     join
     u_ahb.read(ADDR_STATUS, value, error);
     if (error || value[0] !== 1'b0) fail($sformatf("STATUS in the first cycle after core reset: %08h", value));
+    wait_core_up();
+
+    // STATUS reads from the first hclk edge after rst_n falls. CORE_UP and MODE_BUSY change together at the
+    // edge at which the fabric sees the reset, the second or third after the assertion.
+    drain();
+    fork
+      u_ahb.read(ADDR_STATUS, value, error);
+      begin
+        @(negedge fabric_clock);
+        #(0.25 * hclk_period);
+        rst_n = 1'b0;
+        u_sequencer.flush();
+      end
+    join
+    for (int read = 0; read < 3; read++) begin
+      if (read > 0) u_ahb.read(ADDR_STATUS, value, error);
+      if (error) fail($sformatf("STATUS read %0d after rst_n fell: ERROR (Interface, Transfers)", read));
+      else if (value !== 32'h2 && !(read == 0 && value === 32'h1)) begin
+        string allowed;
+        allowed = "00000002";
+        if (read == 0) allowed = "00000001 or 00000002";
+        fail($sformatf("STATUS read with its address phase at hclk edge %0d after rst_n fell: %08h, %s expected %s",
+                       2 * read + 1, value, allowed, "(Interface, Transfers and Registers: CORE_UP 0 and MODE_BUSY 1 together)"));
+      end
+    end
+    tick(12);
+    #(0.2 * clk_period);
+    rst_n = 1'b1;
     wait_core_up();
     write_mode(MODE_DEFAULT);
     stream.init_wave(3);
@@ -1191,6 +1697,60 @@ module seafarer_vrf_tb;
     stream.add_load(5, 7, stream.mask(50));
     drain();
     stream.sweep(16'h0021);
+    drain();
+
+    // Shift right after traffic in capture, with nothing presented and pairs still in the block, stopped at
+    // twelve points of the stream. Nothing functional is specified there, so no assertion may fire.
+    active = 1'b0;
+    judge = 1'b0;
+    u_sequencer.flush();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    u_ahb.settled = 1'b0;
+    test_clk_running = 1'b1;
+    @(negedge test_clk);
+    test_mode = 1'b1;
+    @(negedge test_clk);
+    capture_traffic = 1'b1;
+    u_checker.model.retain = 1'b0;
+    for (int stop = 0; stop < 12; stop++) begin
+      judge = 1'b1;
+      active = 1'b1;
+      tick(6);
+      rst_n = 1'b1;
+      hresetn = 1'b1;
+      u_checker.model.set_mode(MODE_DEFAULT, 1'b1);
+      for (int index = 0; index < 80; index++) stream.add(4 + index % 8, stream.random_pair(4 + index % 8, 0, 1'b0, 1'b0));
+      release_stream();
+      tick(20 + 5 * stop);
+      active = 1'b0;
+      judge = 1'b0;
+      u_sequencer.flush();
+      scan_en = 1'b1;
+      for (int index = 0; index < 40; index++) begin
+        @(negedge test_clk);
+        scan_in = 16'(stream.next());
+      end
+      @(negedge test_clk);
+      scan_en = 1'b0;
+      rst_n = 1'b0;
+      hresetn = 1'b0;
+    end
+    capture_traffic = 1'b0;
+    @(negedge test_clk);
+    test_mode = 1'b0;
+    test_clk_running = 1'b0;
+    judge = 1'b1;
+    active = 1'b1;
+    tick(12);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    u_checker.model.retain = 1'b1;
+    expect_read(ADDR_MODE, MODE_DEFAULT, "MODE after shift");
+    wait_core_up();
+    stream.init_wave(9);
+    stream.random_pairs(16'h0200, 20, 4, 1'b0, 1'b1);
+    drain();
   endtask
 
   // start, one run, verdict
@@ -1203,7 +1763,9 @@ module seafarer_vrf_tb;
     hclk = 1'b0;
     test_clk = 1'b0;
     rst_n = 1'b0;
-    hresetn = 1'b0;
+
+    // hresetn falls just after time zero, so that its assertion at power-up is an edge
+    hresetn = 1'b1;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
@@ -1241,6 +1803,15 @@ module seafarer_vrf_tb;
         $display("BENCH FAIL: %s still running at %0.0f ns", test_name, limit);
         $finish;
       end
+      begin
+        #(SAMPLE_DELAY);
+        hresetn = 1'b0;
+        #(0.5 * hclk_period);
+        if (test_name == "ahb" && (ahb_hresp !== 1'b0 || ahb_hreadyout !== 1'b0)) begin
+          fail($sformatf("HRESP %b HREADYOUT %b at power-up before the first hclk edge, 0 expected %s", ahb_hresp,
+                         ahb_hreadyout, "(Interface, Outputs during reset)"));
+        end
+      end
     join_none
 
     // both resets, long enough for every synchronizer
@@ -1258,6 +1829,7 @@ module seafarer_vrf_tb;
       "one_wave":     run_one_wave();
       "splits":       run_splits();
       "forward":      run_forward();
+      "select":       run_select();
       "wbuf":         run_wbuf();
       "lr_order":     run_lr_order();
       "ahb":          run_ahb();
