@@ -80,7 +80,8 @@
       "+test=ahb",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=shift"
+      "+test=shift",
+      "+test=capture_stops"
     ]
   },
   "spec": "doc/specification.rst",

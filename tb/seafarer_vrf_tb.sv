@@ -1697,6 +1697,11 @@ module seafarer_vrf_tb;
     stream.add_load(5, 7, stream.mask(50));
     drain();
     stream.sweep(16'h0021);
+  endtask
+
+  task automatic run_capture_stops();
+    stream.init_wave(0);
+    stream.random_pairs(16'h0001, 30, 4, 1'b0, 1'b1);
     drain();
 
     // Shift right after traffic in capture, with nothing presented and pairs still in the block, stopped at
@@ -1836,6 +1841,7 @@ module seafarer_vrf_tb;
       "core_reset":   run_core_reset();
       "fabric_reset": run_fabric_reset();
       "shift":        run_shift();
+      "capture_stops": run_capture_stops();
       default:        fail($sformatf("no run named %s", test_name));
     endcase
 
