@@ -92,13 +92,13 @@ functional mode ``test_clk`` reaches only the five flops of the group rotation, 
 Clock latencies
 ~~~~~~~~~~~~~~~
 
-The insertion delays below were measured on the final layouts of commit 4098f39, with both levels loaded
+The insertion delays below were measured on the final layouts of commit 8687014, with both levels loaded
 flat in the layout tool, their final netlists and extracted parasitics read, and the clocks propagated. Each
 register's arrival is taken midway between its early and its late arrival under the 5% OCV. The delays count
 from the clock's edge at the input of the BUFx2_ASAP7_75t_R that the constraints place on every input, so
 they include that buffer, 8 to 12 ps at SS and 4 to 5 ps at FF on ``clk`` and ``hclk``.
 
-.. list-table:: Clock insertion delay from the port (ps), final layouts of commit 4098f39 (``make clock-latency``)
+.. list-table:: Clock insertion delay from the port (ps), final layouts of commit 8687014 (``make clock-latency``)
    :header-rows: 1
    :widths: 12 10 30 16 16
 
@@ -109,35 +109,35 @@ they include that buffer, 8 to 12 ps at SS and 4 to 5 ps at FF on ``clk`` and ``
      - FF min / mean / max
    * - ``clk``
      - func
-     - 27,658 flops
-     - 316.5 / 342.9 / 362.0
-     - 214.4 / 236.8 / 251.5
+     - 28,354 flops
+     - 313.6 / 332.9 / 361.2
+     - 209.8 / 229.9 / 248.3
    * - ``clk``
      - func
      - 66 SRAM macro clock pins
-     - 252.5 / 269.0 / 328.7
-     - 160.4 / 176.8 / 220.3
+     - 229.3 / 257.5 / 322.9
+     - 143.6 / 168.5 / 219.1
    * - ``hclk``
      - func
-     - 65 flops
-     - 84.0 / 84.6 / 85.1
-     - 50.3 / 51.0 / 51.5
+     - 68 flops
+     - 71.2 / 71.7 / 72.3
+     - 43.9 / 44.4 / 45.1
    * - ``test_clk``
      - func
      - 5 rotation flops
-     - 450.7 / 450.7 / 450.7
-     - 310.2 / 310.2 / 310.2
+     - 436.3 / 436.3 / 436.3
+     - 300.4 / 300.5 / 300.5
    * - ``test_clk``
      - capture
-     - 27,728 flops, all groups and the rotation
-     - 384.9 / 423.8 / 450.7
-     - 262.7 / 292.3 / 310.2
+     - 28,427 flops, all groups and the rotation
+     - 382.5 / 423.0 / 453.6
+     - 264.1 / 290.7 / 311.2
 
-In functional mode the top's own 9,130 ``clk`` flops average 332.0 ps at SS and 224.7 ps at FF, and the
-four partitions' flops average 342.7 to 352.6 ps at SS and 237.0 to 246.3 ps at FF. The macros of the
+In functional mode the top's own 9,826 ``clk`` flops average 326.6 ps at SS and 221.9 ps at FF, and the
+four partitions' flops average 319.5 to 343.0 ps at SS and 220.1 to 240.0 ps at FF. The macros of the
 register banks take an early branch of the tree (Seafarer-VRF Specification, section Early macro clock),
-which gives the low end of the macro row. In capture mode the top's group averages 415.1 ps at SS and
-283.2 ps at FF, and the partitions' groups 424.0 to 432.8 ps at SS and 290.7 to 300.6 ps at FF. The group
+which gives the low end of the macro row. In capture mode the top's group averages 418.7 ps at SS and
+284.6 ps at FF, and the partitions' groups 415.3 to 436.7 ps at SS and 282.0 to 306.0 ps at FF. The group
 clocks take the same trees in shift.
 
 Resets
@@ -339,8 +339,8 @@ have no hold check.
 
 There are 16 chains, balanced within 5% in length. Each runs from ``scan_in[n]`` through the partitions p0 to
 p3 and the top to ``scan_out[n]``, and each bit moves one cell every five ``test_clk`` edges. The edge order is
-given in the Seafarer-VRF Interface, section Test mode. On the final layouts of commit 4098f39 the chains hold
-1,729 to 1,734 scan flops, so a full load takes 5 x 1,734 ``test_clk`` periods, about 43 µs.
+given in the Seafarer-VRF Interface, section Test mode. On the final layouts of commit 8687014 the chains hold
+1,773 to 1,778 scan flops, so a full load takes 5 x 1,778 ``test_clk`` periods, about 44 µs.
 
 The chain map (``seafarer_vrf_chains.map``) lists every element of each chain in shift order from
 ``scan_in`` to ``scan_out``, with its instance, its cell and the polarity of its stored bit relative to
@@ -389,12 +389,13 @@ Workload power
 The power of the full-rate functional workload and of the shift workload comes from the whole sign-off runs
 of the release, at the activity of the testbench's sustained run and of the shift run.
 
-In the whole sign-off runs of commit 4098f39 (run 2026-12-21-15), repeated with the same layouts and figures
-in the clean run of commit 85f0ea6 (run 2026-12-21-16), a partition drew 41.68 mW in the functional workload
-and 3.22 mW in the shift workload, and the block 190.5 mW and 16.87 mW, its four partitions included. At 1.25
-times these powers the block's static drop, its top grid's and a partition's added, is 2.67% on VDD and 2.32%
-on VSS in the functional workload and 0.91% and 0.93% in the shift workload. The functional drop is worst
-where partitions 1 and 2 take their current from the top's grid. The macros count with the specification's 1.5
+In the whole sign-off runs of the clean make signoff of commit 8687014 (run 2026-12-23-18), a partition drew
+41.66 mW in the functional workload and 3.22 mW in the shift workload, and the block 192.4 mW and 17.21 mW, its
+four partitions included. At 1.25 times these powers the block's static drop, its top grid's and a
+partition's added, is 2.67% on VDD and 2.52% on VSS in the functional workload and
+0.70% and 0.54% in the shift workload. The functional drop is worst
+on VDD where partition 2 takes its current from the top's grid, and on VSS in the south strip under
+partition 1. The macros count with the specification's 1.5
 mW and 0.1 mW (section Estimates).
 
 Estimates
