@@ -373,6 +373,94 @@ route overflow and router violations. A record of each run is linked in the last
      - 0
      - 8,167
      - 2026-12-21-17
+   * - 2026-12-23
+     - 0c77c43
+     - seafarer_vrf
+     - global route, floorplan of 2c6592a (mended RTL, 48,680 synthesized cells)
+     - -79.2
+     - -973
+     - -7.6
+     - 80
+     - n/a
+     - n/a
+     - 2026-12-23-18
+   * - 2026-12-23
+     - 0c77c43
+     - seafarer_vrf
+     - detailed route, V6 cuts and M6 pads of the removed stacks gone
+     - -258.2
+     - -5,856
+     - -25.2
+     - 0
+     - 12,650
+     - 9,267
+     - 2026-12-23-18
+   * - 2026-12-23
+     - 90b0bfd
+     - seafarer_vrf
+     - routed, channel of 80.44 um; whole sign-off FAIL on size, slew and capture hold
+     - +26.3
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 9,062
+     - 2026-12-23-18
+   * - 2026-12-23
+     - 8749bd7
+     - seafarer_vrf
+     - routed, synthesis at a trade-off of 0.15, shared ranks, scan_en tree kept; size, slack and electrical PASS
+     - +18.6
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 9,070
+     - 2026-12-23-18
+   * - 2026-12-23
+     - 676e247
+     - vrf_part
+     - clean make signoff: routed (layout of 2c6592a); whole sign-off SIGNOFF PASS in the functional workload, FAIL in the shift workload on power (the bench's shift run then held the test-mode assertion case); stopped
+     - +4.5
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 4,142
+     - 2026-12-23-18
+   * - 2026-12-23
+     - 676e247
+     - seafarer_vrf
+     - clean make signoff: routed (layout of the trial of 8749bd7); every item that the whole runs reached passed, drc among them; stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 9,070
+     - 2026-12-23-18
+   * - 2026-12-23
+     - 8687014
+     - vrf_part
+     - clean make signoff: routed (layout of 2c6592a); whole sign-off SIGNOFF PASS in both workloads
+     - +4.5
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 4,142
+     - 2026-12-23-18
+   * - 2026-12-23
+     - 8687014
+     - seafarer_vrf
+     - clean make signoff: routed (layout of the trial of 8749bd7); whole sign-off SIGNOFF PASS in both workloads; every own check, make handoff and make exit pass (17 of 17 steps)
+     - +43.7
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 9,070
+     - 2026-12-23-18
 
 Bench runs are recorded in 2026-12-20-06 (select order). The area of the top's synthesis row includes its two
 macros. Figures marked n/a were not produced by that run.
@@ -381,5 +469,6 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit 3a7dcd4 (pair buffer refill order) until the bench's dry-wave case failed on it.
-Commit 9558555 gives the heads a second landing path, and every layout and sign-off run from record
-2026-12-21-13 on is of that RTL.
+Commit 9558555 gave the heads a second landing path, and every layout and sign-off run of records
+2026-12-21-13 to 2026-12-21-17 is of that RTL. Commits 0c77c43 and 092fee2 mend the faults that the bench
+then found at its ports, and the runs of record 2026-12-23-18 are of that RTL.
