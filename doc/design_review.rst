@@ -8,15 +8,14 @@ was changed for every finding below. A second review added two cases, SR-1 and S
 the select order added SR-3. The Seafarer-VRF
 Specification and the Seafarer-VRF Interface describe the design after these changes.
 
-The RTL is at commit 9558555, which gave the pair buffer's heads a second landing path (SR-3). All ten
-testbench runs pass on it in sign-off's bench check, and on the synthesized and routed netlists of both
-levels in sign-off's gate-level simulation (run Closure: select order, port budgets, extraction and the 3:1
-outline). Both levels are routed to GDS with no router violations on the die of 3:1, and meet setup and hold
-in every mode at SS and FF in sign-off. Their whole sign-off runs in that run end SIGNOFF FAIL, on items
-that the run's record and the project's pending list give.
+The RTL is at commit 092fee2, which mends the faults that the bench found at the ports of RTL 9558555 (run
+Exact age order, the design faults of RTL 9558555, and the top laid out again). All twelve testbench runs
+pass on it in sign-off's bench check, and on the synthesized and routed netlists of both levels in sign-off's
+gate-level simulation. Both levels are routed to GDS with no router violations, and every whole sign-off run
+of the clean make signoff of commit 8687014 gives SIGNOFF PASS.
 
 Mutant testing meets both bars at both levels: the partition catches 27 of 30 over all modules and 5 of 7
-in control logic, the top 27 of 30 and 19 of 20 on RTL 9558555 with the bench's idle-refill case. The testbench description lists each survivor and why no
+in control logic, the top 27 of 30 and 18 of 20. The testbench description lists each survivor and why no
 test at the ports reaches it.
 
 .. list-table::

@@ -318,8 +318,8 @@ Scan flops replace the plain flops after the floorplan and are stitched by locat
 The two flops of each ``reset_sync`` have no scan twin and stay plain. The ASAP7 scan flop (SDFH) has only an
 inverted output, so the chains invert. The RTL declares the scan ports and ties ``scan_out`` to 0.
 
-In the routed design of the run Top: routed to GDS, the 16 chains hold 1,729 to 1,734 flops, 0.29% apart
-against the 5% limit.
+In the routed design of the run Exact age order, the design faults of RTL 9558555, and the top laid out
+again, the 16 chains hold 1,773 to 1,778 flops, 0.28% apart against the 5% limit.
 
 Interfaces and budgets
 ----------------------
@@ -393,9 +393,10 @@ Sizes and margins
 -----------------
 
 The cell counts and the outline below are measured on the routed layouts of both levels, and each names the
-run record that it comes from. Every figure of a routed level is for RTL 9558555, in the layouts of the
-clean make signoff of commit 4098f39 (run Reference registers of the port delays, and the clean make
-signoff). Timing margins are planned estimates except for the figures under Timing from layout.
+run record that it comes from. Every figure of a routed level is from the clean make signoff of commit
+8687014 (run Exact age order, the design faults of RTL 9558555, and the top laid out again), in which the
+partition's layout is that of its RTL of commit e57fda5. Timing margins are planned estimates except for the
+figures under Timing from layout.
 
 Cell counts
 ~~~~~~~~~~~
@@ -417,23 +418,25 @@ Cell counts
    * - ``seafarer_vrf``, own cells
      - 15,000
      - 22,000 (7,000 flops)
-     - 42,254 (9,200 registers)
-     - 60,400 routed
+     - 45,056 (9,899 registers)
+     - 66,879 routed
    * - Block
      - 111,000
      - 110,000
      -
-     - 174,152
+     - 180,631
 
 The partition's RTL has not changed since commit e57fda5. The block count takes the routed partition four
 times and the routed top once, and leaves out tap and filler cells.
 
 The partition synthesized at the plan's estimate and under the requirements'. Port buffers, repair, the clock
 tree and hold buffers bring the routed partition 18.5% over the requirements' 24,000. The top synthesized at
-2.8 times the requirements' estimate and 1.9 times the plan's, and routed at 4.0 times the requirements'.
+3.0 times the requirements' estimate and 2.0 times the plan's, and routed at 4.5 times the requirements'.
 In its first synthesis the largest groups were the AO32 multiplexers of the pair heads and the flops (run
-Top: first synthesis and die size), and the heads' second landing path added about 2,900 cells. The block as
-laid out is 1.6 times the requirements' 111,000 cells, and about 45,400 of the 63,200 cells over that figure
+Top: first synthesis and die size), the heads' second landing path added about 2,900 cells, and the exact
+age ranks, closed up after every select, about 3,650. The top is synthesized at a trade-off of period for
+cells, which keeps it at 44,877 cells without buffers and ties under the size check's 45,000. The block as
+laid out is 1.6 times the requirements' 111,000 cells, and about 51,900 of the 69,600 cells over that figure
 are in the top.
 
 Die outline
@@ -449,26 +452,26 @@ Die outline
    * - 66 macros of 8.36 x 33.6 µm
      - 18,539
      - macro LEF
-   * - Four routed partitions, 4 x 4,258
-     - 17,032
+   * - Four routed partitions, 4 x 4,217
+     - 16,868
      - measured
    * - Routed top cells, including a buffer on each of 9,633 port bits
-     - 8,342
+     - 9,176
      - measured
    * - Total
-     - 43,913
+     - 44,583
      -
 
 The measured rows come from the project's floorplan check on the final DEFs of both levels, which counts tap
-cells too, and the total fills 48.1% of the core of 91,294 µm².
+cells too, and the total fills 48.8% of the core of 91,294 µm².
 
 The die's shape of 3:1 sets the width, and the row of partitions fills it. Four partitions with three
 channels of 7.776 µm span the core, so each partition is 125.424 µm wide and holds four lane-pair columns of
 30.672 µm inside margins of 1.08 µm. The height is the south strip of 3.78 µm (14 rows), the partitions'
 103.68 µm and the north strip's 66.42 µm, 173.88 µm in all. Margins of 0.864 µm at the west, 0.846 µm at
-the east and 0.54 µm at the top and bottom give the die of 526.752 x 174.96 µm, 3.01:1 and 92,161 µm²,
-within the 92,300 µm² that the contents above need at 48% with these margins. The floorplan check accepts
-48% within 1.5 points and an aspect ratio from 2.8 to 3.2.
+the east and 0.54 µm at the top and bottom give the die of 526.752 x 174.96 µm, 3.01:1 and 92,161 µm².
+The die was sized for 48% on contents of 43,913 µm², and the contents above fill 48.8% of its core. The
+floorplan check accepts 48% within 1.5 points and an aspect ratio from 2.8 to 3.2.
 
 The north strip sets the partitions' height. Each pair-buffer macro stands on the 2.16 µm grid just below
 the core's north edge, from 140.4 µm to 174.0 µm in y, which leaves 32.4 µm of rows between the partitions
@@ -614,24 +617,26 @@ Timing from layout
      - the same
    * - ``seafarer_vrf``
      - func
-     - +57.4 ps SS, +119.2 ps FF
-     - +25.2 ps SS, +5.1 ps FF
-     - the same
+     - +43.7 ps SS, +115.8 ps FF
+     - +23.8 ps SS, +3.1 ps FF
+     - Exact age order, the design faults of RTL 9558555, and the top laid out again
    * - ``seafarer_vrf``
      - shift
-     - +275.5 ps SS
-     - +25.2 ps SS, +5.1 ps FF
+     - +249.3 ps SS
+     - +23.8 ps SS, +3.1 ps FF
      - the same
    * - ``seafarer_vrf``
      - capture
-     - +275.5 ps SS
-     - +25.2 ps SS, +5.1 ps FF
+     - +249.3 ps SS
+     - +23.8 ps SS, +3.1 ps FF
      - the same
 
 All figures are sign-off's own timing of the routed level, the top with the partitions as their timing
-views, on the layouts of commit 4098f39. Neither level has total negative slack in any mode or router
-violations. The block timed flat, both levels' netlists and parasitics together, meets setup with +36.0 ps
-at SS and hold with +4.6 ps at FF in the test modes and +5.0 ps in the functional mode. The scan ports of
+views. The partition's rows are from the clean make signoff of commit 4098f39 and were repeated, on the same
+layout, by that of commit 8687014; the top's rows are from the clean make signoff of commit 8687014. Neither
+level has total negative slack in any mode or router violations. The block timed flat, both levels'
+netlists and parasitics together, meets setup with +43.0 ps at SS and hold with +3.1 ps at FF in the
+functional mode and +0.1 ps in the test modes. The scan ports of
 both levels meet the functional budgets that follow from the lockup latch.
 
 Stagger separation
@@ -642,8 +647,8 @@ made of delay cells alone cannot do this. A delay cell is about 2.0 times slower
 ps against 34 ps at light load), and OCV makes that 2.2. Gaps of 0.5 ns at FF therefore grow to 1.1 ns at SS,
 and five such gaps need 5.5 ns within one 5 ns period. The rotation launches the groups on successive rising
 edges of ``test_clk`` instead, 5 ns apart at every corner less the skew between the group trees, which may
-therefore be as large as 4.5 ns. On the routed layouts of commit 4098f39 the groups launch at least 4,836.9 ps
-apart (run Reference registers of the port delays, and the clean make signoff).
+therefore be as large as 4.5 ns. On the routed layouts of commit 8687014 the groups launch at least 4,830.9 ps
+apart (run Exact age order, the design faults of RTL 9558555, and the top laid out again).
 
 Scan output in capture
 ~~~~~~~~~~~~~~~~~~~~~~
