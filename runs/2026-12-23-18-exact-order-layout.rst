@@ -297,7 +297,8 @@ The own checks in the same run::
    exit: PASS, 62 figures
 
 The CI command, ``.ci/run`` on a clean clone of commit 8687014 with an empty HOME, passed 11 of 11 steps in
-17 minutes 20 seconds, and again, on a clone that held these documents as well, in 21 minutes 41 seconds.
+17 minutes 20 seconds, and again, on a clone that held drafts of these documents and of runs/signoff.csv, in 21 minutes
+41 seconds.
 
 What the run did not cover: the trials above were judged on their own runs and are not repeated here, and
 the partition's layout was not built again from a new floorplan.
