@@ -144,10 +144,11 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``hresetn`` the fabric domain. Both are active low, take effect
-asynchronously and are released inside the block through a synchronizer on their own clock. Each reset
-should stay asserted for at least two cycles of its own clock, and that clock must run when the reset is
-released. The two resets need no order between them. At power-up both are asserted and may be released in
-either order. Either may later be asserted alone, at any time and in mid-traffic.
+asynchronously and are released inside the block through a synchronizer on their own clock. ``rst_n``
+should stay asserted for at least two cycles of ``clk`` and three of ``hclk``, and ``hresetn`` for at least
+two cycles of ``hclk``, and each clock must run when its reset is released. The two resets need no order
+between them. At power-up both are asserted and may be released in either order. Either may later be
+asserted alone, at any time and in mid-traffic.
 
 .. list-table:: Effect of each reset alone
    :header-rows: 1

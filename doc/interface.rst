@@ -775,8 +775,9 @@ The AHB-Lite slave is in the fabric domain. Its registers are 32 bits wide and a
      - The core is out of reset and has taken the mode
    * - 1
      - MODE_BUSY
-     - A mode value is crossing to the core, or the push of the mode in force that follows either reset is
-       still due
+     - A mode value is crossing to the core, the core's acknowledgement of it is crossing back, or the push
+       of the mode in force that follows either reset is still due. MODE_BUSY can therefore read 1 for up to
+       two ``hclk`` cycles after CORE_UP becomes 1.
    * - 31:2
      -
      - Read as 0
