@@ -298,7 +298,10 @@ The own checks in the same run::
 
 The CI command, ``.ci/run`` on a clean clone of commit 8687014 with an empty HOME, passed 11 of 11 steps in
 17 minutes 20 seconds, and again, on a clone that held drafts of these documents and of runs/signoff.csv, in 21 minutes
-41 seconds.
+41 seconds. Commit b511404 later corrected two statements of the Integration Notes and the Interface (the
+minimum width of a core reset, and MODE_BUSY after the core comes up) and changed no design file; ``.ci/run``
+on a clean clone of it, on a newly set up machine with every package installed by the command, passed 11 of
+11 steps in 24 minutes 28 seconds.
 
 What the run did not cover: the trials above were judged on their own runs and are not repeated here, and
 the partition's layout was not built again from a new floorplan.
